@@ -77,4 +77,16 @@ package adrift_pkg;
     return header;
   endfunction
 
+  // divergence record, as handed from the root domain to the log
+  typedef struct packed {
+    logic [PAIR_FIELD_W-1:0] pair;
+    logic [ID_FIELD_W-1:0] id;
+    logic copy;
+    logic [2:0] kind;
+    logic [ADDR_W-1:0] addr;
+    logic [4:0] word;
+    logic [31:0] value0;
+    logic [31:0] value1;
+  } div_record_t;
+
 endpackage

@@ -1,0 +1,322 @@
+// Root side of the memory port. Merged packets arrive over two transit stages into a
+// fall-through release queue, and the flit at its head is turned into an AXI read request or,
+// with its data flits packed into one 512-bit beat, a write request. Each request waits in a
+// staging register that the clk_mem side of axi_port samples at the end of a phase-odd cycle,
+// and the staging register is freed in the next phase-even cycle when axi_port reports the take.
+module gearbox
+  import adrift_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              phase_odd,
+
+  // release stream
+  input  logic              rel_valid,
+  input  logic              rel_head,
+  input  logic              rel_tail,
+  input  logic [FLIT_W-1:0] rel_flit,
+  output logic              rel_credit,
+
+  // response slots and write entries
+  input  logic              read_slot_ok,
+  input  logic [5:0]        read_slot,
+  output logic              read_alloc,
+  output logic [5:0]        read_alloc_pair,
+  output logic [5:0]        read_alloc_id,
+  output logic [1:0]        read_alloc_len,
+  output logic              read_alloc_half,
+  input  logic              write_entry_ok,
+  input  logic [5:0]        write_entry,
+  output logic              write_alloc,
+  output logic [5:0]        write_alloc_pair,
+  output logic [5:0]        write_alloc_id,
+  output logic              read_staged,
+  output logic              write_staged,
+
+  // staging registers sampled on clk_mem
+  output logic              stage_ar_valid,
+  output logic [5:0]        stage_ar_id,
+  output logic [33:0]       stage_ar_line,
+  output logic [3:0]        stage_ar_cache,
+  output logic [2:0]        stage_ar_prot,
+  output logic [3:0]        stage_ar_qos,
+  output logic              stage_w_valid,
+  output logic [5:0]        stage_aw_id,
+  output logic [33:0]       stage_aw_line,
+  output logic [3:0]        stage_aw_cache,
+  output logic [2:0]        stage_aw_prot,
+  output logic [3:0]        stage_aw_qos,
+  output logic [511:0]      stage_w_data,
+  output logic [63:0]       stage_w_strb,
+  output logic              drop_request,
+
+  // takes reported by the clk_mem side
+  input  logic              took_ar,
+  input  logic              took_w
+);
+
+  localparam int QUEUE_W = FLIT_W + 2;
+
+  // transit stages
+  logic              transit1_valid;
+  logic              transit1_head;
+  logic              transit1_tail;
+  logic [FLIT_W-1:0] transit1_flit;
+  logic              transit2_valid;
+  logic              transit2_head;
+  logic              transit2_tail;
+  logic [FLIT_W-1:0] transit2_flit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transit1_valid <= 1'b0;
+      transit2_valid <= 1'b0;
+    end else begin
+      transit1_valid <= rel_valid;
+      transit2_valid <= transit1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    transit1_head <= rel_head;
+    transit1_tail <= rel_tail;
+    transit1_flit <= rel_flit;
+    transit2_head <= transit1_head;
+    transit2_tail <= transit1_tail;
+    transit2_flit <= transit1_flit;
+  end
+
+  // release queue
+  logic [RELQ_FLITS-1:0][QUEUE_W-1:0] queue_entry;
+  logic [3:0]         queue_write_pointer;
+  logic [3:0]         queue_read_pointer;
+  logic [4:0]         queue_count;
+  logic               queue_empty;
+  logic               enqueue;
+  logic               dequeue;
+  logic [QUEUE_W-1:0] queue_head;
+
+  logic              head_valid;
+  logic              head_head;
+  logic              head_tail;
+  logic [FLIT_W-1:0] head_flit;
+  logic              head_accept;
+  logic              consume;
+
+  assign queue_empty = queue_count == 5'd0;
+  assign queue_head = queue_entry[queue_read_pointer];
+
+  assign head_valid = queue_empty ? transit2_valid : 1'b1;
+  assign head_head = queue_empty ? transit2_head : queue_head[QUEUE_W-1];
+  assign head_tail = queue_empty ? transit2_tail : queue_head[QUEUE_W-2];
+  assign head_flit = queue_empty ? transit2_flit : queue_head[FLIT_W-1:0];
+
+  assign consume = head_valid && head_accept;
+  assign enqueue = transit2_valid && !(queue_empty && consume);
+  assign dequeue = !queue_empty && consume;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_pointer <= '0;
+      queue_read_pointer <= '0;
+      queue_count <= '0;
+    end else begin
+      if (enqueue) begin
+        queue_write_pointer <= queue_write_pointer + 4'd1;
+      end
+      if (dequeue) begin
+        queue_read_pointer <= queue_read_pointer + 4'd1;
+      end
+      if (enqueue && !dequeue) begin
+        queue_count <= queue_count + 5'd1;
+      end else if (dequeue && !enqueue) begin
+        queue_count <= queue_count - 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue) begin
+      queue_entry[queue_write_pointer] <= {transit2_head, transit2_tail, transit2_flit};
+    end
+  end
+
+  // credit return
+  logic credit_source;
+  logic credit_transit1;
+  logic credit_transit2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_source <= 1'b0;
+      credit_transit1 <= 1'b0;
+      credit_transit2 <= 1'b0;
+    end else begin
+      credit_source <= consume;
+      credit_transit1 <= credit_source;
+      credit_transit2 <= credit_transit1;
+    end
+  end
+
+  assign rel_credit = credit_transit2;
+
+  // head decode
+  logic        head_write;
+  logic        head_read;
+  logic        head_data;
+  logic [1:0]  head_len;
+  logic        head_half;
+  logic [63:0] head_mask;
+  logic [63:0] head_strobes;
+
+  assign head_write = head_head && head_flit[OP_LSB +: 4] == OP_WRITE;
+  assign head_read = head_head && !head_write;
+  assign head_data = !head_head;
+  assign head_len = head_flit[LEN_LSB +: 2];
+  assign head_half = head_flit[ADDR_LSB + 5];
+  assign head_mask = head_flit[MASK_LSB +: 64];
+
+  always_comb begin
+    head_strobes = head_mask;
+    if (head_len == 2'd1) begin
+      if (head_half) begin
+        head_strobes = {head_mask[63:32], 32'd0};
+      end else begin
+        head_strobes = {32'd0, head_mask[31:0]};
+      end
+    end
+  end
+
+  // write assembly
+  logic              assembly_valid;
+  logic              assembly_have_first;
+  logic [5:0]        assembly_pair;
+  logic [5:0]        assembly_id;
+  logic [33:0]       assembly_line;
+  logic [3:0]        assembly_cache;
+  logic [2:0]        assembly_prot;
+  logic [3:0]        assembly_qos;
+  logic [63:0]       assembly_strobes;
+  logic [FLIT_W-1:0] assembly_first;
+
+  // staging free in this cycle
+  logic ar_free;
+  logic w_free;
+  logic ar_taken;
+  logic w_taken;
+
+  assign ar_taken = !phase_odd && took_ar;
+  assign w_taken = !phase_odd && took_w;
+  assign ar_free = !stage_ar_valid || ar_taken;
+  assign w_free = !stage_w_valid || w_taken;
+
+  assign read_staged = stage_ar_valid && !ar_taken;
+  assign write_staged = stage_w_valid && !w_taken;
+
+  // accept rules
+  logic take_read;
+  logic take_write_header;
+  logic take_first;
+  logic take_last;
+
+  assign take_read = head_valid && head_read && ar_free && read_slot_ok;
+  assign take_write_header = head_valid && head_write && !assembly_valid;
+  assign take_first = head_valid && head_data && !head_tail && assembly_valid && !assembly_have_first;
+  assign take_last = head_valid && head_data && head_tail && assembly_valid && w_free && write_entry_ok;
+  assign head_accept = take_read || take_write_header || take_first || take_last;
+
+  // allocation
+  assign read_alloc = take_read;
+  assign read_alloc_pair = head_flit[PAIR_LSB +: 6];
+  assign read_alloc_id = head_flit[ID_LSB +: 6];
+  assign read_alloc_len = head_len;
+  assign read_alloc_half = head_half;
+
+  assign write_alloc = take_last;
+  assign write_alloc_pair = assembly_pair;
+  assign write_alloc_id = assembly_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assembly_valid <= 1'b0;
+      assembly_have_first <= 1'b0;
+    end else if (take_write_header) begin
+      assembly_valid <= 1'b1;
+      assembly_have_first <= 1'b0;
+    end else if (take_first) begin
+      assembly_have_first <= 1'b1;
+    end else if (take_last) begin
+      assembly_valid <= 1'b0;
+      assembly_have_first <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_write_header) begin
+      assembly_pair <= head_flit[PAIR_LSB +: 6];
+      assembly_id <= head_flit[ID_LSB +: 6];
+      assembly_line <= head_flit[ADDR_LSB + 6 +: 34];
+      assembly_cache <= head_flit[CACHE_LSB +: 4];
+      assembly_prot <= head_flit[PROT_LSB +: 3];
+      assembly_qos <= head_flit[QOS_LSB +: 4];
+      assembly_strobes <= head_strobes;
+    end
+    if (take_first) begin
+      assembly_first <= head_flit;
+    end
+  end
+
+  // read staging
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_ar_valid <= 1'b0;
+    end else if (take_read) begin
+      stage_ar_valid <= 1'b1;
+    end else if (ar_taken) begin
+      stage_ar_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_read) begin
+      stage_ar_id <= read_slot;
+      stage_ar_line <= head_flit[ADDR_LSB + 6 +: 34];
+      stage_ar_cache <= head_flit[CACHE_LSB +: 4];
+      stage_ar_prot <= head_flit[PROT_LSB +: 3];
+      stage_ar_qos <= head_flit[QOS_LSB +: 4];
+    end
+  end
+
+  // write staging
+  // A 32-byte write carries its one data flit in both halves, and the strobes pick the half.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_w_valid <= 1'b0;
+    end else if (take_last) begin
+      stage_w_valid <= 1'b1;
+    end else if (w_taken) begin
+      stage_w_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_last) begin
+      stage_aw_id <= write_entry;
+      stage_aw_line <= assembly_line;
+      stage_aw_cache <= assembly_cache;
+      stage_aw_prot <= assembly_prot;
+      stage_aw_qos <= assembly_qos;
+      stage_w_strb <= assembly_strobes;
+      stage_w_data[511:256] <= head_flit;
+      stage_w_data[255:0] <= assembly_have_first ? assembly_first : head_flit;
+    end
+  end
+
+  // drop request
+  // A root reset sets this register and it stays set until the end of the next phase-odd
+  // cycle, so the clk_mem side marks every ID that was outstanding when the reset came.
+  always_ff @(posedge clk) begin
+    drop_request <= !rst_n || (drop_request && !phase_odd);
+  end
+
+endmodule

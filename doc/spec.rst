@@ -1,0 +1,534 @@
+ADRIFT-REC specification
+========================
+
+ADRIFT-REC checks redundant execution at one LPDDR5X channel of the accelerator.
+Every tile pair runs the same code on two tiles, copy 0 and copy 1, so each
+memory transaction reaches us twice, once on each copy's request link. We hold
+the copy that arrives first, compare the second one against it flit by flit, and
+release one checked access to memory over AXI4. Read data and write responses go
+back to both copies. A transaction whose copies differ is logged, answered with
+an error, and never reaches memory. The chip has four of these blocks, one per
+channel.
+
+The ports, packet formats and registers are specified in the ADRIFT-REC
+interface document. This document covers the design behind them.
+
+Data flow
+---------
+
+Each copy's requests arrive on its own 256-bit request link at the west edge.
+The ingress hashes the key (pair, ID) of each header to a location in the match
+table and looks at that location's valid and owner flags, which live in flops.
+An empty location means the header is a first copy, so its flits are written
+to the payload buffer and the entry is stored in the match table. A location
+owned by the other copy means the header is the twin of a waiting first copy,
+so its flits are read against the stored ones and compared.
+
+When the tail of the later copy compares equal, the merged packet goes east on
+the release stream. The gearbox packs two merged flits into one 512-bit beat and
+issues it on the AXI4 port. Read data comes back into the response buffer and
+leaves on both response links in the same cycle. Write responses take the same
+way without data.
+
+A tile uses each of its IDs for one request at a time and reuses it only after
+the response, so a key has at most one waiting first copy and the 512 match
+locations never need eviction. Every request that arrives is answered exactly
+once, on its own copy's link.
+
+Units
+-----
+
+=================== ============ ===================================================
+Unit                Clock        Contents
+=================== ============ ===================================================
+``mesh_ingress`` x2 root         port registers, credit return, 8-flit queue, header
+                                 decode, key hash
+``match_table``     root         2 x 256x64 SRAM (one per way), valid, owner, open,
+                                 stored and matched flags in flops, open-entry
+                                 registers, timeout sweep
+``payload_buffer``  root         8 x 256x64 SRAM as two banks of 256 slots, a free
+                                 list per bank
+``compare_merge``   root         flit compare, merged packet, divergence records
+``pacing``          root         pending counts per pair and copy, fences, balance
+                                 marks, stall registers
+``gearbox``         root and mem 2:1 packing, release queue, AW, AR and W staging,
+                                 write tracking, R and B return
+``axi_port``        mem          AXI4 channel registers, per-ID outstanding bits and
+                                 drop marks
+``response_buffer`` root         2 x 64x256 SRAM, responses to one or both copies
+``cfg_regs``        cfg          AHB-Lite subordinate, configuration and status
+``divergence_log``  cfg          eight-entry log and interrupt
+``clock_reset``     all          root test mux, phase counter, divider clock gates,
+                                 reset entry registers
+=================== ============ ===================================================
+
+SRAMs, clock gates and the divider cells are used only through their wrappers
+(``sram_256x64``, ``sram_64x256``, ``clock_gate``, ``clock_divider``). The
+sizing parameter ``NPAIRS`` (32 planned, 16 to 48 accepted) sets the pacing
+state, the stall outputs and the key width. It does not touch the datapath, so
+throughput does not depend on it. Each copy of a pair has ``IDS`` IDs, which is
+512 / ``NPAIRS`` rounded down to a power of two (32, 16 and 8 at 16, 32 and 48
+pairs).
+
+Throughput
+----------
+
+With 64-byte reads and writes alternating, every four root cycles carry a write
+header, two write data flits and a read header on each request link, and a read
+header, two read data flits and a write response on each response link. That is
+one merged data flit per root cycle, 32 bytes at 1.066 GHz or 34.1 GB/s, which
+matches the x32 LPDDR5X-8533 channel. The payload buffer then does one write
+and one compare read in every cycle, which is all it has.
+
+The tile pairs run in staggered lockstep with copy 1 behind, so copy 0 leads
+every pair and every payload write meets a compare read of the other link. A
+write always goes to the bank that the read leaves free, so nothing is lost. The
+sustained workload runs this way and must reach 1000 merged data flits per
+1000 root cycles.
+
+When the leading copy differs from pair to pair, both links can carry trailing
+flits in the same cycle, and their two compare reads fall in one bank about half
+of the time. That happens in about 1/8 of the cycles, and at full load the lost
+bank cycle is never made up. One of the two operations per cycle is lost in an
+eighth of the cycles, which costs 1/16 of the bandwidth, so throughput falls by
+about 6% to about 940 flits per 1000 cycles. The mixed-lead bench run measures
+it.
+
+Pipeline and latency
+--------------------
+
+The bound is 12 root cycles from the root edge that loads the later copy's last
+flit into its west port register to the first root edge at which ``axi_arvalid``
+or ``axi_awvalid`` of the merged request is high, without contention. The
+interface document gives the bench's measurement.
+
+The stages below are counted from that edge, for a read (header only) and for a
+64-byte write whose trailing tail arrives last.
+
+====== ======================================= =========================================
+Cycle  Read                                    64-byte write
+====== ======================================= =========================================
+0      port register                           port register (trailing tail)
+1      queue head, hash, flags                 queue head
+2      match SRAM read of the entry            match stage, no access
+3      payload SRAM read of the stored header  payload SRAM read of the stored tail
+4      compare, merged header registered       compare, merged header registered
+5      first transit register                  data flit 0 registered
+6      second transit register                 data flit 1 registered
+7      release queue and gearbox, root side    data flit 1 in the first transit register
+8      AXI register if clk_mem rose after 7    data flit 1 in the second transit register
+9      AXI register if clk_mem rose after 8    data flit 1 in the gearbox
+10, 11 .                                       AW and W in the AXI registers
+====== ======================================= =========================================
+
+A read therefore shows ``axi_arvalid`` at cycle 8 or 9 and a write shows
+``axi_awvalid`` at 10 or 11, depending on the clk_mem phase. The write is later
+because the release stream carries one 256-bit flit per cycle and AW waits for
+its complete W beat. Reads keep three cycles of margin and writes one.
+
+A data flit goes from the queue head straight into the payload stage when the
+match stage ahead of it is empty. This matters when the first copy's tail is
+the later flit (the first copy had a bubble inside its packet): the trailing
+tail waits at its queue head for its twin (rule 5 below), and skipping the
+match stage keeps that case at 10 or 11 cycles too. Without the skip it would
+take 12 or 13.
+
+The flit-level rules are these.
+
+1. Twins in the same cycle. When both links present headers of one key in the
+   same cycle, link 0 is the first copy and link 1 matches it.
+2. Open entries. A first copy's entry is open until its last flit is written,
+   and its slots collect in the link's open-entry register. A twin header that
+   arrives meanwhile takes its slots from that register and follows the slots
+   that are written later. The entry is written to the match SRAM once, in the
+   first cycle in which its way has no match read.
+3. Way conflicts. Each way does one access per cycle (a match read, an entry
+   write or a sweep read, in that order of priority). Two match reads in one
+   way are served oldest first and the other header waits at its queue head.
+4. Bank conflicts. Each payload bank does one access per cycle. Two compare
+   reads in one bank are served oldest first, and the other waits one cycle.
+5. Twin order. A trailing flit leaves its queue only once its twin has a slot,
+   that is once the twin is stored or is being written in this cycle. Bubbles
+   inside a packet are legal on either link, so twins can arrive in either
+   order even when their headers met in one cycle.
+
+A payload write chooses its bank in the cycle of the write. If a compare read
+uses one bank, the write takes the other. If that bank is full, the compare
+read waits one cycle and the write goes to the read's bank. With no read in the
+cycle the write takes the bank with more free slots, so the banks are kept
+level. When two first-copy writes meet, the older takes the emptier bank and
+the other the remaining bank, or waits one cycle if the remaining bank is full.
+A write finds no slot only when both banks are full.
+
+An entry's slots are freed by its stored length when it closes (tail compared,
+divergence, fence drain or timeout). A twin flit beyond that length compares
+against nothing and frees nothing, so a length mismatch can neither free
+another pair's slot nor leak one.
+
+Memories
+--------
+
+=============== =================== ===== ============== ===================================
+Memory          Macro               Count Size (um)      Use
+=============== =================== ===== ============== ===================================
+match table     ``fakeram_256x64``  2     16.72 x 42.0   one way each, 256 sets of 64 bits
+payload buffer  ``fakeram_256x64``  8     16.72 x 42.0   two banks of four, 512 slots of 256
+                                                         bits
+response buffer ``fakeram7_64x256`` 2     33.25 x 46.8   flit 0 and flit 1 of 64 read slots
+=============== =================== ===== ============== ===================================
+
+A match entry holds the pair, ID, length and three slot numbers in 40 bits, and
+a coarse arrival timestamp in its spare bits. All macros are single-port and clocked by
+clk_root, with their pins on the west edge on M4. Their Liberty view is a
+single typical view (218 ps clock to output, 50 ps setup and hold), so sign-off
+derates them by 10% and every figure that rests on them is an estimate.
+
+A read is issued on AXI only with a response slot reserved, so ``axi_rready``
+never has to fall outside reset. Each R beat is written as two halves, one into
+each response macro in its own root cycle, and these writes take priority over
+response reads.
+
+Pacing
+------
+
+Pacing keeps a pending count for each pair and copy, the number of waiting first
+copies that copy owns. ``mesh_stall{c}[p]`` is a register fed from copy c's own
+count and the registered free-slot count. It is high when the count has
+reached ``PAIR_LIMIT``, or when the count is not zero and the free slots are
+fewer than ``SLOT_THRESHOLD``. A copy is never stalled for twins that it owes,
+so the two copies of a pair can never wait on each other.
+
+The mesh keeps a promise counted at our port: after the first cycle in which
+``mesh_stall{c}[p]`` is high at our output, at most K = 2 more packets of pair
+p on copy c arrive while it stays high.
+
+The threshold must hold every flit that can still need a slot once the free
+count has fallen below it. We count these flits.
+
+=============================================================== ================
+Flits that can still need a slot                                Count
+=============================================================== ================
+accepted and not yet allocated, taken as first copies: 8 per      22
+link in the port register and queue (the credits), plus the
+match stage register, the payload write register and one cycle
+of the registered free count, on two links
+arriving before the stall is seen at our port: 2 cycles (free     4
+count register, stall register) on two links
+rest of a packet whose header came before the stall, 2 data       4
+flits per link
+K packets of 3 flits from each leading copy                      6 x ``NPAIRS``
+=============================================================== ================
+
+So ``SLOT_THRESHOLD`` = 30 + 6 x ``NPAIRS``. A copy already stalled at its
+pair limit is counted too, because its K packets may still be in the mesh.
+
+The count rests on these assumptions. Each pair has one leading copy when the
+threshold is crossed, as in staggered lockstep. The mesh keeps its K promise at
+our port. A packet has at most three flits. Mesh reordering can make both copies
+of one pair lead at the same time, and that case is not covered. If the buffer
+then runs out, the first copy that finds no slot fences its pair and is consumed
+with an error, so the ingress never blocks on the buffer.
+
+The largest copy lag that the buffer holds at full rate follows from the slot
+lifetime. In staggered lockstep the leading link brings one first-copy flit per
+cycle, and a slot stays taken from its payload write until one cycle after its
+twin's tail compares, which is about the lag plus 3 cycles. The buffer holds
+that without stalls while 512 minus the lag minus 3 is at least the threshold.
+The pair limit also bounds the lag. At full rate a link brings half a packet per
+cycle, so with A active pairs sharing it each pair owns lag / (2 A) entries, and
+the lag may reach 2 x ``IDS`` x A before ``PAIR_LIMIT`` stalls a pair.
+
+========== ===== ================ ================= ================= ===========================
+``NPAIRS`` IDS   SLOT_THRESHOLD   Lag by slots      Lag by slots (ns) Lag by pair limit, all pairs
+                                  (root cycles)                       active (root cycles)
+========== ===== ================ ================= ================= ===========================
+16         32    126              383               359               1024
+32         16    222              287               269               1024
+48         8     318              191               179               768
+========== ===== ================ ================= ================= ===========================
+
+With every pair active the slots limit the lag. With few pairs active the pair
+limit comes first, for example below 9 active pairs at 32 pairs. The reset value
+of ``SLOT_THRESHOLD`` is the table's value for the synthesized ``NPAIRS``.
+
+Divergence and fences
+---------------------
+
+These are divergences, with the kind code that the log records:
+
+=========================== ==== =====================================================
+Divergence                  Kind Detected when
+=========================== ==== =====================================================
+``HEADER_MISMATCH``         1    a trailing header differs from its stored twin
+``DATA_MISMATCH``           2    a trailing data flit differs from its stored twin
+``TIMEOUT``                 3    a first copy has waited longer than ``TIMEOUT``
+``ID_REUSE``                4    a copy sends a header on a key that it already owns
+``MALFORMED``               5    bad opcode, pair, ID, length or alignment, or a flit
+                                 count that does not match the length
+``NO_SLOT``                 6    a first-copy flit finds both payload banks full
+=========================== ==== =====================================================
+
+Nothing of a divergent transaction reaches AXI. Each copy's request for the key
+is answered with ``CHECK_ERROR`` once that request has arrived, the log records
+pair, ID, copy, kind, address and the first differing 32-bit word, and the pair
+is fenced.
+
+A fenced pair's waiting entries drain. Each is answered with an error on its
+own copy's link and its slots are freed, but its flags stay behind as a balance
+mark, which says that the owner has been answered once more than the other copy
+on that ID. New requests of a fenced pair are answered with ``CHECK_ERROR``
+without matching, and each one updates the balance of its ID. A request on an
+ID marked by the other copy removes the mark, and a request on an unmarked ID
+marks it for its own copy. A request on an ID that its own copy already marks
+would put that copy two ahead, which the flags cannot count, so the pair is
+marked unbalanced instead. The pending counts count the marks, so a copy that
+runs ahead under the fence is stalled at its pair limit like any other.
+
+Software asks for a fence clear through ``FENCE_CLEAR``. The clear takes effect
+at the end of the first cycle in which every ID of the pair balances between the
+copies, that is when the pair owns no mark on either copy and is not
+unbalanced. A header classified in that cycle still sees the fence. A clear
+asked for while the pair is balanced takes effect at once. Because the balance
+is kept per ID, the next request of each copy on every ID is the twin of the
+other copy's, and a late request cannot fence the pair again.
+
+The requested clear is meant for a pair whose tiles software has stopped at the
+same point of their program. A pair whose leading copy has reused an ID under
+the fence is unbalanced and can only be cleared by force. ``FENCE_FORCE`` clears
+the fence, the marks, the pending counts and the unbalanced mark at once. It is
+for software after both tiles of the pair have been reset and the mesh holds
+no request of the pair. A request that arrives after a forced clear is simply a
+new first copy.
+
+Timeouts
+--------
+
+Each stored match entry carries a coarse arrival timestamp in units of 64 root
+cycles. A sweep reads one location in every cycle in which its way has no match
+read or entry write, about half of the cycles at full rate. The sweep acts only
+on an entry whose stored flag is set, and it checks the flags again in the cycle
+it acts. So it never times out an entry that a twin header has claimed, nor an
+open entry whose SRAM location still holds an older, closed entry. An open
+entry is timed from its own open-entry register. A missing twin is found within
+the timeout plus one sweep of the 512 locations.
+
+Clocking
+--------
+
+========== =========================== ======== ========================================
+Clock      Source                      Period   Notes
+========== =========================== ======== ========================================
+clk_root   port, mid-north             0.938 ns primary
+clk_mem    divide-by-2 of clk_root     1.876 ns rising edges on clk_root's
+clk_cfg    divide-by-4 of clk_root     3.752 ns rising edges on clk_mem's, aligned by
+                                                ``div_sync``
+scan_clk   port, south                 10 ns    shift mode only
+========== =========================== ======== ========================================
+
+One test mux at the root selects clk_root or scan_clk, and one tree carries
+that clock. The divided clocks are made by clock gating on that tree. A two-bit
+phase counter, an ordinary clk_root register, enables two clock gates: one
+passes every second root pulse for clk_mem and one every fourth for clk_cfg.
+The generated clocks are defined on the gate outputs, so every divided sink
+trails the root sinks by one clock gate (45 to 75 ps at SS), and scan shift
+uses the same trees.
+
+The phase counter has no reset. It loads its phase from ``div_sync`` while
+``rst_mem_n`` and ``rst_cfg_n``, sampled on clk_root, are both asserted, and the
+chip gives at least two pulses in that window. Later a pulse that disagrees
+with the counter is ignored and sets ``div_sync_error``, so a divided clock
+never gets a short pulse and a root reset alone never stops the divided clocks.
+
+The insertion budget at SS is below. A register with an enable hangs below one
+more clock gate, and a divided sink also below its divider gate.
+
+================ ======== ======== =============== ========== ============ =====
+Clock            Test mux Tree     Divider gate    Clock gate Total        Limit
+================ ======== ======== =============== ========== ============ =====
+clk_root         45 ps    260 ps   none            40 ps      345 ps       350
+clk_mem, clk_cfg 45 ps    260 ps   45 to 75 ps     40 ps      390 to 420   420
+================ ======== ======== =============== ========== ============ =====
+
+The divided clocks have no margin at the slow end of the divider gate, so the
+divider gates sit at the trunk, close to the test mux. To meet the budget the
+test mux, clock buffers and gates are SLVT and the trunk from
+mid-north is our own. Each crossing group is kept compact, so the arrival
+difference at its registers is the divider gate's offset plus a small local
+spread, at most 80 ps. The root to mem and mem to root registers sit in the
+east band beside ``axi_port``, and configuration passes through root registers
+beside ``cfg_regs``.
+
+Resets
+------
+
+Each domain has its own reset, ``rst_root_n``, ``rst_mem_n`` and ``rst_cfg_n``,
+active low and synchronous to its clock. Each is registered at entry and used
+as a synchronous reset, so every register is a scan register. No port accepts
+a transfer while the logic behind it is in reset.
+
+**Root reset alone.** The chip keeps ``rst_root_n`` asserted, and the tiles send
+nothing new to this channel, until every earlier request and response of the
+channel has been drained from the mesh and discarded. The router's ends of the
+four links are reset with it. During the reset we ignore the request links,
+send no response and hold the stall outputs low, and the root domain clears the
+match flags, open entries, free lists, pending counts, fences, marks, release
+queue, error queues and response slots. The clk_mem side is not reset. Its
+per-ID outstanding bits stay, every outstanding ID gets a drop mark, and the
+AXI responses of those transactions are taken and dropped. AW and its W beat
+enter the clk_mem output registers in the same clk_mem cycle, and a root reset
+does not clear those registers, so an issued write always completes with its
+data. After the reset both link ends start with full credits. A request that
+arrives in the first cycle after the reset is handled normally, and if its AXI
+ID still carries a drop mark it waits in the release queue until the old
+response has been dropped.
+
+**Mem reset alone.** The controller is reset together with ``rst_mem_n``, so
+every AXI transaction in flight ends. During the reset every AXI valid and ready
+output is low. The root side sees the reset through its entry register and
+answers every outstanding AXI transaction, and every merged request released
+while the reset lasts, with ``MEMORY_ERROR`` to both copies. Matching goes on.
+From the first clk_mem cycle after the reset ``axi_rready`` and ``axi_bready``
+are high, and a request released in the root cycle after the root side has seen
+the reset end is issued normally.
+
+**Cfg reset alone.** The configuration registers return to their reset values,
+the log and ``IRQ_STATUS`` are emptied and ``cfg_irq`` falls. Traffic keeps
+running, and the root copies of the configuration follow the reset values
+within a few root cycles. Fences live in the root domain and stay. Divergence
+records raised during the reset wait in the four-entry root queue and enter the
+log after it, and records beyond four are counted as overflow. An AHB address
+phase addressed to us during the reset, or in the cycle before it, is
+remembered in a pending register. Its data phase is held with ``cfg_hreadyout``
+low and ended after the reset with the two-cycle ``ERROR`` response, and a
+write is not performed.
+
+Floorplan
+---------
+
+The block sits in a row between the mesh edge and the memory controller, so it
+is a 1.4:1 rectangle with west and east as the short edges. The mesh links and
+stall outputs are on the west edge, AXI4 on the east edge, AHB-Lite and
+clk_root at mid-north and scan on the south edge.
+
+Utilization counts standard cells and macros over the core, as the placer and
+sign-off do. The planned figures rest on an estimate of 7,000 um2 of cells and
+the 10,134 um2 of the twelve macros.
+
+==================================== =============================
+Item                                 Planned value
+==================================== =============================
+cell area (estimate)                 7,000 um2
+macro area                           10,134 um2
+utilization at start                 54%
+core area                            31,730 um2
+core outline (1.4:1)                 about 211 x 151 um
+density over placeable area, after   65% or less
+global placement
+==================================== =============================
+
+The outline is fixed at RTL freeze, and these numbers are then replaced by the
+synthesized cell area at 54%.
+
+.. code-block:: text
+
+    north  [match]  [P P]  clock, cfg, log  [P P]   [resp 0]   |
+    mesh   ingress,        compare_merge and the two          AXI
+    ports  pacing,         east-west buses (central channel) gearbox
+    west   [match]  [P P]  scan logic       [P P]   [resp 1]   |  east
+    south
+
+The match macros stand in the west band beside the ingress with their pins
+facing west. The payload macros form a north row and a south row of two facing
+pairs each, so each pair shares one pin channel, and the channel between the
+rows carries the compare datapath. The gap in the north row under the mid-north
+pins holds ``clock_reset``, ``cfg_regs`` and the log. The response macros stand
+in the north-east and south-east corners with their pins facing west, and the
+AXI registers and gearbox take a band along the east edge. Request data crosses
+the core once west to east and response data once east to west, each with two
+transit registers. Keep-outs are sized from each macro's pins and hold buffers,
+and the pin edges keep 10 um free of macros for the port registers.
+
+Signals route on M1 to M7. M8 and M9 carry the power mesh, with sparse M5 to M7
+straps down to the rails and the macros' M4 power pins. The IR drop limit of
+2.5% per rail is checked at the workload's power with 4 mW added for every
+SRAM, which overstates the SRAMs a little.
+
+Protocol model results
+----------------------
+
+The matching, pacing and fence rules were model-checked in Murphi before the
+RTL, with two models that ``make model`` compiles and runs (rumur, with its C
+built at -O2 -mcx16). Both models are sized to finish within five minutes.
+
+=========================== ======================================= ================
+Model                       Checks                                  Result
+=========================== ======================================= ================
+protocol (message level)    deadlock, loss, duplication, answer     no error,
+                            order, slot and credit overflow,        9,972,434 states
+                            exactly-once answers, pending counts,   in 101 s
+                            no false divergence, fence clear at
+                            the end
+pipeline (cycle by cycle)   one access per bank and way per cycle,  no error,
+                            twin order, open entries, length        1,740,552 states
+                            mismatch, slot leaks and double frees,  in 125 s
+                            sweep on stale entries, exactly-once
+                            answers, drain within 12 cycles
+=========================== ======================================= ================
+
+The protocol model has two pairs with two IDs each, both copies, a mesh that
+reorders each copy's packets, request credits, response links, a slot pool of
+three (smaller than the demand), the per-copy stalls with K counted at our port
+and packets already in the mesh when a stall rises. One fault per run is
+injected: a corrupted copy, an ID reused while waiting, or a twin timeout.
+Software may ask for a clear at any time, and may force one once the pair has
+nothing outstanding. To fit the time it leaves out the resets, memory errors,
+AXI IDs and malformed packets. Pair 1 is background traffic of reads on one ID
+without faults, each ID carries two requests per copy, K is 1, a request link
+holds two flits, and the threshold is two of three slots rather than the
+derived value, so that ``NO_SLOT`` is reached.
+
+The pipeline model has both links, the queue, match, payload and compare
+stages, the flags, open-entry registers, match SRAM, two payload banks of two
+slots, the sweep with its stored flag, and link bubbles on both links. Faults
+are a length mismatch, a corrupted data flit, a sweep timeout and an open-entry
+timeout. It leaves out pacing (the protocol model has it), fence clears, the
+release stream and the east side. Its two keys hash into one way, packets have
+at most two flits, and way ties go to link 0 rather than to the older header.
+
+The models settled these decisions, which the sections above state:
+
+- The fence keeps a balance per ID in the match flags, and a copy that runs two
+  ahead on an ID marks the pair unbalanced, which then needs a forced clear.
+- A first copy with no slot is consumed with an error and fences its pair.
+- The sweep selects and acts only on stored entries and rechecks the flags.
+- A compare read waits one cycle when the write's other bank is full.
+- With rule 5, a trailing flit reaches the payload stage at least one cycle
+  after its twin was written, so a compare never needs the payload write
+  register. The pipeline model asserts this, and the RTL has no such bypass.
+
+Each rejected rule was checked by changing the model, and the counterexample
+became a bench case.
+
+=== ========= ================================================ ==================
+#   Model     Counterexample of the rejected rule              Bench run
+=== ========= ================================================ ==================
+C1  protocol  Fence cleared when both copies have equal        ``test=fence``
+              counts: a ``NO_SLOT`` fence while copy 0 leads
+              on ID 0 and copy 1 on ID 1 clears at once, and
+              marks remain in an open pair.
+C2  protocol  Ingress that waits for a slot instead of         ``test=pacing``
+              consuming the packet: both queue heads are
+              first copies without a slot and their twins
+              wait behind them, a deadlock.
+C3  pipeline  Trailing data flit released without rule 5: the  ``test=bubbles``
+              first copy on link 1 holds back its data flit,
+              the trailing copy on link 0 sends header and
+              data, and the compare read runs before the twin
+              has a slot.
+C4  pipeline  Write that finds no slot when the read's bank    ``test=pacing``
+              has one: two leads on different links, one bank
+              full, and a healthy first copy is fenced.
+C5  pipeline  Sweep that selects by the valid flag alone:      ``test=divergence``
+              it reads the location of an open entry and
+              times it out on stale SRAM contents.
+=== ========= ================================================ ==================

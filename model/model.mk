@@ -1,0 +1,27 @@
+# Murphi models of the matching protocol and the match pipeline
+
+MODEL_SOURCE_DIR ?= model
+MODEL_BUILD_DIR ?= build/model
+MODEL_THREADS ?= 4
+MODEL_TIME_LIMIT ?= 300
+MODEL_NAMES := protocol pipeline
+
+RUMUR ?= rumur
+MODEL_CC ?= gcc
+MODEL_CFLAGS ?= -O2 -mcx16
+
+# a run over the time limit fails, because the models are sized to finish inside it
+.PHONY: model
+model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD_DIR)/$(name).log)
+
+$(MODEL_BUILD_DIR)/%.c: $(MODEL_SOURCE_DIR)/%.m
+	@mkdir -p $(MODEL_BUILD_DIR)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+
+$(MODEL_BUILD_DIR)/%: $(MODEL_BUILD_DIR)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+$(MODEL_BUILD_DIR)/%.log: $(MODEL_BUILD_DIR)/%
+	timeout $(MODEL_TIME_LIMIT) $< > $@.partial 2>&1 || (tail -n 40 $@.partial; exit 1)
+	mv $@.partial $@
+	@grep -E "No error found|states, .* rules fired" $@

@@ -1,0 +1,637 @@
+-- ADRIFT-REC message-level model: matching, pacing, fences and answers
+
+const
+  NPAIRS: 2;
+  NIDS: 2;
+  CREDITS: 2;          -- request link credits, in flits
+  MESH_CAP: 2;         -- packets in the mesh per copy
+  RSP_CAP: 1;          -- answers in the mesh per copy
+  MEM_CAP: 1;          -- merged requests at the memory
+  SLOTS: 3;            -- payload slots, fewer than the demand
+  K: 1;                -- packets that may still arrive after a stall rises
+  PAIR_LIMIT: 2;
+  THRESHOLD: 2;        -- below the derived value so that NO_SLOT is reached
+  ROUNDS: 2;           -- requests per ID and copy
+
+type
+  pair_t: 0..NPAIRS-1;
+  id_t: 0..NIDS-1;
+  copy_t: 0..1;
+  round_t: 0..1;
+  slot_count_t: 0..SLOTS;
+  mesh_index_t: 0..MESH_CAP-1;
+  queue_index_t: 0..CREDITS-1;
+  rsp_index_t: 0..RSP_CAP-1;
+  mem_index_t: 0..MEM_CAP-1;
+
+  request_t: record
+    pair: pair_t;
+    id: id_t;
+    round: round_t;    -- ghost field, tells apart successive uses of an ID
+    write: boolean;
+    bad: boolean;      -- corrupted copy
+  end;
+
+  status_t: enum { OKAY, CHECK_ERROR };
+
+  answer_t: record
+    pair: pair_t;
+    id: id_t;
+    round: round_t;
+    status: status_t;
+  end;
+
+  -- WAIT: first copy stored, owner not answered
+  -- MARK: owner answered under a fence, its twin still owed
+  -- DRAIN: twin answered under a fence, owner not yet answered
+  key_state_t: enum { FREE, WAIT, MARK, DRAIN };
+
+  key_t: record
+    state: key_state_t;
+    owner: copy_t;
+    request: request_t;
+    slots: 0..2;
+  end;
+
+var
+  -- tiles
+  issued: array [pair_t] of array [copy_t] of array [id_t] of 0..ROUNDS;
+  outstanding: array [pair_t] of array [copy_t] of array [id_t] of 0..2;
+  faults: 0..1;
+  faulted: array [pair_t] of boolean;
+
+  -- request mesh, any order within a copy
+  mesh: array [copy_t] of array [mesh_index_t] of request_t;
+  mesh_count: array [copy_t] of 0..MESH_CAP;
+
+  -- ingress queues
+  queue: array [copy_t] of array [queue_index_t] of request_t;
+  queue_count: array [copy_t] of 0..CREDITS;
+  queue_flits: array [copy_t] of 0..CREDITS;
+
+  -- match state and pacing
+  keys: array [pair_t] of array [id_t] of key_t;
+  free_slots: slot_count_t;
+  pending: array [pair_t] of array [copy_t] of 0..NIDS;
+  stall: array [pair_t] of array [copy_t] of boolean;
+  since_stall: array [pair_t] of array [copy_t] of 0..K;
+
+  -- fences
+  fence: array [pair_t] of boolean;
+  unbalanced: array [pair_t] of boolean;
+
+  -- memory and answers
+  memory: array [mem_index_t] of request_t;
+  memory_count: 0..MEM_CAP;
+  answers: array [copy_t] of array [rsp_index_t] of answer_t;
+  answer_count: array [copy_t] of 0..RSP_CAP;
+
+function length(request: request_t): 1..2;
+begin
+  if request.write then return 2; else return 1; end;
+end;
+
+-- both copies run the same program; pair 1 is background traffic of reads on one
+-- ID, and its rounds are not told apart
+function program_write(pair: pair_t; id: id_t; round: round_t): boolean;
+begin
+  return pair = 0 & (id + round) % 2 = 1;
+end;
+
+function in_program(pair: pair_t; id: id_t): boolean;
+begin
+  return pair = 0 | id = 0;
+end;
+
+function last_round(pair: pair_t; copy: copy_t; id: id_t): round_t;
+begin
+  if pair = 0 then
+    return (issued[pair][copy][id] + 1) % 2;
+  end;
+  return 0;
+end;
+
+function finished(): boolean;
+begin
+  return forall pair: pair_t do forall copy: copy_t do forall id: id_t do
+           outstanding[pair][copy][id] = 0
+           & (issued[pair][copy][id] = ROUNDS | !in_program(pair, id))
+         end end end;
+end;
+
+function other(copy: copy_t): copy_t;
+begin
+  return 1 - copy;
+end;
+
+function has_room(copy: copy_t): boolean;
+begin
+  return answer_count[copy] < RSP_CAP;
+end;
+
+function request_rank(request: request_t): 0..31;
+begin
+  return request.pair * 16 + request.id * 8 + request.round * 4
+         + (request.write ? 2 : 0) + (request.bad ? 1 : 0);
+end;
+
+function answer_rank(answer: answer_t): 0..15;
+begin
+  return answer.pair * 8 + answer.id * 4 + answer.round * 2
+         + (answer.status = OKAY ? 0 : 1);
+end;
+
+-- the bags are kept sorted, so the order of arrival adds no states
+procedure add_to_mesh(copy: copy_t; request: request_t);
+var position: 0..MESH_CAP;
+begin
+  assert mesh_count[copy] < MESH_CAP "mesh overflow";
+  position := mesh_count[copy];
+  while position > 0 & request_rank(mesh[copy][position - 1]) > request_rank(request) do
+    mesh[copy][position] := mesh[copy][position - 1];
+    position := position - 1;
+  end;
+  mesh[copy][position] := request;
+  mesh_count[copy] := mesh_count[copy] + 1;
+end;
+
+procedure add_to_memory(request: request_t);
+var position: 0..MEM_CAP;
+begin
+  assert memory_count < MEM_CAP "memory queue overflow";
+  position := memory_count;
+  while position > 0 & request_rank(memory[position - 1]) > request_rank(request) do
+    memory[position] := memory[position - 1];
+    position := position - 1;
+  end;
+  memory[position] := request;
+  memory_count := memory_count + 1;
+end;
+
+procedure send_answer(copy: copy_t; request: request_t; status: status_t);
+var answer: answer_t;
+var position: 0..RSP_CAP;
+begin
+  assert answer_count[copy] < RSP_CAP "answer link overflow";
+  answer.pair := request.pair;
+  answer.id := request.id;
+  answer.round := request.round;
+  answer.status := status;
+  position := answer_count[copy];
+  while position > 0 & answer_rank(answers[copy][position - 1]) > answer_rank(answer) do
+    answers[copy][position] := answers[copy][position - 1];
+    position := position - 1;
+  end;
+  answers[copy][position] := answer;
+  answer_count[copy] := answer_count[copy] + 1;
+end;
+
+procedure update_stall();
+var raised: boolean;
+begin
+  for pair: pair_t do
+    for copy: copy_t do
+      raised := pending[pair][copy] >= PAIR_LIMIT
+                | (pending[pair][copy] > 0 & free_slots < THRESHOLD);
+      if !raised then
+        since_stall[pair][copy] := 0;
+      end;
+      stall[pair][copy] := raised;
+    end;
+  end;
+end;
+
+procedure free_key(pair: pair_t; id: id_t);
+begin
+  free_slots := free_slots + keys[pair][id].slots;
+  keys[pair][id].state := FREE;
+  keys[pair][id].slots := 0;
+  undefine keys[pair][id].owner;
+  undefine keys[pair][id].request;
+end;
+
+procedure pop_queue(copy: copy_t);
+begin
+  queue_flits[copy] := queue_flits[copy] - length(queue[copy][0]);
+  for index: queue_index_t do
+    if index < queue_count[copy] - 1 then
+      queue[copy][index] := queue[copy][index + 1];
+    end;
+  end;
+  queue_count[copy] := queue_count[copy] - 1;
+  undefine queue[copy][queue_count[copy]];
+end;
+
+-- resources that the head of a queue needs before it is classified
+function can_classify(copy: copy_t): boolean;
+var head: request_t;
+var key: key_t;
+begin
+  head := queue[copy][0];
+  key := keys[head.pair][head.id];
+  if fence[head.pair] then
+    return has_room(copy);
+  end;
+  switch key.state
+    case FREE:
+      return free_slots >= length(head) | has_room(copy);
+    case WAIT:
+      if key.owner = copy then
+        return has_room(copy);
+      end;
+      return memory_count < MEM_CAP & has_room(0) & has_room(1);
+  else
+    return true;
+  end;
+end;
+
+procedure classify(copy: copy_t);
+var head: request_t;
+var pair: pair_t;
+var id: id_t;
+var owner: copy_t;
+begin
+  head := queue[copy][0];
+  pair := head.pair;
+  id := head.id;
+
+  if fence[pair] then
+    -- fenced: answer at once and keep the balance of the ID
+    send_answer(copy, head, CHECK_ERROR);
+    switch keys[pair][id].state
+      case FREE:
+        keys[pair][id].state := MARK;
+        keys[pair][id].owner := copy;
+        pending[pair][copy] := pending[pair][copy] + 1;
+      case MARK:
+        if keys[pair][id].owner = copy then
+          unbalanced[pair] := true;
+        else
+          pending[pair][other(copy)] := pending[pair][other(copy)] - 1;
+          free_key(pair, id);
+        end;
+      case WAIT:
+        if keys[pair][id].owner = copy then
+          unbalanced[pair] := true;
+        else
+          pending[pair][other(copy)] := pending[pair][other(copy)] - 1;
+          keys[pair][id].state := DRAIN;
+        end;
+      case DRAIN:
+        unbalanced[pair] := true;
+    end;
+
+  else
+    switch keys[pair][id].state
+      case FREE:
+        if free_slots >= length(head) then
+          keys[pair][id].state := WAIT;
+          keys[pair][id].owner := copy;
+          keys[pair][id].request := head;
+          keys[pair][id].slots := length(head);
+          free_slots := free_slots - length(head);
+          pending[pair][copy] := pending[pair][copy] + 1;
+        else
+          -- no slot: consume the packet and fence the pair
+          send_answer(copy, head, CHECK_ERROR);
+          keys[pair][id].state := MARK;
+          keys[pair][id].owner := copy;
+          pending[pair][copy] := pending[pair][copy] + 1;
+          fence[pair] := true;
+        end;
+
+      case WAIT:
+        owner := keys[pair][id].owner;
+        if owner = copy then
+          -- ID reuse: the copy is now two requests ahead on this ID
+          send_answer(copy, head, CHECK_ERROR);
+          unbalanced[pair] := true;
+          fence[pair] := true;
+        elsif keys[pair][id].request = head & !head.bad then
+          add_to_memory(head);
+          pending[pair][owner] := pending[pair][owner] - 1;
+          free_key(pair, id);
+        else
+          if !faulted[pair] then
+            error "mismatch between healthy copies";
+          end;
+          send_answer(copy, head, CHECK_ERROR);
+          send_answer(owner, keys[pair][id].request, CHECK_ERROR);
+          pending[pair][owner] := pending[pair][owner] - 1;
+          free_key(pair, id);
+          fence[pair] := true;
+        end;
+
+      case MARK:
+        error "balance mark in a pair without a fence";
+      case DRAIN:
+        error "drain state in a pair without a fence";
+    end;
+  end;
+
+  pop_queue(copy);
+  update_stall();
+end;
+
+startstate
+begin
+  for pair: pair_t do
+    faulted[pair] := false;
+    fence[pair] := false;
+    unbalanced[pair] := false;
+    for copy: copy_t do
+      pending[pair][copy] := 0;
+      stall[pair][copy] := false;
+      since_stall[pair][copy] := 0;
+      for id: id_t do
+        issued[pair][copy][id] := 0;
+        outstanding[pair][copy][id] := 0;
+      end;
+    end;
+    for id: id_t do
+      keys[pair][id].state := FREE;
+      keys[pair][id].slots := 0;
+      undefine keys[pair][id].owner;
+      undefine keys[pair][id].request;
+    end;
+  end;
+  faults := 1;
+  free_slots := SLOTS;
+  undefine mesh;
+  undefine queue;
+  undefine memory;
+  undefine answers;
+  memory_count := 0;
+  for copy: copy_t do
+    mesh_count[copy] := 0;
+    queue_count[copy] := 0;
+    queue_flits[copy] := 0;
+    answer_count[copy] := 0;
+  end;
+end;
+
+-- tile issues the next request of its program
+ruleset pair: pair_t; copy: copy_t; id: id_t do
+  rule "issue"
+    in_program(pair, id) & issued[pair][copy][id] < ROUNDS
+    & outstanding[pair][copy][id] = 0 & mesh_count[copy] < MESH_CAP
+  ==>
+  var request: request_t;
+  begin
+    request.pair := pair;
+    request.id := id;
+    request.round := (pair = 0) ? issued[pair][copy][id] % 2 : 0;
+    request.write := program_write(pair, id, request.round);
+    request.bad := false;
+    add_to_mesh(copy, request);
+    outstanding[pair][copy][id] := 1;
+    issued[pair][copy][id] := issued[pair][copy][id] + 1;
+  end;
+
+  rule "issue corrupted"
+    pair = 0 & faults > 0 & issued[pair][copy][id] < ROUNDS
+    & outstanding[pair][copy][id] = 0 & mesh_count[copy] < MESH_CAP
+  ==>
+  var request: request_t;
+  begin
+    request.pair := pair;
+    request.id := id;
+    request.round := (pair = 0) ? issued[pair][copy][id] % 2 : 0;
+    request.write := program_write(pair, id, request.round);
+    request.bad := true;
+    add_to_mesh(copy, request);
+    outstanding[pair][copy][id] := 1;
+    issued[pair][copy][id] := issued[pair][copy][id] + 1;
+    faults := 0;
+    faulted[pair] := true;
+  end;
+
+  rule "issue on a waiting ID"
+    pair = 0 & faults > 0 & issued[pair][copy][id] < ROUNDS
+    & outstanding[pair][copy][id] = 1 & mesh_count[copy] < MESH_CAP
+  ==>
+  var request: request_t;
+  begin
+    request.pair := pair;
+    request.id := id;
+    request.round := (pair = 0) ? issued[pair][copy][id] % 2 : 0;
+    request.write := program_write(pair, id, request.round);
+    request.bad := false;
+    add_to_mesh(copy, request);
+    outstanding[pair][copy][id] := 2;
+    issued[pair][copy][id] := issued[pair][copy][id] + 1;
+    faults := 0;
+    faulted[pair] := true;
+  end;
+end;
+
+-- mesh delivers any packet of a copy, within credits and the stall promise
+ruleset copy: copy_t; index: mesh_index_t do
+  rule "deliver"
+    index < mesh_count[copy]
+    & queue_flits[copy] + length(mesh[copy][index]) <= CREDITS
+    & !(stall[mesh[copy][index].pair][copy]
+        & since_stall[mesh[copy][index].pair][copy] >= K)
+  ==>
+  var packet: request_t;
+  begin
+    packet := mesh[copy][index];
+    queue[copy][queue_count[copy]] := packet;
+    queue_count[copy] := queue_count[copy] + 1;
+    queue_flits[copy] := queue_flits[copy] + length(packet);
+    if stall[packet.pair][copy] then
+      since_stall[packet.pair][copy] := since_stall[packet.pair][copy] + 1;
+    end;
+    for position: mesh_index_t do
+      if position >= index & position < mesh_count[copy] - 1 then
+        mesh[copy][position] := mesh[copy][position + 1];
+      end;
+    end;
+    mesh_count[copy] := mesh_count[copy] - 1;
+    undefine mesh[copy][mesh_count[copy]];
+  end;
+end;
+
+ruleset copy: copy_t do
+  rule "classify"
+    queue_count[copy] > 0 & can_classify(copy)
+  ==>
+  begin
+    classify(copy);
+  end;
+end;
+
+-- twin timeout: a waiting entry may time out at any time, because a twin's delay
+-- is unbounded; the fault budget keeps this to one event
+ruleset pair: pair_t; id: id_t do
+  rule "timeout"
+    faults > 0 & !fence[pair] & keys[pair][id].state = WAIT
+    & has_room(keys[pair][id].owner)
+  ==>
+  begin
+    faults := 0;
+    send_answer(keys[pair][id].owner, keys[pair][id].request, CHECK_ERROR);
+    free_slots := free_slots + keys[pair][id].slots;
+    keys[pair][id].slots := 0;
+    keys[pair][id].state := MARK;
+    undefine keys[pair][id].request;
+    fence[pair] := true;
+    update_stall();
+  end;
+
+  rule "drain under fence"
+    fence[pair]
+    & (keys[pair][id].state = WAIT | keys[pair][id].state = DRAIN)
+    & has_room(keys[pair][id].owner)
+  ==>
+  begin
+    send_answer(keys[pair][id].owner, keys[pair][id].request, CHECK_ERROR);
+    if keys[pair][id].state = DRAIN then
+      free_key(pair, id);
+    else
+      free_slots := free_slots + keys[pair][id].slots;
+      keys[pair][id].slots := 0;
+      keys[pair][id].state := MARK;
+      undefine keys[pair][id].request;
+    end;
+    update_stall();
+  end;
+end;
+
+ruleset pair: pair_t do
+  rule "fence clear takes effect"
+    fence[pair] & !unbalanced[pair]
+    & pending[pair][0] = 0 & pending[pair][1] = 0
+    & forall id: id_t do keys[pair][id].state = FREE end
+  ==>
+  begin
+    fence[pair] := false;
+  end;
+
+  -- software resets both tiles of the pair once nothing of it is in flight, and
+  -- they resume together at the later copy's place in the program
+  rule "forced clear"
+    fence[pair]
+    & forall copy: copy_t do forall id: id_t do outstanding[pair][copy][id] = 0 end end
+  ==>
+  begin
+    for id: id_t do
+      free_key(pair, id);
+    end;
+    for copy: copy_t do
+      pending[pair][copy] := 0;
+    end;
+    for id: id_t do
+      if issued[pair][0][id] > issued[pair][1][id] then
+        issued[pair][1][id] := issued[pair][0][id];
+      else
+        issued[pair][0][id] := issued[pair][1][id];
+      end;
+    end;
+    fence[pair] := false;
+    unbalanced[pair] := false;
+    faulted[pair] := false;
+    update_stall();
+  end;
+end;
+
+-- memory completes merged requests in any order and both copies get the answer
+ruleset index: mem_index_t do
+  rule "memory answers"
+    index < memory_count & has_room(0) & has_room(1)
+  ==>
+  begin
+    send_answer(0, memory[index], OKAY);
+    send_answer(1, memory[index], OKAY);
+    for position: mem_index_t do
+      if position >= index & position < memory_count - 1 then
+        memory[position] := memory[position + 1];
+      end;
+    end;
+    memory_count := memory_count - 1;
+    undefine memory[memory_count];
+  end;
+end;
+
+-- every program has run out and every answer is taken
+rule "idle"
+  finished()
+==>
+begin
+end;
+
+-- tile takes an answer; an answer that no request waits for is an error
+ruleset copy: copy_t; index: rsp_index_t do
+  rule "tile receives"
+    index < answer_count[copy]
+  ==>
+  var answer: answer_t;
+  begin
+    answer := answers[copy][index];
+    if outstanding[answer.pair][copy][answer.id] = 0 then
+      error "answer without an outstanding request";
+    end;
+    if outstanding[answer.pair][copy][answer.id] = 1 & !faulted[answer.pair]
+       & answer.round != last_round(answer.pair, copy, answer.id) then
+      error "answer belongs to another use of the ID";
+    end;
+    outstanding[answer.pair][copy][answer.id] := outstanding[answer.pair][copy][answer.id] - 1;
+    for position: rsp_index_t do
+      if position >= index & position < answer_count[copy] - 1 then
+        answers[copy][position] := answers[copy][position + 1];
+      end;
+    end;
+    answer_count[copy] := answer_count[copy] - 1;
+    undefine answers[copy][answer_count[copy]];
+  end;
+end;
+
+function used_slots(): 0..NPAIRS * NIDS * 2;
+var total: 0..NPAIRS * NIDS * 2;
+begin
+  total := 0;
+  for pair: pair_t do
+    for id: id_t do
+      total := total + keys[pair][id].slots;
+    end;
+  end;
+  return total;
+end;
+
+function owned_keys(pair: pair_t; copy: copy_t): 0..NIDS;
+var total: 0..NIDS;
+begin
+  total := 0;
+  for id: id_t do
+    if (keys[pair][id].state = WAIT | keys[pair][id].state = MARK)
+       & keys[pair][id].owner = copy then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+invariant "slots are conserved"
+  free_slots + used_slots() = SLOTS;
+
+invariant "pending counts match the keys"
+  forall pair: pair_t do forall copy: copy_t do
+    pending[pair][copy] = owned_keys(pair, copy)
+  end end;
+
+invariant "balance marks only under a fence"
+  forall pair: pair_t do forall id: id_t do
+    (keys[pair][id].state = MARK | keys[pair][id].state = DRAIN) -> fence[pair]
+  end end;
+
+invariant "a merged request carries no corrupted copy"
+  forall index: mem_index_t do index < memory_count -> !memory[index].bad end;
+
+-- runs are finite, so the deadlock check also shows that every request is answered
+invariant "a requested clear can take effect at the end unless the pair is unbalanced"
+  finished()
+  -> forall pair: pair_t do
+       unbalanced[pair]
+       | (pending[pair][0] = 0 & pending[pair][1] = 0
+          & forall id: id_t do keys[pair][id].state = FREE end)
+     end;

@@ -5,7 +5,7 @@ package adrift_pkg;
   localparam int PAIR_FIELD_W = 6;
   localparam int ID_FIELD_W = 6;
   localparam int ADDR_W = 40;
-  localparam int SCAN_CHAINS = 32;
+  localparam int SCAN_CHAINS = 80;
 
   // link and queue depths
   localparam int REQ_CREDITS = 8;

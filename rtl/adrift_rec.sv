@@ -112,7 +112,7 @@ module adrift_rec
 
   // ---- CTRL instances for adrift_rec (paste into the top; NPAIRS is the top parameter) ----
   // SLOT_THRESHOLD_RESET is the specification's derived default for SLOT_THRESHOLD; the value here is a placeholder.
-  localparam logic [9:0] SLOT_THRESHOLD_RESET = 10'd224;
+  localparam logic [9:0] SLOT_THRESHOLD_RESET = 10'(30 + 6 * NPAIRS);
 
   // clocks, resets and phase (from clock_reset)
   logic                    clk_root_g;
@@ -303,16 +303,21 @@ module adrift_rec
   logic [1:0][1:0]        head_len;
   logic [1:0]             head_key_ok;
   logic [1:0][8:0]        head_loc;
-  logic [1:0][15:0]       head_set_hi;
-  logic [1:0][15:0]       head_set_lo;
   logic [1:0][4:0]        head_tag;
   logic [1:0][FLIT_W-1:0] head_flit;
   logic [1:0][ADDR_W-1:0] head_addr;
+  logic [1:0]             fill_valid;
+  logic [1:0]             fill_buffer;
+  logic [1:0][8:0]        fill_location;
+  logic [1:0]             head_buffer;
+  logic [1:0][1:0][8:0]   buffer_location;
 
   logic [1:0]             p2_write;
   logic [1:0]             p2_read;
   logic [1:0]             p2_read_hdr;
   logic [1:0]             p2_bank;
+  logic [1:0]             p2_write_bank;
+  logic                   write_level;
   logic [1:0][7:0]        p2_addr;
   logic [1:0][7:0]        p2_hdr_addr;
   logic [1:0][FLIT_W-1:0] d2_flit;
@@ -323,6 +328,10 @@ module adrift_rec
   logic [1:0]             write_avail;
   logic                   slots_gone;
   logic [2:0]             free_push;
+  logic                   sweep_read;
+  logic [SLOT_W-1:0]      sweep_read_slot;
+  logic                   sweep_read_go;
+  logic [1:0][ADDR_W-1:0] bank_header_addr;
   logic [2:0][29:0]       free_data;
   logic                   free_room;
 
@@ -388,10 +397,13 @@ module adrift_rec
     .head_len       (head_len[0]),
     .head_key_ok    (head_key_ok[0]),
     .head_loc       (head_loc[0]),
-    .head_set_hi    (head_set_hi[0]),
-    .head_set_lo    (head_set_lo[0]),
     .head_tag       (head_tag[0]),
-    .head_flit      (head_flit[0])
+    .head_flit      (head_flit[0]),
+    .fill_valid      (fill_valid[0]),
+    .fill_buffer     (fill_buffer[0]),
+    .fill_location   (fill_location[0]),
+    .head_buffer     (head_buffer[0]),
+    .buffer_location (buffer_location[0])
   );
 
   mesh_ingress #(
@@ -418,10 +430,13 @@ module adrift_rec
     .head_len       (head_len[1]),
     .head_key_ok    (head_key_ok[1]),
     .head_loc       (head_loc[1]),
-    .head_set_hi    (head_set_hi[1]),
-    .head_set_lo    (head_set_lo[1]),
     .head_tag       (head_tag[1]),
-    .head_flit      (head_flit[1])
+    .head_flit      (head_flit[1]),
+    .fill_valid      (fill_valid[1]),
+    .fill_buffer     (fill_buffer[1]),
+    .fill_location   (fill_location[1]),
+    .head_buffer     (head_buffer[1]),
+    .buffer_location (buffer_location[1])
   );
 
   assign head_addr[0] = head_flit[0][ADDR_LSB +: ADDR_W];
@@ -445,14 +460,18 @@ module adrift_rec
     .head_len       (head_len),
     .head_key_ok    (head_key_ok),
     .head_loc       (head_loc),
-    .head_set_hi    (head_set_hi),
-    .head_set_lo    (head_set_lo),
     .head_tag       (head_tag),
     .head_addr      (head_addr),
+    .fill_valid      (fill_valid),
+    .fill_buffer     (fill_buffer),
+    .fill_location   (fill_location),
+    .head_buffer     (head_buffer),
+    .buffer_location (buffer_location),
     .pop            (core_pop),
     .cfg_timeout    (cfg_timeout),
     .fence_state    (fence_state),
     .write_avail    (write_avail),
+    .write_level    (write_level),
     .slots_gone     (slots_gone),
     .alloc_ok       (alloc_ok),
     .alloc_fail     (alloc_fail),
@@ -462,8 +481,13 @@ module adrift_rec
     .p2_read        (p2_read),
     .p2_read_hdr    (p2_read_hdr),
     .p2_bank        (p2_bank),
+    .p2_write_bank  (p2_write_bank),
     .p2_addr        (p2_addr),
     .p2_hdr_addr    (p2_hdr_addr),
+    .sweep_read       (sweep_read),
+    .sweep_read_slot  (sweep_read_slot),
+    .sweep_read_go    (sweep_read_go),
+    .bank_header_addr (bank_header_addr),
     .free_push      (free_push),
     .free_data      (free_data),
     .p3_valid       (p3_valid),
@@ -508,6 +532,7 @@ module adrift_rec
     .p2_read     (p2_read),
     .p2_read_hdr (p2_read_hdr),
     .p2_bank     (p2_bank),
+    .p2_write_bank (p2_write_bank),
     .p2_addr     (p2_addr),
     .p2_hdr_addr (p2_hdr_addr),
     .alloc_ok    (alloc_ok),
@@ -515,7 +540,12 @@ module adrift_rec
     .alloc_slot  (alloc_slot),
     .bank_rdata  (bank_rdata),
     .write_avail (write_avail),
+    .write_level (write_level),
     .slots_gone  (slots_gone),
+    .sweep_read       (sweep_read),
+    .sweep_read_slot  (sweep_read_slot),
+    .sweep_read_go    (sweep_read_go),
+    .bank_header_addr (bank_header_addr),
     .free_push   (free_push),
     .free_data   (free_data),
     .free_room   (free_room),

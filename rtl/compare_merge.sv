@@ -4,15 +4,9 @@
 // The first mismatch of a packet drops its flits, answers both copies with errors and
 // logs a divergence record one cycle later.
 //
-// Stages of a later read header (root cycles, port register = 0):
-//   0  port register
-//   1  queue head: flags, insert or match, match SRAM read issued
-//   2  entry read, payload SRAM read of the stored header issued
-//   3  compare, release register loaded
-//   4  rel_valid
-// A write's header reaches rel_valid four cycles after its last flit is in the port
-// register, because that flit is compared in cycle 3 and the rest of the packet
-// already waits in its lane queue. Its data flits follow in cycles 5 and 6.
+// A later read header reaches rel_valid in root cycle 4 (port register = 0). A later
+// write's last flit is compared in cycle 3 like a read header, so the write's header
+// is on rel_valid in cycle 4 and its last data flit in cycle 6.
 module compare_merge
   import adrift_pkg::*;
 #(
@@ -89,7 +83,7 @@ module compare_merge
   localparam int PTR_W = $clog2(LANE_DEPTH);
   localparam logic [1:0] KIND_TRAIL = 2'd1;
   localparam logic [1:0] KIND_ERROR = 2'd2;
-  localparam logic [1:0] TWIN_BYPASS = 2'd2;
+  localparam logic [1:0] TWIN_LOCKSTEP = 2'd2;
   localparam logic [1:0] TWIN_MISSING = 2'd3;
   localparam logic [1:0] EVENT_MERGED = 2'd1;
   localparam logic [1:0] EVENT_DIVERGED = 2'd2;
@@ -98,12 +92,9 @@ module compare_merge
 
   // compare stage data
   logic [1:0][FLIT_W-1:0] p3_flit;
-  logic [1:0][FLIT_W-1:0] p3_bypass;
 
   always_ff @(posedge clk) begin
     p3_flit <= d2_flit;
-    p3_bypass[0] <= d2_flit[1];
-    p3_bypass[1] <= d2_flit[0];
   end
 
   // compare
@@ -120,7 +111,7 @@ module compare_merge
       case (p3_twin[c])
         2'd0: twin[c] = bank_rdata[0];
         2'd1: twin[c] = bank_rdata[1];
-        TWIN_BYPASS: twin[c] = p3_bypass[c];
+        TWIN_LOCKSTEP: twin[c] = p3_flit[1-c];
         default: twin[c] = '0;
       endcase
       missing[c] = p3_twin[c] == TWIN_MISSING;
@@ -181,7 +172,6 @@ module compare_merge
   end
 
   // lane queues
-  logic [FLIT_W+1:0]      lane_store [2][LANE_DEPTH];
   logic [1:0][PTR_W:0]    write_ptr;
   logic [1:0][PTR_W:0]    commit_ptr;
   logic [1:0][PTR_W:0]    read_ptr;
@@ -197,13 +187,15 @@ module compare_merge
       lane_count[c] = write_ptr[c] - read_ptr[c];
       committed[c] = commit_ptr[c] != read_ptr[c];
       lane_empty[c] = write_ptr[c] == read_ptr[c];
-      lane_head[c] = lane_store[c][read_ptr[c][PTR_W-1:0]];
+      // Room for the flit leaving its queue and the two in the stages ahead of it,
+      // so an unfinished packet always fits and can reach its tail.
       lane_room[c] = 32'(lane_count[c]) <= LANE_DEPTH - 3;
     end
   end
 
   // release sequencer
   logic [4:0]        credits;
+  logic              credit_left;
   logic              busy;
   logic              source;
   logic              turn;
@@ -213,6 +205,9 @@ module compare_merge
   logic              send;
   logic [FLIT_W+1:0] chosen;
 
+  // The flit on rel_valid is taken off the credits one cycle after it was chosen.
+  assign credit_left = credits > 5'(rel_valid);
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       speculative[c] = live[c] && p3_tail[c] && !committed[c];
@@ -220,14 +215,14 @@ module compare_merge
     direct = 1'b0;
     if (busy) begin
       pick = source;
-      send = credits != 5'd0 && committed[source];
+      send = credit_left && committed[source];
     end else if (committed[0] || committed[1]) begin
       pick = committed[0] && committed[1] ? turn : committed[1];
-      send = credits != 5'd0;
+      send = credit_left;
     end else begin
       pick = !speculative[0] && speculative[1];
       direct = lane_empty[pick];
-      send = credits != 5'd0 && commit[pick];
+      send = credit_left && commit[pick];
     end
     chosen = direct ? {1'b1, 1'b1, p3_flit[pick]} : lane_head[pick];
     for (int c = 0; c < 2; c++) begin
@@ -244,7 +239,7 @@ module compare_merge
       turn <= 1'b0;
       rel_valid <= 1'b0;
     end else begin
-      credits <= credits - 5'(send) + 5'(rel_credit);
+      credits <= credits - 5'(rel_valid) + 5'(rel_credit);
       rel_valid <= send;
       if (send) begin
         busy <= !chosen[FLIT_W];
@@ -255,8 +250,16 @@ module compare_merge
   end
 
   always_ff @(posedge clk) begin
-    rel_tail <= chosen[FLIT_W];
-    rel_head <= chosen[FLIT_W+1];
+    if (!rst_n) begin
+      rel_tail <= 1'b0;
+      rel_head <= 1'b0;
+    end else begin
+      rel_tail <= send && chosen[FLIT_W];
+      rel_head <= send && chosen[FLIT_W+1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     rel_flit <= chosen[FLIT_W-1:0];
   end
 
@@ -280,12 +283,16 @@ module compare_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
+  for (genvar c = 0; c < 2; c++) begin : g_lane
+    logic [FLIT_W+1:0] lane_store [LANE_DEPTH];
+
+    always_ff @(posedge clk) begin
       if (lane_write[c]) begin
-        lane_store[c][write_ptr[c][PTR_W-1:0]] <= {p3_first[c], p3_tail[c], p3_flit[c]};
+        lane_store[write_ptr[c][PTR_W-1:0]] <= {p3_first[c], p3_tail[c], p3_flit[c]};
       end
     end
+
+    assign lane_head[c] = lane_store[read_ptr[c][PTR_W-1:0]];
   end
 
   // event stage

@@ -27,10 +27,13 @@ module match_table
   input  logic [1:0][1:0]        head_len,
   input  logic [1:0]             head_key_ok,
   input  logic [1:0][8:0]        head_loc,
-  input  logic [1:0][15:0]       head_set_hi,
-  input  logic [1:0][15:0]       head_set_lo,
   input  logic [1:0][4:0]        head_tag,
   input  logic [1:0][ADDR_W-1:0] head_addr,
+  input  logic [1:0]             fill_valid,
+  input  logic [1:0]             fill_buffer,
+  input  logic [1:0][8:0]        fill_location,
+  input  logic [1:0]             head_buffer,
+  input  logic [1:0][1:0][8:0]   buffer_location,
   output logic [1:0]             pop,
 
   // configuration and fences
@@ -39,6 +42,7 @@ module match_table
 
   // payload buffer
   input  logic [1:0]             write_avail,
+  input  logic                   write_level,
   input  logic                   slots_gone,
   input  logic [1:0]             alloc_ok,
   input  logic [1:0]             alloc_fail,
@@ -48,8 +52,13 @@ module match_table
   output logic [1:0]             p2_read,
   output logic [1:0]             p2_read_hdr,
   output logic [1:0]             p2_bank,
+  output logic [1:0]             p2_write_bank,
   output logic [1:0][7:0]        p2_addr,
   output logic [1:0][7:0]        p2_hdr_addr,
+  output logic                   sweep_read,
+  output logic [SLOT_W-1:0]      sweep_read_slot,
+  input  logic                   sweep_read_go,
+  input  logic [1:0][ADDR_W-1:0] bank_header_addr,
   output logic [2:0]             free_push,
   output logic [2:0][29:0]       free_data,
 
@@ -113,9 +122,9 @@ module match_table
   localparam logic [2:0] PLAN_NONE = 3'd0;
   localparam logic [2:0] PLAN_READ = 3'd1;
   localparam logic [2:0] PLAN_HEADER = 3'd2;
-  localparam logic [2:0] PLAN_BYPASS = 3'd3;
+  localparam logic [2:0] PLAN_LOCKSTEP = 3'd3;
   localparam logic [2:0] PLAN_MISSING = 3'd4;
-  localparam logic [1:0] TWIN_BYPASS = 2'd2;
+  localparam logic [1:0] TWIN_LOCKSTEP = 2'd2;
   localparam logic [1:0] TWIN_MISSING = 2'd3;
 
   // entry fields
@@ -127,28 +136,18 @@ module match_table
   localparam int E_SLOT = 16;
   localparam int E_STAMP = 43;
 
-  // sweep states
-  localparam logic [1:0] SWEEP_IDLE = 2'd0;
-  localparam logic [1:0] SWEEP_READ = 2'd1;
-  localparam logic [1:0] SWEEP_DECIDE = 2'd2;
+  // flag arrays
+  localparam logic [1:0] FLAG_VALID = 2'd0;
+  localparam logic [1:0] FLAG_OWNER = 2'd1;
+  localparam logic [1:0] FLAG_BANK = 2'd2;
 
-  function automatic logic flag_at(
-    input logic [1:0][255:0] flags,
-    input logic              way,
-    input logic [15:0]       hi,
-    input logic [15:0]       lo
-  );
-    logic [1:0] found;
-    found = '0;
-    for (int w = 0; w < 2; w++) begin
-      for (int h = 0; h < 16; h++) begin
-        for (int l = 0; l < 16; l++) begin
-          found[w] = found[w] | (hi[h] & lo[l] & flags[w][h*16 + l]);
-        end
-      end
-    end
-    return way ? found[1] : found[0];
-  endfunction
+  // sweep states
+  localparam logic [2:0] SWEEP_IDLE = 3'd0;
+  localparam logic [2:0] SWEEP_READ = 3'd1;
+  localparam logic [2:0] SWEEP_DECIDE = 3'd2;
+  localparam logic [2:0] SWEEP_CLOSE = 3'd3;
+  localparam logic [2:0] SWEEP_ADDR = 3'd4;
+  localparam logic [2:0] SWEEP_ADDR_WAIT = 3'd5;
 
   function automatic logic pair_fenced(
     input logic [NPAIRS-1:0] fences,
@@ -160,6 +159,14 @@ module match_table
       fenced = fenced | (fences[p] && 32'(pair) == p);
     end
     return fenced;
+  endfunction
+
+  function automatic logic [NPAIRS-1:0] pair_bit(input logic [5:0] pair);
+    logic [NPAIRS-1:0] bits;
+    for (int p = 0; p < NPAIRS; p++) begin
+      bits[p] = 32'(pair) == p;
+    end
+    return bits;
   endfunction
 
   function automatic logic [2:0] present_by_len(input logic [1:0] len);
@@ -185,8 +192,27 @@ module match_table
   // location flags
   logic [1:0][255:0] valid_flag;
   logic [1:0][255:0] owner_flag;
-  logic [1:0][255:0] stored_flag;
   logic [1:0][255:0] bank_flag;
+
+  // flag changes of the last cycle
+  logic [1:0]       update_first;
+  logic [1:0][8:0]  update_first_loc;
+  logic [1:0]       update_trail;
+  logic [1:0][8:0]  update_trail_loc;
+  logic             update_close;
+  logic [8:0]       update_close_loc;
+  logic [1:0]       update_ew;
+  logic [1:0][7:0]  update_ew_set;
+  logic [1:0]       update_ew_bank;
+
+  function automatic logic [1:0] pending_set(input logic [8:0] loc);
+    return {update_first[1] && update_first_loc[1] == loc, update_first[0] && update_first_loc[0] == loc};
+  endfunction
+
+  function automatic logic pending_clear(input logic [8:0] loc);
+    return (update_trail[0] && update_trail_loc[0] == loc) || (update_trail[1] && update_trail_loc[1] == loc)
+        || (update_close && update_close_loc == loc);
+  endfunction
 
   // open entries, one per link
   logic [1:0]                  oe_active;
@@ -203,12 +229,15 @@ module match_table
   logic [1:0][15:0]            oe_stamp;
   logic [1:0][2:0][SLOT_W-1:0] oe_slot;
   logic [1:0][2:0]             oe_present;
+  logic [1:0]                  malformed_seen;
 
-  // entries waiting for their match SRAM write, two per link
-  logic [1:0][1:0]             ew_valid;
-  logic [1:0][1:0]             ew_cancel;
-  logic [1:0][1:0][8:0]        ew_loc;
-  logic [1:0][1:0][63:0]       ew_entry;
+  // entries waiting for their match SRAM write, three per link
+  localparam int EW_DEPTH = 3;
+
+  logic [1:0][EW_DEPTH-1:0]       ew_valid;
+  logic [1:0][EW_DEPTH-1:0]       ew_cancel;
+  logic [1:0][EW_DEPTH-1:0][8:0]  ew_loc;
+  logic [1:0][EW_DEPTH-1:0][63:0] ew_entry;
 
   // aborted open entries waiting for the close port
   logic [1:0]                  cl_valid;
@@ -254,6 +283,7 @@ module match_table
   logic [1:0]        p2_store;
   logic [1:0]        p2_complete;
   logic [1:0]        p2_bank_q;
+  logic [1:0]        p2_wbank_q;
   logic [1:0][7:0]   p2_addr_q;
   logic [1:0]        p2_way;
   logic [1:0][1:0]   p2_seq;
@@ -263,12 +293,18 @@ module match_table
   logic [1:0]        p2_pair_ok;
   logic [1:0][1:0]   p3_seq;
 
-  // close information of the packet in the event stage
-  logic [1:0][1:0]             p4c_seq;
-  logic [1:0]                  p4c_linked;
-  logic [1:0]                  p4c_fault;
-  logic [1:0][2:0][SLOT_W-1:0] p4c_slot;
-  logic [1:0][2:0]             p4c_present;
+  logic [1:0][1:0]   p4_seq;
+
+  // trailing packet at the queue head, a copy of its entry below
+  logic [1:0]                  cur_active;
+  logic [1:0]                  cur_linked;
+  logic [1:0][1:0]             cur_popped;
+  logic [1:0]                  cur_fail;
+  logic [1:0][2:0]             cur_fail_kind;
+  logic [1:0][2:0][SLOT_W-1:0] cur_slot;
+  logic [1:0][2:0]             cur_present;
+  logic [1:0][2:0]             cur_gone;
+  logic [1:0]                  next_free;
 
   // match SRAMs
   logic [1:0]       way_ce;
@@ -309,6 +345,7 @@ module match_table
       p2_read[c] = p2_valid[c] && p2_kind[c] == KIND_TRAIL && p2_plan[c] == PLAN_READ;
       p2_read_hdr[c] = p2_entry_here[c];
       p2_bank[c] = p2_bank_q[c];
+      p2_write_bank[c] = p2_wbank_q[c];
       p2_addr[c] = p2_addr_q[c];
       p2_hdr_addr[c] = p2_entry[c][E_SLOT +: 8];
       p2_abort[c] = p2_write[c] && alloc_fail[c];
@@ -316,13 +353,92 @@ module match_table
     end
   end
 
+  // Flags of both head buffers of each link are looked up when a buffer is filled and
+  // kept current with the registered flag changes, so the queue head finds them in a
+  // register.
+  logic [1:0][1:0] buffer_flag_valid;
+  logic [1:0][1:0] buffer_flag_owner;
+  logic [1:0][1:0] buffer_flag_bank;
+  logic [1:0][1:0] ahead_valid;
+  logic [1:0][1:0] ahead_owner;
+  logic [1:0][1:0] ahead_bank;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int b = 0; b < 2; b++) begin
+        logic [8:0] loc;
+        loc = buffer_location[c][b];
+        ahead_valid[c][b] = buffer_flag_valid[c][b];
+        ahead_owner[c][b] = buffer_flag_owner[c][b];
+        ahead_bank[c][b] = buffer_flag_bank[c][b];
+        if (pending_set(loc) != 2'b00) begin
+          ahead_valid[c][b] = 1'b1;
+          ahead_owner[c][b] = pending_set(loc) == 2'b10;
+        end
+        if (pending_clear(loc)) begin
+          ahead_valid[c][b] = 1'b0;
+        end
+        for (int w = 0; w < 2; w++) begin
+          if (update_ew[w] && loc == {1'(w), update_ew_set[w]}) begin
+            ahead_bank[c][b] = update_ew_bank[w];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (fill_valid[c] && fill_buffer[c] == 1'(b)) begin
+          buffer_flag_valid[c][b] <= fill_flag(valid_flag, fill_location[c], FLAG_VALID);
+          buffer_flag_owner[c][b] <= fill_flag(owner_flag, fill_location[c], FLAG_OWNER);
+          buffer_flag_bank[c][b] <= fill_flag(bank_flag, fill_location[c], FLAG_BANK);
+        end else begin
+          buffer_flag_valid[c][b] <= ahead_valid[c][b];
+          buffer_flag_owner[c][b] <= ahead_owner[c][b];
+          buffer_flag_bank[c][b] <= ahead_bank[c][b];
+        end
+      end
+    end
+  end
+
+  // A fill reads the flag arrays, then the changes that are written at the same edge.
+  function automatic logic fill_flag(
+    input logic [1:0][255:0] flags,
+    input logic [8:0]        loc,
+    input logic [1:0]        kind
+  );
+    logic value;
+    value = flags[loc[8]][loc[7:0]];
+    if (kind == FLAG_BANK) begin
+      for (int w = 0; w < 2; w++) begin
+        if (update_ew[w] && loc == {1'(w), update_ew_set[w]}) begin
+          value = update_ew_bank[w];
+        end
+      end
+    end else if (kind == FLAG_OWNER) begin
+      if (pending_set(loc) != 2'b00) begin
+        value = pending_set(loc) == 2'b10;
+      end
+    end else begin
+      if (pending_set(loc) != 2'b00) begin
+        value = 1'b1;
+      end
+      if (pending_clear(loc)) begin
+        value = 1'b0;
+      end
+    end
+    return value;
+  endfunction
+
   // header decisions
   logic [1:0]      hdr;
   logic [1:0]      pair_ok;
   logic [1:0]      fenced;
   logic [1:0]      closing_hit;
   logic [1:0]      open_hit;
-  logic [1:0][1:0] wait_hit;
+  logic [1:0][EW_DEPTH-1:0] wait_hit;
   logic [1:0]      flag_valid;
   logic [1:0]      flag_owner;
   logic [1:0]      flag_bank;
@@ -337,12 +453,12 @@ module match_table
       fenced[c] = head_key_ok[c] && pair_fenced(fence_state, head_pair[c]);
       closing_hit[c] = (cl_valid[0] && cl_loc[0] == head_loc[c]) || (cl_valid[1] && cl_loc[1] == head_loc[c]);
       open_hit[c] = oe_active[1-c] && !oe_linked[1-c] && oe_loc[1-c] == head_loc[c];
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < EW_DEPTH; k++) begin
         wait_hit[c][k] = ew_valid[1-c][k] && !ew_cancel[1-c][k] && ew_loc[1-c][k] == head_loc[c];
       end
-      flag_valid[c] = flag_at(valid_flag, head_loc[c][8], head_set_hi[c], head_set_lo[c]);
-      flag_owner[c] = flag_at(owner_flag, head_loc[c][8], head_set_hi[c], head_set_lo[c]);
-      flag_bank[c] = flag_at(bank_flag, head_loc[c][8], head_set_hi[c], head_set_lo[c]);
+      flag_valid[c] = ahead_valid[c][head_buffer[c]];
+      flag_owner[c] = ahead_owner[c][head_buffer[c]];
+      flag_bank[c] = ahead_bank[c][head_buffer[c]];
     end
     for (int c = 0; c < 2; c++) begin
       hdr_err[c] = '0;
@@ -357,7 +473,7 @@ module match_table
         hdr_err[c] = DIV_ID_REUSE;
       end else if (flag_valid[c]) begin
         hdr_class[c] = HDR_TRAIL;
-        hdr_src[c] = open_hit[c] ? SRC_OPEN : wait_hit[c] != 2'b00 ? SRC_WAITING : SRC_STORED;
+        hdr_src[c] = open_hit[c] ? SRC_OPEN : wait_hit[c] != '0 ? SRC_WAITING : SRC_STORED;
       end else if (c == 1 && hdr[0] && head_loc[0] == head_loc[1] && hdr_class[0] == HDR_FIRST) begin
         hdr_class[c] = HDR_TRAIL;
         hdr_src[c] = SRC_SAME;
@@ -374,7 +490,7 @@ module match_table
   logic [1:0]             twin_present;
   logic [1:0]             twin_gone;
   logic [1:0][SLOT_W-1:0] twin_slot;
-  logic [1:0]             twin_popping;
+  logic [1:0]             twin_lockstep;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -382,24 +498,25 @@ module match_table
       logic [1:0] i;
       logic [2:0] entry_present;
       k = seq[c];
-      i = head_index[c];
+      // index 3 only marks flits past the longest packet, which never read a twin
+      i = head_index[c] == 2'd3 ? 2'd2 : head_index[c];
       tc_next_index[c] = k + 2'd1;
       oe_for_tc[c] = oe_active[1-c] && oe_linked[1-c] && oe_link_seq[1-c] == k;
-      twin_at_p2[c] = tc_linked[c][k] && oe_for_tc[c] && p2_valid[1-c] && p2_store[1-c] && p2_index[1-c] == i;
+      twin_at_p2[c] = cur_linked[c] && oe_for_tc[c] && p2_valid[1-c] && p2_store[1-c] && p2_index[1-c] == i;
       entry_present = present_by_len(p2_entry[c][E_LEN +: 2]);
-      twin_present[c] = tc_present[c][k][i]
+      twin_present[c] = cur_present[c][i]
                      || (twin_at_p2[c] && p2_write[1-c] && alloc_ok[1-c])
                      || (p2_entry_here[c] && p2_seq[c] == k && entry_present[i]);
-      twin_gone[c] = tc_gone[c][k][i] || (twin_at_p2[c] && !(p2_write[1-c] && alloc_ok[1-c]));
+      twin_gone[c] = cur_gone[c][i] || (twin_at_p2[c] && !(p2_write[1-c] && alloc_ok[1-c]));
       if (twin_at_p2[c]) begin
         twin_slot[c] = alloc_slot[1-c];
       end else if (p2_entry_here[c] && p2_seq[c] == k) begin
         twin_slot[c] = p2_entry[c][E_SLOT + 9*i +: 9];
       end else begin
-        twin_slot[c] = tc_slot[c][k][i];
+        twin_slot[c] = cur_slot[c][i];
       end
-      twin_popping[c] = oe_for_tc[c] && cls[1-c] == CLS_FIRST && head_valid[1-c] && !head_first[1-c]
-                     && !head_excess[1-c] && !head_malformed[1-c] && head_index[1-c] == i;
+      twin_lockstep[c] = oe_for_tc[c] && cls[1-c] == CLS_FIRST && head_valid[1-c] && !head_first[1-c]
+                      && !head_excess[1-c] && !head_malformed[1-c] && head_index[1-c] == i;
     end
   end
 
@@ -416,9 +533,37 @@ module match_table
       open_hdr_present[c] = oe_present[1-c][0] || (at_p2 && alloc_ok[1-c]);
       open_hdr_gone[c] = at_p2 && !alloc_ok[1-c];
       open_hdr_slot[c] = oe_present[1-c][0] ? oe_slot[1-c][0] : alloc_slot[1-c];
-      wait_entry[c] = wait_hit[c][0] ? ew_entry[1-c][0] : ew_entry[1-c][1];
+      wait_entry[c] = '0;
+      for (int k = 0; k < EW_DEPTH; k++) begin
+        wait_entry[c] = wait_entry[c] | (wait_hit[c][k] ? ew_entry[1-c][k] : 64'd0);
+      end
     end
   end
+
+  // sweep state
+  localparam int IDS = ids_of(NPAIRS);
+  localparam int ID_W = $clog2(IDS);
+
+  logic [2:0]      sweep_state;
+  logic            sweep_draining;
+  logic [NPAIRS-1:0] fence_seen;
+  logic [NPAIRS-1:0] drain_pending;
+  logic              drain_done;
+  logic [NPAIRS-1:0] drain_left;
+  logic [5:0]        drain_finished;
+  logic [5:0]      drain_pair;
+  logic [ID_W-1:0] drain_id;
+  logic [8:0]      drain_loc;
+  logic            drain_stored;
+  logic            sweep_addr_done;
+  logic [ADDR_W-1:0] sweep_addr;
+  logic            sweep_way;
+  logic [1:0][7:0] sweep_ptr;
+  logic [8:0]      sweep_loc;
+  logic [63:0]     sweep_entry;
+  logic            sweep_live;
+  logic            sweep_candidate;
+  logic            sweep_need;
 
   // flit plans and resource needs
   logic [1:0]             ready;
@@ -426,7 +571,7 @@ module match_table
   logic [1:0]             need_read;
   logic [1:0]             need_write;
   logic [1:0]             read_bank;
-  logic [1:0]             bypass_wait;
+  logic [1:0]             lockstep;
   logic [1:0]             first_flit;
   logic [1:0][1:0]        plan_kind;
   logic [1:0][2:0]        plan;
@@ -436,31 +581,34 @@ module match_table
   logic [1:0]             plan_complete;
   logic [1:0][1:0]        ew_count;
   logic [1:0]             ew_room;
-  logic [1:0]             way_blocked_hdr;
   logic                   flow_ok;
 
   assign flow_ok = event_room && free_room;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      logic [1:0] k;
-      k = seq[c];
-      ew_count[c] = 2'(ew_valid[c][0]) + 2'(ew_valid[c][1]);
-      ew_room[c] = 32'(ew_count[c]) + 32'(p2_valid[c] && p2_complete[c]) < 2;
+      ew_count[c] = '0;
+      for (int k = 0; k < EW_DEPTH; k++) begin
+        ew_count[c] = ew_count[c] + 2'(ew_valid[c][k]);
+      end
+      ew_room[c] = 32'(ew_count[c]) + 32'(p2_valid[c] && p2_complete[c]) < EW_DEPTH;
       ready[c] = 1'b0;
       need_way[c] = 1'b0;
       need_read[c] = 1'b0;
       need_write[c] = 1'b0;
       read_bank[c] = 1'b0;
-      bypass_wait[c] = 1'b0;
-      first_flit[c] = 1'b0;
       plan_kind[c] = KIND_DROP;
       plan[c] = PLAN_NONE;
       plan_slot[c] = '0;
       plan_fail[c] = '0;
       plan_store[c] = 1'b0;
       plan_complete[c] = 1'b0;
+      lockstep[c] = 1'b0;
+      first_flit[c] = 1'b0;
       if (!head_valid[c]) begin
+        ready[c] = 1'b0;
+      end else if (head_first[c] && sweep_need && head_loc[c] == sweep_loc) begin
+        // a header waits while the sweep closes its location
         ready[c] = 1'b0;
       end else if (head_first[c]) begin
         case (hdr_class[c])
@@ -474,19 +622,18 @@ module match_table
             plan_complete[c] = head_tail[c];
             need_write[c] = !slots_gone;
             first_flit[c] = 1'b1;
-            ready[c] = flow_ok && (!oe_active[c] || oe_tail_popped[c]) && !cl_valid[c] && !p2_abort[c]
+            ready[c] = flow_ok && (!oe_active[c] || oe_tail_popped[c]) && !cl_valid[c] && !p2_abort[c] && !malformed_seen[c]
                     && (!head_tail[c] || ew_room[c]) && (write_avail != 2'b00 || slots_gone);
           end
           default: begin
             plan_kind[c] = KIND_TRAIL;
-            ready[c] = flow_ok && lane_room[c] && !tc_active[c][tc_next_index[c]];
+            ready[c] = flow_ok && lane_room[c] && next_free[c];
             case (hdr_src[c])
               SRC_STORED: begin
                 plan[c] = PLAN_HEADER;
                 need_way[c] = 1'b1;
                 need_read[c] = 1'b1;
                 read_bank[c] = flag_bank[c];
-                ready[c] = ready[c] && !way_blocked_hdr[head_loc[c][8]];
               end
               SRC_WAITING: begin
                 plan[c] = PLAN_READ;
@@ -506,8 +653,8 @@ module match_table
                 end
               end
               default: begin
-                plan[c] = PLAN_BYPASS;
-                bypass_wait[c] = 1'b1;
+                plan[c] = PLAN_LOCKSTEP;
+                lockstep[c] = 1'b1;
               end
             endcase
           end
@@ -516,7 +663,7 @@ module match_table
         ready[c] = 1'b1;
       end else if (cls[c] == CLS_FIRST) begin
         plan_kind[c] = KIND_FIRST;
-        ready[c] = flow_ok && !cl_valid[c] && !p2_abort[c];
+        ready[c] = flow_ok && !cl_valid[c] && !p2_abort[c] && !malformed_seen[c];
         if (head_malformed[c]) begin
           plan_kind[c] = KIND_DROP;
         end else begin
@@ -529,13 +676,13 @@ module match_table
       end else begin
         plan_kind[c] = KIND_TRAIL;
         ready[c] = flow_ok && lane_room[c];
-        if (!tc_active[c][k]) begin
+        if (!cur_active[c]) begin
           plan_kind[c] = KIND_DROP;
           ready[c] = 1'b1;
         end else if (head_malformed[c]) begin
           plan[c] = PLAN_MISSING;
           plan_fail[c] = DIV_MALFORMED;
-        end else if (!tc_linked[c][k] || tc_popped[c][k] > head_index[c]) begin
+        end else if (!cur_linked[c] || cur_popped[c] > head_index[c]) begin
           if (twin_present[c]) begin
             plan[c] = PLAN_READ;
             plan_slot[c] = twin_slot[c];
@@ -543,14 +690,14 @@ module match_table
             read_bank[c] = twin_slot[c][8];
           end else begin
             plan[c] = PLAN_MISSING;
-            plan_fail[c] = twin_gone[c] ? DIV_NO_SLOT : tc_fail[c][k] ? tc_fail_kind[c][k] : DIV_HEADER;
+            plan_fail[c] = twin_gone[c] ? DIV_NO_SLOT : cur_fail[c] ? cur_fail_kind[c] : DIV_HEADER;
           end
-        end else if (twin_popping[c]) begin
-          plan[c] = PLAN_BYPASS;
-          bypass_wait[c] = 1'b1;
-        end else if (tc_fail[c][k]) begin
+        end else if (twin_lockstep[c]) begin
+          plan[c] = PLAN_LOCKSTEP;
+          lockstep[c] = 1'b1;
+        end else if (cur_fail[c]) begin
           plan[c] = PLAN_MISSING;
-          plan_fail[c] = tc_fail_kind[c][k];
+          plan_fail[c] = cur_fail_kind[c];
         end else begin
           ready[c] = 1'b0;
         end
@@ -562,7 +709,6 @@ module match_table
   logic       link0_older;
   logic [1:0] lose;
   logic [1:0] grant;
-  logic [1:0] first_pop;
   logic [1:0] read_lost;
 
   assign link0_older = 5'(head_tag[1] - head_tag[0]) < 5'd16;
@@ -595,10 +741,29 @@ module match_table
     end
     for (int c = 0; c < 2; c++) begin
       grant[c] = ready[c] && !lose[c];
-      first_pop[c] = grant[c] && first_flit[c];
     end
-    pop[0] = grant[0] && (!bypass_wait[0] || first_pop[1]);
-    pop[1] = grant[1] && (!bypass_wait[1] || first_pop[0]);
+    // A trailing flit in lockstep leaves with its twin, which is written in the payload
+    // stage while the trailing flit passes it and is compared from there.
+    pop[0] = grant[0] && (!lockstep[0] || (grant[1] && first_flit[1]));
+    pop[1] = grant[1] && (!lockstep[1] || (grant[0] && first_flit[0]));
+  end
+
+  // Each write's bank is chosen with the grant: the bank that the other link's read
+  // leaves, else the bank with more free slots.
+  logic       write_pick;
+  logic [1:0] write_bank;
+
+  always_comb begin
+    write_pick = write_avail[write_level] ? write_level : !write_level;
+    for (int c = 0; c < 2; c++) begin
+      if (grant[1-c] && need_read[1-c]) begin
+        write_bank[c] = !read_bank[1-c];
+      end else if (grant[1-c] && need_write[1-c]) begin
+        write_bank[c] = c == 0 ? write_pick : !write_pick;
+      end else begin
+        write_bank[c] = write_pick;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -615,39 +780,86 @@ module match_table
     end
   end
 
-  // sweep state
-  logic [1:0]      sweep_state;
-  logic            sweep_way;
-  logic [1:0][7:0] sweep_ptr;
-  logic [8:0]      sweep_loc;
-  logic [63:0]     sweep_entry;
-  logic            sweep_live;
-  logic [4:0]      sweep_wait;
-  logic            sweep_candidate;
 
-  assign sweep_candidate = sweep_state == SWEEP_IDLE
-                        && valid_flag[sweep_way][sweep_ptr[sweep_way]]
-                        && stored_flag[sweep_way][sweep_ptr[sweep_way]];
+  // Both ways are scanned at once. A valid location is stored in its way unless its
+  // entry is still open, waiting for its write or closing.
+  logic [1:0][8:0] sweep_at;
+  logic [1:0]      sweep_stored;
+  logic            sweep_pick;
 
-  // match SRAM ports: waiting writes first, then a starved sweep, then headers, then the sweep
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      logic elsewhere;
+      sweep_at[w] = {1'(w), sweep_ptr[w]};
+      elsewhere = 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        elsewhere = elsewhere || (oe_active[c] && oe_loc[c] == sweep_at[w]) || (cl_valid[c] && cl_loc[c] == sweep_at[w]);
+        for (int k = 0; k < EW_DEPTH; k++) begin
+          elsewhere = elsewhere || (ew_valid[c][k] && ew_loc[c][k] == sweep_at[w]);
+        end
+      end
+      sweep_stored[w] = sweep_state == SWEEP_IDLE && !elsewhere && !pending_clear(sweep_at[w])
+                     && (valid_flag[w][sweep_ptr[w]] || pending_set(sweep_at[w]) != 2'b00);
+    end
+    sweep_pick = sweep_stored[sweep_way] ? sweep_way : !sweep_way;
+  end
+
+  assign drain_left = drain_pending & ~(drain_done ? pair_bit(drain_finished) : '0);
+  assign sweep_candidate = drain_left != '0 ? drain_stored : sweep_stored != 2'b00;
+
+  // A newly fenced pair is drained first: its IDs are walked through their locations
+  // instead of waiting for the sweep to come round.
+  always_comb begin
+    logic [8:0] key;
+    logic       elsewhere;
+    drain_pair = '0;
+    for (int p = NPAIRS - 1; p >= 0; p--) begin
+      if (drain_left[p]) begin
+        drain_pair = 6'(p);
+      end
+    end
+    key = 9'((32'(drain_pair) << ID_W) | 32'(drain_id));
+    drain_loc = {key[0] ^ key[ID_W], key[8:1]};
+    elsewhere = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      elsewhere = elsewhere || (oe_active[c] && oe_loc[c] == drain_loc) || (cl_valid[c] && cl_loc[c] == drain_loc);
+      for (int k = 0; k < EW_DEPTH; k++) begin
+        elsewhere = elsewhere || (ew_valid[c][k] && ew_loc[c][k] == drain_loc);
+      end
+    end
+    drain_stored = sweep_state == SWEEP_IDLE && !elsewhere && !pending_clear(drain_loc)
+                && (valid_flag[drain_loc[8]][drain_loc[7:0]] || pending_set(drain_loc) != 2'b00);
+  end
+
+  // Match SRAM ports: a header read first, then an entry write, then the sweep. The
+  // read goes out for a ready header that needs it, the older of two in one way,
+  // whether or not the header leaves the queue in this cycle.
   logic [1:0]      ew_go;
   logic [1:0]      ew_drop;
   logic [1:0]      way_ew;
   logic [1:0][7:0] way_ew_set;
   logic [1:0]      way_ew_link;
-  logic [1:0]      sweep_forced;
   logic [1:0]      way_hdr;
   logic [1:0][7:0] way_hdr_set;
   logic [1:0]      sweep_issue;
 
   always_comb begin
+    way_hdr = '0;
+    way_hdr_set = '0;
+    for (int c = 0; c < 2; c++) begin
+      if (ready[c] && need_way[c] && !(ready[1-c] && need_way[1-c] && head_loc[1-c][8] == head_loc[c][8]
+                                       && (c == 0 ? !link0_older : link0_older))) begin
+        way_hdr[head_loc[c][8]] = 1'b1;
+        way_hdr_set[head_loc[c][8]] = head_loc[c][7:0];
+      end
+    end
     way_ew = '0;
     way_ew_set = '0;
     way_ew_link = '0;
     for (int c = 0; c < 2; c++) begin
       ew_drop[c] = ew_valid[c][0] && ew_cancel[c][0];
       ew_go[c] = 1'b0;
-      if (ew_valid[c][0] && !ew_cancel[c][0] && !way_ew[ew_loc[c][0][8]]) begin
+      if (ew_valid[c][0] && !ew_cancel[c][0] && !way_ew[ew_loc[c][0][8]] && !way_hdr[ew_loc[c][0][8]]) begin
         ew_go[c] = 1'b1;
         way_ew[ew_loc[c][0][8]] = 1'b1;
         way_ew_set[ew_loc[c][0][8]] = ew_loc[c][0][7:0];
@@ -655,25 +867,11 @@ module match_table
       end
     end
     for (int w = 0; w < 2; w++) begin
-      sweep_forced[w] = sweep_candidate && sweep_way == 1'(w) && sweep_wait == 5'd31 && !way_ew[w];
-      way_blocked_hdr[w] = way_ew[w] || sweep_forced[w];
-    end
-  end
-
-  always_comb begin
-    way_hdr = '0;
-    way_hdr_set = '0;
-    for (int c = 0; c < 2; c++) begin
-      if (pop[c] && need_way[c]) begin
-        way_hdr[head_loc[c][8]] = 1'b1;
-        way_hdr_set[head_loc[c][8]] = head_loc[c][7:0];
-      end
-    end
-    for (int w = 0; w < 2; w++) begin
-      sweep_issue[w] = sweep_candidate && sweep_way == 1'(w) && !way_ew[w] && !way_hdr[w];
+      sweep_issue[w] = sweep_candidate && (drain_left != '0 ? drain_loc[8] : sweep_pick) == 1'(w)
+                    && !way_ew[w] && !way_hdr[w];
       way_ce[w] = way_ew[w] || way_hdr[w] || sweep_issue[w];
-      way_we[w] = way_ew[w];
-      way_addr[w] = way_ew[w] ? way_ew_set[w] : way_hdr[w] ? way_hdr_set[w] : sweep_ptr[w];
+      way_we[w] = way_ew[w] && !way_hdr[w];
+      way_addr[w] = way_hdr[w] ? way_hdr_set[w] : way_ew[w] ? way_ew_set[w] : sweep_ptr[w];
       way_wdata[w] = ew_entry[way_ew_link[w]][0];
     end
   end
@@ -682,7 +880,6 @@ module match_table
   logic                   close_room;
   logic [1:0]             cl_take;
   logic                   sweep_take;
-  logic                   sweep_need;
   logic                   sweep_timed_out;
   logic                   sweep_fenced;
   logic [1:0]             match_now;
@@ -691,14 +888,17 @@ module match_table
   logic [2:0]             mt_present;
 
   assign close_room = event_room && free_room;
-  assign sweep_timed_out = 16'(tick - sweep_entry[E_STAMP +: 16]) > cfg_timeout;
-  assign sweep_fenced = pair_fenced(fence_state, sweep_entry[E_PAIR +: 6]);
+  // age and fence of the read entry are registered before the close decision
+  always_ff @(posedge clk) begin
+    sweep_timed_out <= 16'(tick - sweep_entry[E_STAMP +: 16]) > cfg_timeout;
+    sweep_fenced <= pair_fenced(fence_state, sweep_entry[E_PAIR +: 6]);
+  end
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       match_now[c] = pop[c] && hdr[c] && hdr_class[c] == HDR_TRAIL && head_loc[c] == sweep_loc;
     end
-    sweep_need = sweep_state == SWEEP_DECIDE && sweep_live && match_now == 2'b00 && (sweep_timed_out || sweep_fenced);
+    sweep_need = sweep_state == SWEEP_CLOSE && sweep_live && (sweep_fenced || (sweep_timed_out && sweep_addr_done));
     cl_take[0] = cl_valid[0] && close_room;
     cl_take[1] = cl_valid[1] && !cl_valid[0] && close_room;
     sweep_take = sweep_need && cl_valid == 2'b00 && close_room;
@@ -719,7 +919,7 @@ module match_table
       mt_pair = sweep_entry[E_PAIR +: 6];
       mt_id = sweep_entry[E_ID +: 6];
       mt_kind = sweep_fenced ? 3'd0 : DIV_TIMEOUT;
-      mt_addr = '0;
+      mt_addr = sweep_addr;
       mt_loc = sweep_loc;
       mt_slot[0] = sweep_entry[E_SLOT +: 9];
       mt_slot[1] = sweep_entry[E_SLOT + 9 +: 9];
@@ -730,39 +930,95 @@ module match_table
     raise_pair = mt_pair;
   end
 
+  assign sweep_read = sweep_state == SWEEP_ADDR;
+  assign sweep_read_slot = sweep_entry[E_SLOT +: 9];
+
   // sweep
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_state <= SWEEP_IDLE;
+      sweep_addr_done <= 1'b0;
+      sweep_draining <= 1'b0;
+      drain_pending <= '0;
+      drain_done <= 1'b0;
+      drain_finished <= '0;
+      drain_id <= '0;
+      fence_seen <= '0;
       sweep_way <= 1'b0;
       sweep_ptr <= '0;
       sweep_live <= 1'b0;
-      sweep_wait <= '0;
     end else begin
+      fence_seen <= fence_state;
+      drain_done <= 1'b0;
+      drain_pending <= drain_left | (fence_state & ~fence_seen);
+      drain_finished <= drain_pair;
       case (sweep_state)
         SWEEP_IDLE: begin
-          if (!sweep_candidate) begin
-            sweep_ptr[sweep_way] <= sweep_ptr[sweep_way] + 8'd1;
-            sweep_way <= !sweep_way;
-            sweep_wait <= '0;
-          end else if (sweep_issue[sweep_way]) begin
-            sweep_state <= SWEEP_READ;
-            sweep_live <= 1'b1;
-            sweep_wait <= '0;
-          end else if (sweep_wait != 5'd31) begin
-            sweep_wait <= sweep_wait + 5'd1;
+          if (drain_left != '0) begin
+            if (!drain_stored) begin
+              drain_id <= drain_id + 1'b1;
+              if (32'(drain_id) == IDS - 1) begin
+                drain_done <= 1'b1;
+              end
+            end else if (sweep_issue[drain_loc[8]]) begin
+              sweep_state <= SWEEP_READ;
+              sweep_way <= drain_loc[8];
+              sweep_draining <= 1'b1;
+              sweep_live <= 1'b1;
+              sweep_addr_done <= 1'b0;
+            end
+          end else begin
+            for (int w = 0; w < 2; w++) begin
+              if (!sweep_stored[w]) begin
+                sweep_ptr[w] <= sweep_ptr[w] + 8'd1;
+              end
+            end
+            if (sweep_issue[sweep_pick]) begin
+              sweep_state <= SWEEP_READ;
+              sweep_way <= sweep_pick;
+              sweep_draining <= 1'b0;
+              sweep_live <= 1'b1;
+              sweep_addr_done <= 1'b0;
+            end else begin
+              sweep_way <= !sweep_way;
+            end
           end
         end
         SWEEP_READ: begin
           sweep_state <= SWEEP_DECIDE;
           sweep_live <= sweep_live && match_now == 2'b00;
         end
+        SWEEP_DECIDE: begin
+          sweep_state <= SWEEP_CLOSE;
+          sweep_live <= sweep_live && match_now == 2'b00;
+        end
+        SWEEP_ADDR: begin
+          sweep_live <= sweep_live && match_now == 2'b00;
+          if (sweep_read_go) begin
+            sweep_state <= SWEEP_ADDR_WAIT;
+          end
+        end
+        SWEEP_ADDR_WAIT: begin
+          sweep_live <= sweep_live && match_now == 2'b00;
+          sweep_addr_done <= 1'b1;
+          sweep_state <= SWEEP_CLOSE;
+        end
         default: begin
           sweep_live <= sweep_live && match_now == 2'b00;
-          if (!sweep_need || sweep_take) begin
+          if (sweep_live && sweep_timed_out && !sweep_fenced && !sweep_addr_done) begin
+            // a timeout record carries the address from the stored header
+            sweep_state <= SWEEP_ADDR;
+          end else if (!sweep_need || sweep_take) begin
             sweep_state <= SWEEP_IDLE;
-            sweep_ptr[sweep_way] <= sweep_ptr[sweep_way] + 8'd1;
-            sweep_way <= !sweep_way;
+            if (sweep_draining) begin
+              drain_id <= drain_id + 1'b1;
+              if (32'(drain_id) == IDS - 1) begin
+                drain_done <= 1'b1;
+              end
+            end else begin
+              sweep_ptr[sweep_way] <= sweep_ptr[sweep_way] + 8'd1;
+              sweep_way <= !sweep_way;
+            end
           end
         end
       endcase
@@ -771,15 +1027,19 @@ module match_table
 
   always_ff @(posedge clk) begin
     if (sweep_state == SWEEP_IDLE) begin
-      sweep_loc <= {sweep_way, sweep_ptr[sweep_way]};
+      sweep_loc <= drain_left != '0 ? drain_loc : sweep_at[sweep_pick];
     end
     if (sweep_state == SWEEP_READ) begin
       sweep_entry <= way_rdata[sweep_way];
+    end
+    if (sweep_state == SWEEP_ADDR_WAIT) begin
+      sweep_addr <= bank_header_addr[sweep_entry[E_SLOT + 8]];
     end
   end
 
   // open entry events
   logic [1:0]                  link_now;
+  logic [1:0]                  link_same;
   logic [1:0][1:0]             link_seq_now;
   logic [1:0]                  f_pop;
   logic [1:0]                  p1_abort;
@@ -801,11 +1061,11 @@ module match_table
     for (int c = 0; c < 2; c++) begin
       link_now[c] = pop[1-c] && hdr[1-c] && hdr_class[1-c] == HDR_TRAIL
                  && (hdr_src[1-c] == SRC_OPEN || hdr_src[1-c] == SRC_SAME);
+      link_same[c] = link_now[c] && hdr_src[1-c] == SRC_SAME;
       link_seq_now[c] = tc_next_index[1-c];
       f_pop[c] = pop[c] && !head_first[c] && cls[c] == CLS_FIRST && !head_excess[c];
-      p1_abort[c] = f_pop[c] && head_malformed[c] && oe_active[c];
-      oe_aged[c] = 16'(tick - oe_stamp[c]) > cfg_timeout;
-      linked_now[c] = oe_linked[c] || link_now[c];
+      p1_abort[c] = malformed_seen[c] && oe_active[c];
+      linked_now[c] = oe_linked[c] || (link_now[c] && !link_same[c]);
       timeout_abort[c] = oe_active[c] && !oe_tail_popped[c] && oe_aged[c] && !p2_abort[c] && !p1_abort[c]
                       && (linked_now[c] || !cl_valid[c]);
       abort_now[c] = p2_abort[c] || p1_abort[c] || timeout_abort[c];
@@ -819,11 +1079,33 @@ module match_table
         oe_gone_now[c][p2_index[c]] = !alloc_ok[c];
       end
       oe_popped_now[c] = oe_popped[c] + 2'(f_pop[c] && oe_popped[c] != 2'd3);
-      orphan[c] = lane_diverged[1-c] && oe_active[c] && oe_linked[c] && oe_link_seq[c] == p4c_seq[1-c];
+      orphan[c] = lane_diverged[1-c] && oe_active[c] && oe_linked[c] && oe_link_seq[c] == p4_seq[1-c];
       complete_fenced[c] = pair_fenced(fence_state, oe_pair[c]);
       ew_push[c] = p2_done[c] && !linked_now[c] && !complete_fenced[c];
       cl_load[c] = (abort_now[c] && !linked_now[c] && oe_active[c])
                 || (p2_done[c] && !linked_now[c] && complete_fenced[c]);
+    end
+  end
+
+  // A malformed flit of an open entry aborts it one cycle after it leaves the queue.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      malformed_seen <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        malformed_seen[c] <= f_pop[c] && head_malformed[c] && oe_active[c] && !abort_now[c];
+      end
+    end
+  end
+
+  // The age of an open entry is registered, so a timeout acts one cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oe_aged <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        oe_aged[c] <= !(pop[c] && hdr[c] && hdr_class[c] == HDR_FIRST) && 16'(tick - oe_stamp[c]) > cfg_timeout;
+      end
     end
   end
 
@@ -835,9 +1117,11 @@ module match_table
       oe_tail_popped <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
+        // A twin that links in the cycle of a reload belongs to the entry that is just
+        // completing, so only a twin in lockstep links the new entry.
         if (pop[c] && hdr[c] && hdr_class[c] == HDR_FIRST) begin
           oe_active[c] <= 1'b1;
-          oe_linked[c] <= link_now[c];
+          oe_linked[c] <= link_same[c];
           oe_tail_popped[c] <= head_tail[c];
         end else begin
           if (abort_now[c] || p2_done[c] || orphan[c]) begin
@@ -854,11 +1138,11 @@ module match_table
     end
   end
 
+  // The fields of a free or completing entry follow the header at the queue head,
+  // whether it leaves or not, so that only the flags depend on the grant.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (pop[c] && hdr[c] && hdr_class[c] == HDR_FIRST) begin
-        oe_link_seq[c] <= link_seq_now[c];
-        oe_popped[c] <= 2'd1;
+      if (hdr[c] && (!oe_active[c] || oe_tail_popped[c])) begin
         oe_loc[c] <= head_loc[c];
         oe_pair[c] <= head_pair[c];
         oe_id[c] <= head_id[c];
@@ -866,6 +1150,15 @@ module match_table
         oe_len[c] <= head_write[c] ? head_len[c] : 2'd0;
         oe_addr[c] <= head_addr[c];
         oe_stamp[c] <= tick;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (pop[c] && hdr[c] && hdr_class[c] == HDR_FIRST) begin
+        oe_link_seq[c] <= link_seq_now[c];
+        oe_popped[c] <= 2'd1;
         oe_present[c] <= '0;
       end else begin
         if (link_now[c]) begin
@@ -879,35 +1172,30 @@ module match_table
   end
 
   // waiting writes
-  logic [1:0][1:0]  ew_valid_next;
-  logic [1:0][1:0]  ew_cancel_next;
-  logic [1:0]       ew_shift;
-  logic [1:0]       ew_into_second;
-  logic [1:0][63:0] ew_new;
+  logic [1:0][EW_DEPTH-1:0] ew_valid_next;
+  logic [1:0][EW_DEPTH-1:0] ew_cancel_next;
+  logic [1:0]               ew_shift;
+  logic [1:0][1:0]          ew_push_at;
+  logic [1:0][63:0]         ew_new;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       ew_valid_next[c] = ew_valid[c];
       ew_cancel_next[c] = ew_cancel[c];
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < EW_DEPTH; k++) begin
         if (pop[1-c] && hdr[1-c] && hdr_class[1-c] == HDR_TRAIL && hdr_src[1-c] == SRC_WAITING && wait_hit[1-c][k]) begin
           ew_cancel_next[c][k] = 1'b1;
         end
       end
       ew_shift[c] = ew_go[c] || ew_drop[c];
       if (ew_shift[c]) begin
-        ew_valid_next[c] = {1'b0, ew_valid_next[c][1]};
-        ew_cancel_next[c] = {1'b0, ew_cancel_next[c][1]};
+        ew_valid_next[c] = ew_valid_next[c] >> 1;
+        ew_cancel_next[c] = ew_cancel_next[c] >> 1;
       end
-      ew_into_second[c] = ew_valid_next[c][0];
+      ew_push_at[c] = ew_count[c] - 2'(ew_shift[c]);
       if (ew_push[c]) begin
-        if (!ew_valid_next[c][0]) begin
-          ew_valid_next[c][0] = 1'b1;
-          ew_cancel_next[c][0] = 1'b0;
-        end else begin
-          ew_valid_next[c][1] = 1'b1;
-          ew_cancel_next[c][1] = 1'b0;
-        end
+        ew_valid_next[c][ew_push_at[c]] = 1'b1;
+        ew_cancel_next[c][ew_push_at[c]] = 1'b0;
       end
       ew_new[c] = '0;
       ew_new[c][E_PAIR +: 6] = oe_pair[c];
@@ -934,17 +1222,13 @@ module match_table
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      if (ew_shift[c]) begin
-        ew_loc[c][0] <= ew_loc[c][1];
-        ew_entry[c][0] <= ew_entry[c][1];
-      end
-      if (ew_push[c]) begin
-        if (ew_into_second[c]) begin
-          ew_loc[c][1] <= oe_loc[c];
-          ew_entry[c][1] <= ew_new[c];
-        end else begin
-          ew_loc[c][0] <= oe_loc[c];
-          ew_entry[c][0] <= ew_new[c];
+      for (int k = 0; k < EW_DEPTH; k++) begin
+        if (ew_push[c] && ew_push_at[c] == 2'(k)) begin
+          ew_loc[c][k] <= oe_loc[c];
+          ew_entry[c][k] <= ew_new[c];
+        end else if (ew_shift[c] && k < EW_DEPTH - 1) begin
+          ew_loc[c][k] <= ew_loc[c][k + 1];
+          ew_entry[c][k] <= ew_entry[c][k + 1];
         end
       end
     end
@@ -992,6 +1276,54 @@ module match_table
   logic [1:0][3:0][2:0]             tcn_present;
   logic [1:0][3:0][2:0]             tcn_gone;
 
+  // contents of a new trailing packet, by its source
+  logic [1:0]                  trail_pop;
+  logic [1:0]                  new_linked;
+  logic [1:0]                  new_owner_write;
+  logic [1:0]                  new_fail;
+  logic [1:0][2:0]             new_fail_kind;
+  logic [1:0][1:0]             new_popped;
+  logic [1:0][2:0][SLOT_W-1:0] new_slot;
+  logic [1:0][2:0]             new_present;
+  logic [1:0][2:0]             new_gone;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      trail_pop[c] = pop[c] && hdr[c] && hdr_class[c] == HDR_TRAIL;
+      new_linked[c] = hdr_src[c] == SRC_OPEN || hdr_src[c] == SRC_SAME;
+      new_owner_write[c] = head_write[1-c];
+      new_fail[c] = 1'b0;
+      new_fail_kind[c] = '0;
+      new_popped[c] = 2'd3;
+      new_slot[c] = tc_slot[c][tc_next_index[c]];
+      new_present[c] = '0;
+      new_gone[c] = '0;
+      case (hdr_src[c])
+        SRC_WAITING: begin
+          new_owner_write[c] = wait_entry[c][E_WRITE];
+          new_slot[c][0] = wait_entry[c][E_SLOT +: 9];
+          new_slot[c][1] = wait_entry[c][E_SLOT + 9 +: 9];
+          new_slot[c][2] = wait_entry[c][E_SLOT + 18 +: 9];
+          new_present[c] = present_by_len(wait_entry[c][E_LEN +: 2]);
+        end
+        SRC_SAME: begin
+          new_popped[c] = 2'd1;
+        end
+        SRC_OPEN: begin
+          new_owner_write[c] = oe_write[1-c];
+          new_popped[c] = oe_popped_now[1-c];
+          new_slot[c] = oe_slot_now[1-c];
+          new_present[c] = oe_present_now[1-c];
+          new_gone[c] = oe_gone_now[1-c];
+          new_fail[c] = abort_now[1-c];
+          new_fail_kind[c] = abort_kind[1-c];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_comb begin
     tcn_active = tc_active;
     tcn_linked = tc_linked;
@@ -1032,58 +1364,44 @@ module match_table
 
       // lane closes
       if (lane_close[c]) begin
-        tcn_active[c][p4c_seq[c]] = 1'b0;
+        tcn_active[c][p4_seq[c]] = 1'b0;
       end
 
       // new trailing packet
-      k = tc_next_index[c];
-      if (pop[c] && hdr[c] && hdr_class[c] == HDR_TRAIL) begin
-        tcn_active[c][k] = 1'b1;
-        tcn_fail[c][k] = 1'b0;
-        tcn_fail_kind[c][k] = '0;
-        tcn_fault[c][k] = 1'b0;
-        tcn_gone[c][k] = '0;
-        case (hdr_src[c])
-          SRC_STORED: begin
-            tcn_linked[c][k] = 1'b0;
-            tcn_popped[c][k] = 2'd3;
-            tcn_present[c][k] = '0;
-          end
-          SRC_WAITING: begin
-            tcn_linked[c][k] = 1'b0;
-            tcn_popped[c][k] = 2'd3;
-            tcn_owner_write[c][k] = wait_entry[c][E_WRITE];
-            tcn_slot[c][k][0] = wait_entry[c][E_SLOT +: 9];
-            tcn_slot[c][k][1] = wait_entry[c][E_SLOT + 9 +: 9];
-            tcn_slot[c][k][2] = wait_entry[c][E_SLOT + 18 +: 9];
-            tcn_present[c][k] = present_by_len(wait_entry[c][E_LEN +: 2]);
-          end
-          SRC_OPEN: begin
-            tcn_linked[c][k] = 1'b1;
-            tcn_owner_write[c][k] = oe_write[1-c];
-            tcn_popped[c][k] = oe_popped_now[1-c];
-            tcn_slot[c][k] = oe_slot_now[1-c];
-            tcn_present[c][k] = oe_present_now[1-c];
-            tcn_gone[c][k] = oe_gone_now[1-c];
-            tcn_fail[c][k] = abort_now[1-c];
-            tcn_fail_kind[c][k] = abort_kind[1-c];
-          end
-          default: begin
-            tcn_linked[c][k] = 1'b1;
-            tcn_owner_write[c][k] = head_write[1-c];
-            tcn_popped[c][k] = 2'd1;
-            tcn_present[c][k] = '0;
-          end
-        endcase
+      if (trail_pop[c]) begin
+        tcn_active[c][tc_next_index[c]] = 1'b1;
+        tcn_linked[c][tc_next_index[c]] = new_linked[c];
+        tcn_owner_write[c][tc_next_index[c]] = new_owner_write[c];
+        tcn_fail[c][tc_next_index[c]] = new_fail[c];
+        tcn_fail_kind[c][tc_next_index[c]] = new_fail_kind[c];
+        tcn_fault[c][tc_next_index[c]] = 1'b0;
+        tcn_popped[c][tc_next_index[c]] = new_popped[c];
+        tcn_slot[c][tc_next_index[c]] = new_slot[c];
+        tcn_present[c][tc_next_index[c]] = new_present[c];
+        tcn_gone[c][tc_next_index[c]] = new_gone[c];
       end
+    end
+  end
+
+  logic [1:0][1:0] seq_next;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      seq_next[c] = pop[c] && hdr[c] && hdr_class[c] == HDR_TRAIL ? tc_next_index[c] : seq[c];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tc_active <= '0;
+      cur_active <= '0;
+      next_free <= '1;
     end else begin
       tc_active <= tcn_active;
+      for (int c = 0; c < 2; c++) begin
+        cur_active[c] <= trail_pop[c] || tcn_active[c][seq[c]];
+        next_free[c] <= trail_pop[c] ? !tcn_active[c][seq[c] + 2'd2] : !tcn_active[c][seq[c] + 2'd1];
+      end
     end
   end
 
@@ -1097,12 +1415,15 @@ module match_table
     tc_slot <= tcn_slot;
     tc_present <= tcn_present;
     tc_gone <= tcn_gone;
+    p4_seq <= p3_seq;
     for (int c = 0; c < 2; c++) begin
-      p4c_seq[c] <= p3_seq[c];
-      p4c_linked[c] <= tcn_linked[c][p3_seq[c]];
-      p4c_fault[c] <= tcn_fault[c][p3_seq[c]];
-      p4c_slot[c] <= tcn_slot[c][p3_seq[c]];
-      p4c_present[c] <= tcn_present[c][p3_seq[c]];
+      cur_linked[c] <= trail_pop[c] ? new_linked[c] : tcn_linked[c][seq[c]];
+      cur_popped[c] <= trail_pop[c] ? new_popped[c] : tcn_popped[c][seq[c]];
+      cur_fail[c] <= trail_pop[c] ? new_fail[c] : tcn_fail[c][seq[c]];
+      cur_fail_kind[c] <= trail_pop[c] ? new_fail_kind[c] : tcn_fail_kind[c][seq[c]];
+      cur_slot[c] <= trail_pop[c] ? new_slot[c] : tcn_slot[c][seq[c]];
+      cur_present[c] <= trail_pop[c] ? new_present[c] : tcn_present[c][seq[c]];
+      cur_gone[c] <= trail_pop[c] ? new_gone[c] : tcn_gone[c][seq[c]];
     end
   end
 
@@ -1111,14 +1432,14 @@ module match_table
     for (int c = 0; c < 2; c++) begin
       logic [2:0][SLOT_W-1:0] slots;
       logic [2:0]             mask;
-      slots = p4c_slot[c];
-      mask = p4c_present[c];
-      if (p4c_linked[c] && oe_active[1-c] && oe_linked[1-c] && oe_link_seq[1-c] == p4c_seq[c]
+      slots = tc_slot[c][p4_seq[c]];
+      mask = tc_present[c][p4_seq[c]];
+      if (tc_linked[c][p4_seq[c]] && oe_active[1-c] && oe_linked[1-c] && oe_link_seq[1-c] == p4_seq[c]
           && p2_write[1-c] && alloc_ok[1-c]) begin
         slots[p2_index[1-c]] = alloc_slot[1-c];
         mask[p2_index[1-c]] = 1'b1;
       end
-      free_push[c] = lane_close[c] && !p4c_fault[c] && mask != 3'd0;
+      free_push[c] = lane_close[c] && !tc_fault[c][p4_seq[c]] && mask != 3'd0;
       free_data[c] = {mask, slots[2], slots[1], slots[0]};
     end
     free_push[2] = mt_valid && mt_present != 3'd0;
@@ -1134,10 +1455,10 @@ module match_table
       for (int c = 0; c < 2; c++) begin
         if (pop[c] && hdr[c]) begin
           cls[c] <= hdr_class[c] == HDR_FIRST ? CLS_FIRST : hdr_class[c] == HDR_TRAIL ? CLS_TRAIL : CLS_DROP;
-          if (hdr_class[c] == HDR_TRAIL) begin
-            seq[c] <= tc_next_index[c];
-          end
+          seq[c] <= seq_next[c];
         end else if (cls[c] == CLS_FIRST && !oe_tail_popped[c] && (abort_now[c] || orphan[c])) begin
+          cls[c] <= CLS_DROP;
+        end else if (f_pop[c] && head_malformed[c]) begin
           cls[c] <= CLS_DROP;
         end
       end
@@ -1176,6 +1497,7 @@ module match_table
       p2_store[c] <= plan_store[c];
       p2_complete[c] <= plan_complete[c];
       p2_bank_q[c] <= read_bank[c];
+      p2_wbank_q[c] <= write_bank[c];
       p2_addr_q[c] <= plan_slot[c][7:0];
       p2_way[c] <= head_loc[c][8];
       p2_seq[c] <= head_first[c] ? tc_next_index[c] : seq[c];
@@ -1215,20 +1537,20 @@ module match_table
         PLAN_READ: begin
           p3_twin[c] <= {1'b0, p2_bank_q[c]};
         end
+        PLAN_LOCKSTEP: begin
+          if (p2_write[1-c] && alloc_ok[1-c]) begin
+            p3_twin[c] <= TWIN_LOCKSTEP;
+          end else begin
+            p3_twin[c] <= TWIN_MISSING;
+            p3_fail_kind[c] <= alloc_fail[1-c] ? DIV_NO_SLOT : DIV_HEADER;
+          end
+        end
         PLAN_HEADER: begin
           if (p2_entry[c][E_PAIR +: 6] != p2_pair[c] || p2_entry[c][E_ID +: 6] != p2_id[c]) begin
             p3_twin[c] <= TWIN_MISSING;
             p3_fail_kind[c] <= DIV_HEADER;
           end else begin
             p3_twin[c] <= {1'b0, p2_bank_q[c]};
-          end
-        end
-        PLAN_BYPASS: begin
-          if (p2_write[1-c] && alloc_ok[1-c]) begin
-            p3_twin[c] <= TWIN_BYPASS;
-          end else begin
-            p3_twin[c] <= TWIN_MISSING;
-            p3_fail_kind[c] <= alloc_fail[1-c] ? DIV_NO_SLOT : DIV_HEADER;
           end
         end
         default: begin
@@ -1238,49 +1560,68 @@ module match_table
     end
   end
 
-  // location flags
+  // Flag changes are registered and written one cycle later, so that the grant does
+  // not fan out to all 512 locations. Lookups see the registered changes first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_first <= '0;
+      update_trail <= '0;
+      update_close <= 1'b0;
+      update_ew <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        update_first[c] <= pop[c] && hdr[c] && hdr_class[c] == HDR_FIRST;
+        update_trail[c] <= pop[c] && hdr[c] && hdr_class[c] == HDR_TRAIL;
+      end
+      update_close <= mt_valid;
+      update_ew <= way_ew;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_first_loc <= head_loc;
+    update_trail_loc <= head_loc;
+    update_close_loc <= mt_loc;
+    update_ew_set <= way_ew_set;
+    for (int w = 0; w < 2; w++) begin
+      update_ew_bank[w] <= ew_entry[way_ew_link[w]][0][E_SLOT + 8];
+    end
+  end
+
   logic [1:0][255:0] valid_next;
   logic [1:0][255:0] owner_next;
-  logic [1:0][255:0] stored_next;
   logic [1:0][255:0] bank_next;
 
   always_comb begin
     valid_next = valid_flag;
     owner_next = owner_flag;
-    stored_next = stored_flag;
     bank_next = bank_flag;
     for (int w = 0; w < 2; w++) begin
-      if (way_ew[w]) begin
-        stored_next[w][way_ew_set[w]] = 1'b1;
-        bank_next[w][way_ew_set[w]] = ew_entry[way_ew_link[w]][0][E_SLOT + 8];
+      if (update_ew[w]) begin
+        bank_next[w][update_ew_set[w]] = update_ew_bank[w];
       end
     end
     for (int c = 0; c < 2; c++) begin
-      if (pop[c] && hdr[c] && hdr_class[c] == HDR_FIRST) begin
-        valid_next[head_loc[c][8]][head_loc[c][7:0]] = 1'b1;
-        owner_next[head_loc[c][8]][head_loc[c][7:0]] = 1'(c);
-        stored_next[head_loc[c][8]][head_loc[c][7:0]] = 1'b0;
+      if (update_first[c]) begin
+        valid_next[update_first_loc[c][8]][update_first_loc[c][7:0]] = 1'b1;
+        owner_next[update_first_loc[c][8]][update_first_loc[c][7:0]] = 1'(c);
       end
     end
     for (int c = 0; c < 2; c++) begin
-      if (pop[c] && hdr[c] && hdr_class[c] == HDR_TRAIL) begin
-        valid_next[head_loc[c][8]][head_loc[c][7:0]] = 1'b0;
-        stored_next[head_loc[c][8]][head_loc[c][7:0]] = 1'b0;
+      if (update_trail[c]) begin
+        valid_next[update_trail_loc[c][8]][update_trail_loc[c][7:0]] = 1'b0;
       end
     end
-    if (mt_valid) begin
-      valid_next[mt_loc[8]][mt_loc[7:0]] = 1'b0;
-      stored_next[mt_loc[8]][mt_loc[7:0]] = 1'b0;
+    if (update_close) begin
+      valid_next[update_close_loc[8]][update_close_loc[7:0]] = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_flag <= '0;
-      stored_flag <= '0;
     end else begin
       valid_flag <= valid_next;
-      stored_flag <= stored_next;
     end
   end
 

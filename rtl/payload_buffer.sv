@@ -18,6 +18,7 @@ module payload_buffer
   input  logic [1:0]             p2_read,
   input  logic [1:0]             p2_read_hdr,
   input  logic [1:0]             p2_bank,
+  input  logic [1:0]             p2_write_bank,
   input  logic [1:0][7:0]        p2_addr,
   input  logic [1:0][7:0]        p2_hdr_addr,
 
@@ -31,7 +32,14 @@ module payload_buffer
 
   // bank state for the next cycle's writes
   output logic [1:0]             write_avail,
+  output logic                   write_level,
   output logic                   slots_gone,
+
+  // header reads of the sweep, in a cycle that leaves the bank idle
+  input  logic                   sweep_read,
+  input  logic [SLOT_W-1:0]      sweep_read_slot,
+  output logic                   sweep_read_go,
+  output logic [1:0][ADDR_W-1:0] bank_header_addr,
 
   // closed entries return their slots
   input  logic [2:0]             free_push,
@@ -69,25 +77,17 @@ module payload_buffer
                      || ((p2_read[1] || p2_read_hdr[1]) && !p2_bank[1]);
   assign read_busy[1] = ((p2_read[0] || p2_read_hdr[0]) && p2_bank[0])
                      || ((p2_read[1] || p2_read_hdr[1]) && p2_bank[1]);
-  assign level = free_count[1] > free_count[0];
-
-  always_comb begin
-    logic preferred;
-    preferred = prefetch_valid[level] ? level : !level;
-    write_bank = '0;
-    if (p2_write[0] && p2_write[1]) begin
-      write_bank[0] = preferred;
-      write_bank[1] = !preferred;
-    end else if (p2_write[0]) begin
-      write_bank[0] = read_busy[0] ? 1'b1 : read_busy[1] ? 1'b0 : preferred;
-    end else begin
-      write_bank[1] = read_busy[0] ? 1'b1 : read_busy[1] ? 1'b0 : preferred;
-    end
+  // the bank with more free slots, for writes that have a choice
+  always_ff @(posedge clk) begin
+    level <= free_count[1] > free_count[0];
   end
+
+  assign write_level = level;
 
   always_comb begin
     consume = '0;
     for (int c = 0; c < 2; c++) begin
+      write_bank[c] = p2_write_bank[c];
       alloc_ok[c] = p2_write[c] && prefetch_valid[write_bank[c]];
       alloc_fail[c] = p2_write[c] && !prefetch_valid[write_bank[c]];
       alloc_slot[c] = {write_bank[c], prefetch[write_bank[c]][0]};
@@ -103,20 +103,27 @@ module payload_buffer
   logic [1:0][7:0]       bank_addr;
   logic [1:0][FLIT_W-1:0] bank_wdata;
 
+  assign sweep_read_go = sweep_read && !consume[sweep_read_slot[8]] && !read_busy[sweep_read_slot[8]];
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_ce[b] = consume[b] || read_busy[b];
+      bank_ce[b] = consume[b] || read_busy[b] || (sweep_read_go && sweep_read_slot[8] == 1'(b));
       bank_we[b] = consume[b];
       bank_wdata[b] = alloc_ok[0] && write_bank[0] == 1'(b) ? d2_flit[0] : d2_flit[1];
       if (consume[b]) begin
         bank_addr[b] = prefetch[b][0];
       end else if ((p2_read[0] || p2_read_hdr[0]) && p2_bank[0] == 1'(b)) begin
         bank_addr[b] = p2_read_hdr[0] ? p2_hdr_addr[0] : p2_addr[0];
-      end else begin
+      end else if ((p2_read[1] || p2_read_hdr[1]) && p2_bank[1] == 1'(b)) begin
         bank_addr[b] = p2_read_hdr[1] ? p2_hdr_addr[1] : p2_addr[1];
+      end else begin
+        bank_addr[b] = sweep_read_slot[7:0];
       end
     end
   end
+
+  assign bank_header_addr[0] = bank_rdata[0][ADDR_LSB +: ADDR_W];
+  assign bank_header_addr[1] = bank_rdata[1][ADDR_LSB +: ADDR_W];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar m = 0; m < 4; m++) begin : g_macro
@@ -154,20 +161,37 @@ module payload_buffer
 
   assign free_room = free_count_queue <= 4'd1;
 
+  // The popped entry is applied one cycle later, to keep the queue read off the
+  // bitmap and count paths.
+  logic        freeing_valid;
+  logic [29:0] freeing;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freeing_valid <= 1'b0;
+    end else begin
+      freeing_valid <= free_head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freeing <= free_head;
+  end
+
   always_comb begin
     freed = '0;
     for (int k = 0; k < 3; k++) begin
-      if (free_head_valid && free_head[27 + k]) begin
-        freed[free_head[9*k + 8]] = freed[free_head[9*k + 8]] + 4'd1;
+      if (freeing_valid && freeing[27 + k]) begin
+        freed[freeing[9*k + 8]] = freed[freeing[9*k + 8]] + 4'd1;
       end
     end
   end
 
-  // free slot scanners
+  // Each scanner looks at one group of 16 slots per cycle, in turn, and moves at most
+  // one free slot into its prefetch queue.
   logic [1:0][15:0] group_word;
   logic [1:0][3:0]  first_bit;
   logic [1:0]       found;
-  logic [1:0]       last_in_group;
   logic [1:0]       reserve;
   logic [1:0][1:0]  kept;
 
@@ -181,10 +205,11 @@ module payload_buffer
           first_bit[b] = 4'(i);
         end
       end
-      last_in_group[b] = (group_word[b] & ~(16'd1 << first_bit[b])) == 16'd0;
       kept[b] = prefetch_count[b] - 2'(consume[b]);
       reserve[b] = found[b] && kept[b] != 2'd2;
-      write_avail[b] = kept[b] != 2'd0 || reserve[b];
+      write_avail[b] = prefetch_count[b] == 2'd2
+                    || (prefetch_count[b] == 2'd1 && !(p2_write[0] && p2_write_bank[0] == 1'(b))
+                        && !(p2_write[1] && p2_write_bank[1] == 1'(b)));
     end
   end
 
@@ -197,8 +222,8 @@ module payload_buffer
         bitmap_next[b][{group[b], first_bit[b]}] = 1'b0;
       end
       for (int k = 0; k < 3; k++) begin
-        if (free_head_valid && free_head[27 + k] && free_head[9*k + 8] == 1'(b)) begin
-          bitmap_next[b][free_head[9*k +: 8]] = 1'b1;
+        if (freeing_valid && freeing[27 + k] && freeing[9*k + 8] == 1'(b)) begin
+          bitmap_next[b][freeing[9*k +: 8]] = 1'b1;
         end
       end
     end
@@ -215,14 +240,11 @@ module payload_buffer
       bitmap <= bitmap_next;
       for (int b = 0; b < 2; b++) begin
         prefetch_count[b] <= kept[b] + 2'(reserve[b]);
-        if (!found[b] || (reserve[b] && last_in_group[b])) begin
-          group[b] <= group[b] + 4'd1;
-        end
+        group[b] <= group[b] + 4'd1;
       end
       free_count[0] <= free_count[0] - 9'(consume[0]) + 9'(freed[0]);
       free_count[1] <= free_count[1] - 9'(consume[1]) + 9'(freed[1]);
-      free_total <= 10'(free_count[0] - 9'(consume[0]) + 9'(freed[0]))
-                  + 10'(free_count[1] - 9'(consume[1]) + 9'(freed[1]));
+      free_total <= 10'(free_count[0]) + 10'(free_count[1]);
     end
   end
 

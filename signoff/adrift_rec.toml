@@ -30,3 +30,15 @@ reason = "scan flops replace the registers after the floorplan, and the chains a
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
+         "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_awlen", "axi_awsize", "axi_awburst", "axi_arlen", "axi_arsize", "axi_arburst", "axi_wlast"]
+reason = "every access is one 64-byte beat on a 512-bit bus: line-aligned addresses, length 0, size 6, INCR and WLAST high"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_htrans[0]"]
+reason = "a subordinate treats IDLE and BUSY alike, so only HTRANS[1] tells it that a transfer starts"

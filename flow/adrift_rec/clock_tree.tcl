@@ -1,0 +1,81 @@
+# ADRIFT-REC clock tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc clock_instance {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "clock tree: [llength $found] instances match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+# root at mid-north
+# The test mux and both divider gates are placed just under the clk_root pin.
+# Left to the placer, the mux follows scan_clk to the south edge and each gate
+# follows its registers, which would start the tree a core height away from
+# its pin and hang the divided clocks low in it.
+set root_box [[lindex [[$block findBTerm clk_root] getBPins] 0] getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / $dbu}]
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set row_height 0.27
+set root_cells {
+    *u_root_mux*u_mux      0.0  1
+    *u_root_mux*u_select  -1.5  1
+    *u_cfg_divider*u_icg  -3.0  3
+    *u_mem_divider*u_icg   3.0  3
+}
+set root_instances {}
+foreach {pattern offset rows} $root_cells {
+    set inst [clock_instance $pattern]
+    place_inst -name [$inst getName] -status PLACED \
+        -location [list [expr {$root_x + $offset}] [expr {$core_top - $rows * $row_height}]]
+    lappend root_instances $inst
+}
+# The tree builder and the repairs move clock cells towards their loads, so
+# the root cells are fixed once they stand on legal sites.
+detailed_placement
+foreach inst $root_instances {
+    $inst setPlacementStatus FIRM
+}
+
+# clock gates
+# Synthesis maps the inferred gates to RVT. Every gate is swapped to its SLVT
+# twin of the same footprint, as the insertion budget assumes.
+set gates_swapped 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(ICG\w+)_ASAP7_75t_[RL]$} [$master getName] -> base]} {
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr gates_swapped
+        }
+    }
+}
+puts "clock tree: $gates_swapped clock gates swapped to SLVT"
+
+# tree cells and limits
+# Skew is held to half the 80 ps limit, which leaves the rest to routing and
+# to the crossing groups.
+set clock_buffers {
+    BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 40
+unset_dont_use $clock_buffers
+set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr half
+
+# trunk rule
+# The port net and the mux output carry every clock of the block, so they get
+# double width and spacing on top of the tree's own rule for its upper levels.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set root_mux [clock_instance *u_root_mux*u_mux]
+set trunk_nets [list clk_root [[[$root_mux findITerm Y] getNet] getName]]

@@ -1,0 +1,698 @@
+# Floorplan and scan targets on the placed block
+# Runs in the layout tool with CHECK_DEF, CHECK_NETLIST and CHECK_CHAINS set beside the Makefile's exports.
+
+set ::passed 0
+set ::failed 0
+
+proc result {name passed detail} {
+  if {$passed} {
+    incr ::passed
+    puts [format "PASS %-12s %s" $name $detail]
+  } else {
+    incr ::failed
+    puts [format "FAIL %-12s %s" $name $detail]
+  }
+}
+
+# A check that stops on an error fails with the error's text.
+proc check {name body} {
+  if {[catch {uplevel #0 $body} message]} {
+    result $name 0 "not checked: $message"
+  }
+}
+
+proc finish {} {
+  puts "floorplan check: $::passed passed, $::failed failed"
+  exit [expr {$::failed == 0 ? 0 : 1}]
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc box_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc clip {box limit} {
+  lassign $box x0 y0 x1 y1
+  lassign $limit lx0 ly0 lx1 ly1
+  return [list [expr {max($x0, $lx0)}] [expr {max($y0, $ly0)}] [expr {min($x1, $lx1)}] [expr {min($y1, $ly1)}]]
+}
+
+proc grow {box left bottom right top} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] [expr {$x1 + $right}] [expr {$y1 + $top}]]
+}
+
+# Area covered by a set of boxes inside a limit box, in dbu squared
+proc union_area {boxes limit} {
+  set clipped {}
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign [clip $box $limit] x0 y0 x1 y1
+    if {$x0 < $x1 && $y0 < $y1} {
+      lappend clipped [list $x0 $y0 $x1 $y1]
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set cx0 [lindex $xs $i]
+    set cx1 [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set cy0 [lindex $ys $j]
+      set cy1 [lindex $ys [expr {$j + 1}]]
+      foreach box $clipped {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $cx0 && $cx1 <= $x1 && $y0 <= $cy0 && $cy1 <= $y1} {
+          set area [expr {$area + double($cx1 - $cx0) * ($cy1 - $cy0)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+proc box_area {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max(0.0, double($x1 - $x0)) * max(0.0, double($y1 - $y0))}]
+}
+
+# Inputs
+foreach name {CHECK_DEF CHECK_NETLIST CHECK_CHAINS LEF_TECH LEF_CELLS LEF_MACROS LIB_CELLS LIB_MACROS SDC_FUNC BLOCK_DIR} {
+  if {![info exists ::env($name)]} {
+    result inputs 0 "$name is not set"
+    finish
+  }
+}
+if {[catch {
+  source $::env(BLOCK_DIR)/setup.tcl
+  read_lef $::env(LEF_TECH)
+  foreach lef [concat $::env(LEF_CELLS) $::env(LEF_MACROS)] {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+  foreach lib [concat $::env(LIB_CELLS) $::env(LIB_MACROS)] {
+    read_liberty $lib
+  }
+  read_sdc $::env(SDC_FUNC)
+} message]} {
+  result inputs 0 $message
+  finish
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set die [box_of [$block getDieArea]]
+set core [box_of [$block getCoreArea]]
+lassign $die die_x0 die_y0 die_x1 die_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# Keep-outs as drawn: macro halos and hard placement blockages. Rows cut back
+# around a macro keep cells out as well, so placeable area counts rows only.
+set keepout_boxes {}
+foreach inst $macros {
+  set halo [$inst getHalo]
+  set box [box_of [$inst getBBox]]
+  if {$halo ne "NULL"} {
+    set box [grow $box [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+  }
+  lappend keepout_boxes $box
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    lappend keepout_boxes [box_of [$blockage getBBox]]
+  }
+}
+set row_boxes [lmap row [$block getRows] {box_of [$row getBBox]}]
+
+# Placeable area inside a box: rows less the keep-outs on them
+proc placeable_area {limit} {
+  set area 0.0
+  foreach row $::row_boxes {
+    set piece [clip $row $limit]
+    set piece_area [box_area $piece]
+    if {$piece_area > 0} {
+      set area [expr {$area + $piece_area - [union_area $::keepout_boxes $piece]}]
+    }
+  }
+  return $area
+}
+
+# Outline
+# The block sits in a row between the mesh edge and the memory controller, so
+# west and east are the short edges.
+check outline {
+  set ratio [expr {double($die_width) / $die_height}]
+  set passed [expr {$die_width > $die_height && abs($ratio - 1.4) <= 0.02 && abs($aspect - 1.4) <= 0.02}]
+  result outline $passed [format "die %.2f x %.2f um, ratio %.3f, setting %.3f (1.4 +- 0.02, west and east short)" \
+    [microns $die_width] [microns $die_height] $ratio $aspect]
+}
+
+# Utilization at the floorplan
+# The synthesized netlist is counted, before the scan flops and taps, because
+# that is what the core was sized from.
+check utilization {
+  set channel [open $::env(CHECK_NETLIST) r]
+  set netlist [read $channel]
+  close $channel
+  if {[regexp -all {(?n)^\s*module\s} $netlist] != 1} {
+    error "$::env(CHECK_NETLIST) is not one flat module"
+  }
+  set cell_area 0.0
+  set counted 0
+  foreach {whole master_name} [regexp -all -inline -line {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $netlist] {
+    if {$master_name in {module input output inout wire assign}} {
+      continue
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "no LEF for $master_name"
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    incr counted
+  }
+  set core_area [box_area $core]
+  set value [expr {$cell_area / $core_area}]
+  set passed [expr {$counted > 0 && abs($value - 0.54) <= 0.02 && abs($utilization - 0.54) <= 0.02}]
+  result utilization $passed [format "%d cells and macros %.0f um2 over core %.0f um2 = %.1f%%, setting %.1f%% (54 +- 2)" \
+    $counted [expr {$cell_area / $::dbu / $::dbu}] [expr {$core_area / $::dbu / $::dbu}] [expr {100 * $value}] [expr {100 * $utilization}]]
+}
+
+# Density over the placeable area
+check density {
+  set cell_area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set placeable [placeable_area $core]
+  set value [expr {$cell_area / $placeable}]
+  set passed [expr {$value <= 0.65 && $density_limit <= 0.65}]
+  result density $passed [format "%d cells %.0f um2 over placeable %.0f um2 = %.1f%%, setting %.1f%% (at most 65)" \
+    [llength $cells] [expr {$cell_area / $::dbu / $::dbu}] [expr {$placeable / $::dbu / $::dbu}] [expr {100 * $value}] [expr {100 * $density_limit}]]
+}
+
+# Side of a macro that its signal pins are on
+proc pin_side {inst} {
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  set votes [dict create west 0 east 0 south 0 north 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    lassign [box_of [$iterm getBBox]] px0 py0 px1 py1
+    set distance [dict create west [expr {$px0 - $x0}] east [expr {$x1 - $px1}] south [expr {$py0 - $y0}] north [expr {$y1 - $py1}]]
+    set nearest [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+    dict incr votes $nearest
+  }
+  set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+  if {[lindex $ranked 1] == 0} {
+    error "[$inst getName] has no signal pins"
+  }
+  if {[lindex $ranked 3] != 0} {
+    error "[$inst getName] has pins on more than one side"
+  }
+  return [lindex $ranked 0]
+}
+
+# Strip of a given depth outside one side of a box
+proc side_strip {box side depth} {
+  lassign $box x0 y0 x1 y1
+  switch $side {
+    west {return [list [expr {$x0 - $depth}] $y0 $x0 $y1]}
+    east {return [list $x1 $y0 [expr {$x1 + $depth}] $y1]}
+    south {return [list $x0 [expr {$y0 - $depth}] $x1 $y0]}
+    north {return [list $x0 $y1 $x1 [expr {$y1 + $depth}]]}
+  }
+}
+
+proc opposite {side} {
+  return [dict get {west east east west south north north south} $side]
+}
+
+# Planned keep-outs, pin side and other sides
+proc planned_keepout {inst} {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $::macro_keepout $master_name]} {
+    error "the settings plan no keep-out for $master_name"
+  }
+  lassign [dict get $::macro_keepout $master_name] pin_side_um other_um
+  return [list [expr {round($pin_side_um * $::dbu)}] [expr {round($other_um * $::dbu)}]]
+}
+
+# Keep-outs
+# No row may stay open within the planned depth of any side of a macro, and no
+# logic cell may stand there. Taps may.
+check keepouts {
+  if {[llength $macros] == 0} {
+    error "the design has no macros"
+  }
+  if {![info exists ::macro_keepout]} {
+    error "the settings have no macro_keepout"
+  }
+  set faults {}
+  set zones {}
+  foreach inst $macros {
+    set box [box_of [$inst getBBox]]
+    set side [pin_side $inst]
+    lassign [planned_keepout $inst] pin_depth other_depth
+    set depths {}
+    foreach edge {west south east north} {
+      set depth [expr {$edge eq $side ? $pin_depth : $other_depth}]
+      lappend depths $depth
+      set strip [clip [side_strip $box $edge $depth] $core]
+      set needed [box_area $strip]
+      if {$needed <= 0} {
+        continue
+      }
+      set open [placeable_area $strip]
+      if {$open > 0} {
+        lappend faults "[$inst getName] $edge [format %.0f%% [expr {100 - 100 * $open / $needed}]] of [microns $depth] um"
+      }
+    }
+    lappend zones $inst [grow $box {*}$depths]
+  }
+  foreach inst $cells {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set cell_box [box_of [$inst getBBox]]
+    foreach {macro zone} $zones {
+      if {[overlap $cell_box $zone]} {
+        lappend faults "[$inst getName] inside the keep-out of [$macro getName]"
+        break
+      }
+    }
+  }
+  result keepouts [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] == 0 ? "[llength $macros] macros, every side closed to plan and free of logic" : "[llength $faults] faults: [join [lrange $faults 0 4] {; }]"}]
+}
+
+# Macros
+# The west and east edges keep 10 um free of macros for the port registers.
+# Pins on a west or east edge keep the macros' M4 pins reachable on the
+# horizontal M4 tracks. Each pin channel must be as deep as planned, clear of
+# the core edge and of every other macro's keep-out.
+check macros {
+  set faults {}
+  set clearance {}
+  set index 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [box_of [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+      lappend faults "$name is not placed"
+    }
+    lassign $core core_x0 core_y0 core_x1 core_y1
+    set beyond [expr {max($core_x0 - $x0, $core_y0 - $y0, $x1 - $core_x1, $y1 - $core_y1)}]
+    if {$beyond > 0} {
+      lappend faults "$name leaves the core by [microns $beyond] um"
+    }
+    foreach other [lrange $macros [expr {$index + 1}] end] {
+      if {[overlap $box [box_of [$other getBBox]]]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+    if {[$inst getOrient] ni {R0 R180 MX MY}} {
+      lappend faults "$name is turned ([$inst getOrient])"
+    }
+    lappend clearance [expr {min($x0 - $die_x0, $die_x1 - $x1)}]
+
+    set side [pin_side $inst]
+    if {$side ni {west east}} {
+      lappend faults "$name has its pins on the $side"
+    }
+    lassign [planned_keepout $inst] pin_depth other_depth
+    set channel [side_strip $box $side $pin_depth]
+    if {($side eq "west" && $x0 - $pin_depth < $core_x0) || ($side eq "east" && $x1 + $pin_depth > $core_x1)} {
+      lappend faults "$name has its pins towards the core edge"
+    }
+    set partner ""
+    set partner_distance 0
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set other_box [box_of [$other getBBox]]
+      set other_side [pin_side $other]
+      lassign [planned_keepout $other] other_pin_depth other_side_depth
+      set facing_depth [expr {$other_side eq [opposite $side] ? $other_pin_depth : $other_side_depth}]
+      if {[overlap $channel $other_box] || [overlap $channel [side_strip $other_box [opposite $side] $facing_depth]]} {
+        lappend faults "the pin channel of $name runs into the keep-out of [$other getName]"
+      }
+      lassign $other_box ox0 oy0 ox1 oy1
+      set distance [expr {$side eq "west" ? $x0 - $ox1 : $ox0 - $x1}]
+      if {$distance >= 0 && $oy0 < $y1 && $y0 < $oy1 && ($partner eq "" || $distance < $partner_distance)} {
+        set partner $other
+        set partner_distance $distance
+      }
+    }
+
+    # planned facing: match and response macros towards the west, payload macros in facing pairs
+    if {[string match *match* $name] || [string match *response* $name]} {
+      if {$side ne "west"} {
+        lappend faults "$name has its pins on the $side, planned west"
+      }
+    } elseif {[string match *payload* $name]} {
+      if {$partner eq "" || ![string match *payload* [$partner getName]] || [pin_side $partner] ne [opposite $side]} {
+        lappend faults "$name does not face a payload macro across its pin channel"
+      }
+    }
+    incr index
+  }
+  set nearest [microns [tcl::mathfunc::min {*}$clearance]]
+  if {$nearest < 10.0} {
+    lappend faults "a macro stands [format %.2f $nearest] um from the west or east edge"
+  }
+  result macros [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] == 0 ? [format "%d macros inside the core, apart, facing as planned with clear pin channels, %.1f um from the west and east edges at least (10)" [llength $macros] $nearest] : "[llength $faults] faults: [join [lrange $faults 0 4] {; }]"}]
+}
+
+# Pin sides
+# The AHB-Lite group, clock and resets sit within the middle 40% of the north
+# edge, above the gap in the north macro row that holds the control logic.
+check pins {
+  set rules {
+    mesh_* west
+    axi_* east
+    cfg_* north-middle
+    clk_root north-middle
+    div_sync north-middle
+    rst_* north-middle
+    scan_* south
+    test_mode south
+  }
+  set faults {}
+  set counts [dict create west 0 east 0 north 0 south 0 power 0]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+      lappend faults "$name has no pin"
+      continue
+    }
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      foreach pin $pins {
+        foreach shape [$pin getBoxes] {
+          if {[[$shape getTechLayer] getName] ne "M9"} {
+            lappend faults "$name has a pin on [[$shape getTechLayer] getName]"
+          }
+        }
+      }
+      dict incr counts power
+      continue
+    }
+    set want ""
+    foreach {pattern side} $rules {
+      if {[string match $pattern $name]} {
+        set want $side
+        break
+      }
+    }
+    if {$want eq ""} {
+      lappend faults "$name has no planned side"
+      continue
+    }
+    lassign [box_of [$bterm getBBox]] x0 y0 x1 y1
+    if {$x0 <= $die_x0} {
+      set side west
+    } elseif {$x1 >= $die_x1} {
+      set side east
+    } elseif {$y0 <= $die_y0} {
+      set side south
+    } elseif {$y1 >= $die_y1} {
+      set side north
+    } else {
+      lappend faults "$name is not on the die edge"
+      continue
+    }
+    dict incr counts $side
+    if {$want eq "north-middle"} {
+      set centre [expr {($x0 + $x1) / 2.0}]
+      set middle [expr {($die_x0 + $die_x1) / 2.0}]
+      if {$side ne "north" || abs($centre - $middle) > 0.2 * $die_width} {
+        lappend faults "$name on the $side at [format %.1f [microns $centre]] um, not mid-north"
+      }
+    } elseif {$side ne $want} {
+      lappend faults "$name on the $side, planned $want"
+    }
+  }
+  set summary [join [lmap {side count} $counts {expr {"$count $side"}}] ", "]
+  result pins [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] == 0 ? "$summary, all on their planned edges" : "[llength $faults] faults: [join [lrange $faults 0 4] {; }]"}]
+}
+
+# Routing layers
+check layers {
+  set faults {}
+  foreach {name range} [list signal_layers $signal_layers clock_layers $clock_layers] {
+    if {![regexp {^M(\d)-M(\d)$} $range -> low high]} {
+      lappend faults "$name is $range"
+    } elseif {$low < 1 || $high > 7} {
+      lappend faults "$name $range leaves M1 to M7"
+    }
+  }
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      lappend faults "no $net_name net"
+      continue
+    }
+    set layers {}
+    foreach wire [$net getSWires] {
+      foreach shape [$wire getWires] {
+        if {![$shape isVia]} {
+          lappend layers [[$shape getTechLayer] getName]
+        }
+      }
+    }
+    foreach layer {M8 M9} {
+      if {$layer ni $layers} {
+        lappend faults "$net_name has no $layer straps"
+      }
+    }
+  }
+  result layers [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] == 0 ? "signal $signal_layers, clock $clock_layers, VDD and VSS straps on M8 and M9" : [join $faults {; }]}]
+}
+
+# Scan chains
+# Each chain is traced from scan_in[i] through the flops' SI and QN pins, and
+# through any buffer or inverter, to scan_out[i].
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# Next scan flop or scan_out port after a net, through buffers and inverters
+proc scan_successor {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port $bterm 0]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+      return [list flop $inst 0]
+    }
+  }
+  if {$depth < 12} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer $inst]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [scan_successor [$output getNet] [expr {$depth + 1}]]
+          if {$found ne ""} {
+            lassign $found kind object inversions
+            if {[is_inverter $inst]} {
+              incr inversions
+            }
+            return [list $kind $object $inversions]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Port that drives a pin through buffers and inverter pairs, or ""
+proc driving_port {iterm} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$inversions % 2 ? "" : [$bterm getName]}]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return ""
+    }
+    if {[is_inverter [$driver getInst]]} {
+      incr inversions
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return ""
+}
+
+check chains {
+  set domain_of [dict create]
+  foreach clock {clk_root clk_mem clk_cfg} {
+    foreach register [all_registers -cells -clock [get_clocks $clock]] {
+      dict set domain_of [[sta::sta_to_db_inst $register] getName] $clock
+    }
+  }
+  set listed [dict create]
+  set channel [open $::env(CHECK_CHAINS) r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^\s*(\d+)\s+(\S+)\s+(\d+)\s+(yes|no)\s+(\S+)\s+(\S+)\s*$} $line -> chain domain length inverting first last]} {
+      close $channel
+      error "unreadable chain list line: $line"
+    }
+    dict set listed $chain [list $domain $length $inverting $first $last]
+  }
+  close $channel
+
+  set faults {}
+  set scan_flops 0
+  foreach inst $cells {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set on_chains 0
+  set longest 0
+  set chain 0
+  while {[set input_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+    set net [$input_port getNet]
+    set order {}
+    set inversions 0
+    set ending ""
+    while {$net ne "NULL"} {
+      set found [scan_successor $net 0]
+      if {$found eq ""} {
+        break
+      }
+      lassign $found kind object extra
+      incr inversions $extra
+      if {$kind eq "port"} {
+        set ending [$object getName]
+        break
+      }
+      lappend order $object
+      incr inversions
+      if {[llength $order] > $scan_flops} {
+        lappend faults "chain $chain loops"
+        break
+      }
+      set net [[$object findITerm QN] getNet]
+    }
+    set length [llength $order]
+    incr on_chains $length
+    set longest [expr {max($longest, $length)}]
+    if {$ending ne "scan_out\[$chain\]"} {
+      lappend faults "chain $chain ends at [expr {$ending eq "" ? "no port" : $ending}]"
+    }
+    if {$length == 0} {
+      lappend faults "chain $chain has no flop"
+    } else {
+      set domains [lsort -unique [lmap inst $order {expr {[dict exists $domain_of [$inst getName]] ? [dict get $domain_of [$inst getName]] : "none"}}]]
+      if {[llength $domains] != 1 || $domains eq "none"} {
+        lappend faults "chain $chain spans [join $domains {, }]"
+      }
+      if {$length > 400} {
+        lappend faults "chain $chain has $length flops"
+      }
+      if {![dict exists $listed $chain]} {
+        lappend faults "chain $chain is not in the chain list"
+      } else {
+        lassign [dict get $listed $chain] domain listed_length inverting first last
+        set found [list [lindex $domains 0] $length [expr {$inversions % 2 ? "yes" : "no"}] [[lindex $order 0] getName] [[lindex $order end] getName]]
+        if {$found ne [list $domain $listed_length $inverting $first $last]} {
+          lappend faults "chain $chain is $found in the layout and [dict get $listed $chain] in the list"
+        }
+      }
+    }
+    incr chain
+  }
+  if {$chain == 0} {
+    lappend faults "no scan_in ports"
+  }
+  if {[dict size $listed] != $chain} {
+    lappend faults "the list has [dict size $listed] chains and the layout $chain"
+  }
+  if {$on_chains != $scan_flops} {
+    lappend faults "$on_chains of $scan_flops scan flops are on chains"
+  }
+  if {[dict size $domain_of] == 0} {
+    lappend faults "no register is on clk_root, clk_mem or clk_cfg"
+  }
+
+  # scan enables of flops and clock gates, and the test ports
+  set enables 0
+  foreach inst $cells {
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name] || [string match ICG* $master_name]} {
+      if {[driving_port [$inst findITerm SE]] ne "scan_en"} {
+        lappend faults "SE of [$inst getName] is not on scan_en"
+      }
+      incr enables
+    }
+  }
+  foreach name {scan_clk test_mode scan_en} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0} {
+      lappend faults "$name drives nothing"
+    }
+  }
+  result chains [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] == 0 ? "$chain chains, $on_chains flops, longest $longest (400), each in one domain and as listed, $enables scan enables on scan_en" : "[llength $faults] faults: [join [lrange $faults 0 4] {; }]"}]
+}
+
+finish

@@ -1,0 +1,2 @@
+# Every RVT cell of the placed block is swapped for its SLVT twin.
+/^COMPONENTS/,/^END COMPONENTS/ s/^\( *- [^ ]* [A-Za-z0-9]*_ASAP7_75t_\)R /\1SL /

@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

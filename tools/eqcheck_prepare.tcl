@@ -39,10 +39,18 @@ puts $job "reset_cycles: 16"
 puts $job "coarse_cells: true"
 puts $job "clock: \[clk_root, scan_clk\]"
 puts $job "control_rule: off"
-puts $job "clock_gates: as_enables"
 puts $job "constants: {scan_en: 0}"
 puts $job "hints: \['in/hints'\]"
 puts $job "budget_wall_s: $::env(EQUIV_BUDGET_S)"
 puts $job "threads: $::env(THREADS)"
 puts $job "report_json: report.json"
+
+# keys that the synthesis hints ask for
+set in [open $folder/in/hints/hints.lec]
+foreach line [split [read $in] \n] {
+    if {[regexp {^# the job needs (\S+: .*)$} $line -> key]} {
+        puts $job $key
+    }
+}
+close $in
 close $job

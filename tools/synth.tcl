@@ -25,11 +25,13 @@ foreach unit $units {
     set_keep_hierarchy ${unit}*
 }
 
-# register and clock gating policy
+# registers
+# Registers keep their names and polarity for the checks that pair them.
+# Clock gates come only from the RTL's own wrappers, because eqcheck left the
+# whole block undecided once synthesis had inferred gates of its own.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells $clock_gate_cell
 
 # constraints
 read_sdc -read_dir $::env(SIGNOFF_HELPERS) $::env(SDC_FUNC)

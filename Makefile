@@ -35,6 +35,8 @@ export PLATFORM_DIR RTL LIB_CELLS LIB_MACROS LEF_TECH LEF_CELLS LEF_MACROS
 export SYNTH_DIR := $(BUILD)/synth
 export REPORTS_DIR := $(BUILD)/reports
 
+.DEFAULT_GOAL := place
+
 include tools/tools.mk
 -include model/model.mk
 
@@ -93,3 +95,6 @@ $(BUILD)/reports/place.png: $(BUILD)/3_place.def $(FLOW_LIB)/image.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# clock tree, routing and the later stages
+include flow/stages.mk

@@ -11,8 +11,8 @@ views: $(BUILD)/views/$(TOP).lef
 image: $(BUILD)/reports/final.png
 
 # The stages from the clock tree on run the layout tool on more threads.
-LATE_STAGES := $(BUILD)/4_cts.odb $(BUILD)/5_route.odb $(BUILD)/5_eco.odb $(BUILD)/6_final.odb \
-    $(BUILD)/views/$(TOP).lef
+LATE_STAGES := $(foreach stage,4_cts 5_route 5_eco 6_final,$(BUILD)/$(stage).odb $(BUILD)/$(stage).def) \
+    $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/views/$(TOP).lef
 $(LATE_STAGES): THREADS := 8
 
 # clock tree, with setup and hold repair at both corners
@@ -74,7 +74,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(FLOW_LIB)/merge_gds.py
 
 # picture of the final layout
 $(BUILD)/reports/final.png: $(BUILD)/6_final.def $(FLOW_LIB)/image.tcl
-	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< IMAGE=$@ IMAGE_WIDTH=640 \
 	    openroad -exit -no_splash $(FLOW_LIB)/image.tcl > $(BUILD)/logs/final_image.log 2>&1
 
 # hand-off views, one corner a session

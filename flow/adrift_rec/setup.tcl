@@ -28,7 +28,6 @@ set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
     *_ASAP7_75t_SL
 }
-set clock_gate_cell ICGx2_ASAP7_75t_R
 
 # floorplan
 set utilization 0.54

@@ -17,6 +17,11 @@ foreach lib $::env(LIB_MACROS) {
 }
 set_dont_use $dont_use_cells
 
+# Clock gates keep the SLVT flavour that the clock stage gives them, in any
+# size, so that repairs never slow a gated branch of the tree.
+set_dont_use [get_lib_cells {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}]
+unset_dont_use [get_lib_cells ICG*_ASAP7_75t_SL]
+
 # wire values
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3

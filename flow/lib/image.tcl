@@ -6,5 +6,9 @@ foreach lef [concat $::env(LEF_CELLS) $::env(LEF_MACROS)] {
 read_def $::env(STAGE_DEF)
 
 # cells and macros, without the grid
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE)

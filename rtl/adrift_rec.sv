@@ -173,6 +173,7 @@ module adrift_rec
   ) u_cfg_bridge (
     .clk(clk_root_g),
     .rst_n(rst_root_n_q),
+    .cfg_rst_n(rst_cfg_n_q),
     .phase(phase),
     .reg_timeout(reg_timeout),
     .reg_pair_limit(reg_pair_limit),
@@ -226,6 +227,7 @@ module adrift_rec
   ) u_cfg_regs (
     .clk(clk_cfg_g),
     .rst_n(rst_cfg_n_q),
+    .rst_pin_n(rst_cfg_n),
     .cfg_hsel(cfg_hsel),
     .cfg_haddr(cfg_haddr),
     .cfg_htrans(cfg_htrans),
@@ -678,6 +680,7 @@ module adrift_rec
   logic                    r_event_error;
   logic [511:0]            r_event_data;
   logic                    b_event_valid;
+  logic                    alloc_error;
   logic [5:0]              b_event_id;
   logic                    b_event_error;
 
@@ -692,6 +695,7 @@ module adrift_rec
   gearbox u_gearbox (
     .clk             (clk_root_g),
     .rst_n           (rst_root_n_q),
+    .mem_rst_n       (rst_mem_n_q),
     .phase_odd       (phase[0]),
     .rel_valid       (rel_valid),
     .rel_head        (rel_head),
@@ -710,6 +714,7 @@ module adrift_rec
     .write_alloc     (write_alloc),
     .write_alloc_pair(write_alloc_pair),
     .write_alloc_id  (write_alloc_id),
+    .alloc_error     (alloc_error),
     .read_staged     (read_staged),
     .write_staged    (write_staged),
     .stage_ar_valid  (stage_ar_valid),
@@ -816,6 +821,7 @@ module adrift_rec
     .write_alloc       (write_alloc),
     .write_alloc_pair  (write_alloc_pair),
     .write_alloc_id    (write_alloc_id),
+    .alloc_error       (alloc_error),
     .write_staged      (write_staged),
     .write_staged_entry(stage_aw_id),
     .read_outstanding  (read_outstanding),

@@ -114,6 +114,8 @@ module axi_port
   assign b_done = axi_bvalid && axi_bready;
 
   // channel control
+  // In reset a staged request is reported as taken but not issued, so the root side keeps draining its
+  // release queue and answers the request with MEMORY_ERROR.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_arvalid <= 1'b0;
@@ -121,8 +123,8 @@ module axi_port
       axi_wvalid <= 1'b0;
       axi_rready <= 1'b0;
       axi_bready <= 1'b0;
-      took_ar <= 1'b0;
-      took_w <= 1'b0;
+      took_ar <= stage_ar_valid;
+      took_w <= stage_w_valid;
     end else begin
       axi_rready <= 1'b1;
       axi_bready <= 1'b1;

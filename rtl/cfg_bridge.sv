@@ -2,6 +2,7 @@
 // Configuration is sampled from the cfg registers every root cycle, and fence requests become one-cycle root pulses.
 // Status and divergence records go the other way through registers that change only after phase 0, 1 or 2,
 // so each clk_cfg edge (at the end of phase 3) sees a settled value and takes each record exactly once.
+// While the cfg domain is in reset, records and the count of lost ones wait here for the log.
 module cfg_bridge
   import adrift_pkg::*;
 #(
@@ -9,6 +10,7 @@ module cfg_bridge
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    cfg_rst_n,
   input  logic [1:0]              phase,
 
   // configuration from cfg_regs
@@ -107,7 +109,7 @@ module cfg_bridge
   assign incoming.value1 = div_value1;
 
   assign handoff = phase == 2'd2;
-  assign take = handoff && count != 3'd0;
+  assign take = handoff && cfg_rst_n && count != 3'd0;
   assign push = div_valid && (count != 3'(DEPTH) || take);
   assign drop = div_valid && !push;
 
@@ -130,6 +132,7 @@ module cfg_bridge
   end
 
   // handoff to the log, loaded at the end of phase 2
+  // The cfg reset seen here in phase 2 is the one that the log sees at the next clk_cfg edge.
   always_ff @(posedge clk) begin
     if (take) begin
       record <= queue[read_index];
@@ -143,8 +146,8 @@ module cfg_bridge
       drop_pending <= 1'b0;
     end else if (handoff) begin
       record_valid <= take;
-      record_dropped <= drop_pending || drop;
-      drop_pending <= 1'b0;
+      record_dropped <= cfg_rst_n && (drop_pending || drop);
+      drop_pending <= !cfg_rst_n && (drop_pending || drop);
     end else begin
       drop_pending <= drop_pending || drop;
     end

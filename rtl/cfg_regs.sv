@@ -1,7 +1,8 @@
 // AHB-Lite subordinate on clk_cfg holding the configuration, status, fence, log and interrupt registers.
-// Writes complete with no wait state, and reads take one wait state so that they return registered data.
-// Unlisted offsets and sizes other than 32 bits get the two-cycle ERROR response.
-// A transfer addressed to us during cfg reset is held with HREADYOUT low and ended with ERROR after the reset.
+// Every transfer completes with no wait state: read data is registered at the end of the address phase, and
+// a write is performed at the end of its data phase. Unlisted offsets and sizes other than 32 bits get the
+// two-cycle ERROR response. A transfer addressed to us while the reset is asserted, at the pin or at its entry
+// register, is held with HREADYOUT low and ended with ERROR after the reset.
 module cfg_regs
   import adrift_pkg::ids_of;
   import adrift_pkg::div_record_t;
@@ -11,6 +12,7 @@ module cfg_regs
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_pin_n,
 
   // AHB-Lite subordinate
   input  logic              cfg_hsel,
@@ -81,18 +83,27 @@ module cfg_regs
   logic address_phase;
   logic listed;
   logic request_ok;
+  logic resetting;
   logic error_first;
   logic write_q;
-  logic read_q;
   logic pending_q;
   logic [11:0] addr_q;
   logic write_next;
-  logic read_next;
   logic pending_next;
   logic ready_next;
   logic error_next;
+  logic write_ctrl;
+  logic write_timeout;
+  logic write_pair_limit;
+  logic write_slot_threshold;
+  logic write_irq_status;
   logic irq_enable;
+  logic irq_enable_next;
+  logic [15:0] timeout_next;
+  logic [5:0] pair_limit_next;
+  logic [9:0] slot_threshold_next;
   logic [2:0] irq_status;
+  logic [2:0] irq_status_next;
   logic [2:0] irq_set;
   logic [2:0] irq_clear;
   logic div_sync_error_seen;
@@ -134,46 +145,44 @@ module cfg_regs
   assign request_ok = listed && cfg_hsize == 3'b010;
   assign error_first = cfg_hresp && !cfg_hreadyout;
 
+  // The pin is looked at as well as the entry register, because a data phase that starts in the first
+  // reset cycle would otherwise complete with OKAY while the registers are being reset.
+  assign resetting = !rst_n || !rst_pin_n;
+
   // response sequence
-  // In reset the pending flag follows each address phase while HREADY is high and is set when our data phase is
-  // stalled, so it is defined once the fabric is idle. An ERROR already begun is finished with its second cycle.
+  // A held transfer keeps HREADYOUT low until the pin is released, so that its ERROR starts in the first
+  // cycle after the reset. The pending flag has no reset, because it must survive the reset, and every path
+  // that does not hold it clears it.
   always_comb begin
     write_next = 1'b0;
-    read_next = 1'b0;
     pending_next = 1'b0;
     ready_next = 1'b1;
     error_next = 1'b0;
-    if (!rst_n) begin
-      if (error_first) begin
-        error_next = 1'b1;
-      end else if (cfg_hready) begin
-        pending_next = selected;
-        ready_next = !pending_next;
-      end else begin
-        pending_next = pending_q || !cfg_hreadyout;
-        ready_next = !pending_next;
-      end
-    end else if (error_first) begin
+    if (error_first) begin
       error_next = 1'b1;
     end else if (pending_q) begin
-      error_next = 1'b1;
-      ready_next = 1'b0;
-    end else if (read_q) begin
-      ready_next = 1'b1;
-    end else if (address_phase && !request_ok) begin
-      error_next = 1'b1;
-      ready_next = 1'b0;
-    end else if (address_phase && cfg_hwrite) begin
-      write_next = 1'b1;
+      if (!rst_pin_n) begin
+        pending_next = 1'b1;
+        ready_next = 1'b0;
+      end else begin
+        error_next = 1'b1;
+        ready_next = 1'b0;
+      end
     end else if (address_phase) begin
-      read_next = 1'b1;
-      ready_next = 1'b0;
+      if (resetting) begin
+        pending_next = 1'b1;
+        ready_next = 1'b0;
+      end else if (!request_ok) begin
+        error_next = 1'b1;
+        ready_next = 1'b0;
+      end else begin
+        write_next = cfg_hwrite;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     write_q <= write_next;
-    read_q <= read_next;
     pending_q <= pending_next;
     cfg_hreadyout <= ready_next;
     cfg_hresp <= error_next;
@@ -186,20 +195,29 @@ module cfg_regs
   end
 
   // configuration registers
+  // The next values are also what a read in the same cycle returns, so a read right behind a write sees it.
+  assign write_ctrl = write_q && addr_q == ADDR_CTRL;
+  assign write_timeout = write_q && addr_q == ADDR_TIMEOUT;
+  assign write_pair_limit = write_q && addr_q == ADDR_PAIR_LIMIT;
+  assign write_slot_threshold = write_q && addr_q == ADDR_SLOT_THRESHOLD;
+  assign write_irq_status = write_q && addr_q == ADDR_IRQ_STATUS;
+
+  assign irq_enable_next = write_ctrl ? cfg_hwdata[0] : irq_enable;
+  assign timeout_next = write_timeout ? cfg_hwdata[15:0] : reg_timeout;
+  assign pair_limit_next = write_pair_limit ? cfg_hwdata[5:0] : reg_pair_limit;
+  assign slot_threshold_next = write_slot_threshold ? cfg_hwdata[9:0] : reg_slot_threshold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       irq_enable <= 1'b1;
       reg_timeout <= 16'h0100;
       reg_pair_limit <= 6'(IDS);
       reg_slot_threshold <= SLOT_THRESHOLD_RESET;
-    end else if (write_q) begin
-      case (addr_q)
-        ADDR_CTRL: irq_enable <= cfg_hwdata[0];
-        ADDR_TIMEOUT: reg_timeout <= cfg_hwdata[15:0];
-        ADDR_PAIR_LIMIT: reg_pair_limit <= cfg_hwdata[5:0];
-        ADDR_SLOT_THRESHOLD: reg_slot_threshold <= cfg_hwdata[9:0];
-        default: ;
-      endcase
+    end else begin
+      irq_enable <= irq_enable_next;
+      reg_timeout <= timeout_next;
+      reg_pair_limit <= pair_limit_next;
+      reg_slot_threshold <= slot_threshold_next;
     end
   end
 
@@ -222,22 +240,18 @@ module cfg_regs
   end
 
   // log requests
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      log_pop <= 1'b0;
-      log_clear <= 1'b0;
-    end else begin
-      log_pop <= write_q && addr_q == ADDR_LOG_POP;
-      log_clear <= write_q && addr_q == ADDR_LOG_CLEAR;
-    end
-  end
+  // LOG_POP and LOG_CLEAR act at the end of their address phase, since they ignore the data, so that a read
+  // in the next address phase already sees the log after them.
+  assign log_pop = address_phase && !resetting && request_ok && cfg_hwrite && cfg_haddr == ADDR_LOG_POP;
+  assign log_clear = address_phase && !resetting && request_ok && cfg_hwrite && cfg_haddr == ADDR_LOG_CLEAR;
 
   // interrupt status
   // A new event wins over a write-one-to-clear of the same bit.
   assign irq_set[0] = log_push_event;
   assign irq_set[1] = log_overflow_event;
   assign irq_set[2] = status_div_sync_error && !div_sync_error_seen;
-  assign irq_clear = write_q && addr_q == ADDR_IRQ_STATUS ? cfg_hwdata[2:0] : 3'b000;
+  assign irq_clear = write_irq_status ? cfg_hwdata[2:0] : 3'b000;
+  assign irq_status_next = irq_set | (irq_status & ~irq_clear);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,23 +259,23 @@ module cfg_regs
       div_sync_error_seen <= 1'b0;
       cfg_irq <= 1'b0;
     end else begin
-      irq_status <= irq_set | (irq_status & ~irq_clear);
+      irq_status <= irq_status_next;
       div_sync_error_seen <= status_div_sync_error;
       cfg_irq <= irq_enable && irq_status != 3'b000;
     end
   end
 
-  // read data
+  // read data, taken from the address phase
   assign fence_wide = 64'(status_fence_state);
 
   always_comb begin
     read_data = '0;
-    case (addr_q)
+    case (cfg_haddr)
       ADDR_ID: read_data = ID_VALUE;
-      ADDR_CTRL: read_data[0] = irq_enable;
-      ADDR_TIMEOUT: read_data[15:0] = reg_timeout;
-      ADDR_PAIR_LIMIT: read_data[5:0] = reg_pair_limit;
-      ADDR_SLOT_THRESHOLD: read_data[9:0] = reg_slot_threshold;
+      ADDR_CTRL: read_data[0] = irq_enable_next;
+      ADDR_TIMEOUT: read_data[15:0] = timeout_next;
+      ADDR_PAIR_LIMIT: read_data[5:0] = pair_limit_next;
+      ADDR_SLOT_THRESHOLD: read_data[9:0] = slot_threshold_next;
       ADDR_STATUS: begin
         read_data[9:0] = status_free_slots;
         read_data[16] = status_div_sync_error;
@@ -300,7 +314,7 @@ module cfg_regs
           read_data = log_head.value1;
         end
       end
-      ADDR_IRQ_STATUS: read_data[2:0] = irq_status;
+      ADDR_IRQ_STATUS: read_data[2:0] = irq_status_next;
       default: ;
     endcase
   end
@@ -308,7 +322,7 @@ module cfg_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_hrdata <= '0;
-    end else if (read_q) begin
+    end else if (address_phase && !resetting && !cfg_hwrite) begin
       cfg_hrdata <= read_data;
     end
   end

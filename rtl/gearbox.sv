@@ -3,11 +3,15 @@
 // with its data flits packed into one 512-bit beat, a write request. Each request waits in a
 // staging register that the clk_mem side of axi_port samples at the end of a phase-odd cycle,
 // and the staging register is freed in the next phase-even cycle when axi_port reports the take.
+// A packet released while the root side sees the mem reset is marked, and at the head of the queue it takes
+// its response slot or write entry as a memory error without being staged. During the reset every packet
+// at the head is taken that way, so the queue keeps draining and matching goes on.
 module gearbox
   import adrift_pkg::*;
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              mem_rst_n,
   input  logic              phase_odd,
 
   // release stream
@@ -30,6 +34,7 @@ module gearbox
   output logic              write_alloc,
   output logic [5:0]        write_alloc_pair,
   output logic [5:0]        write_alloc_id,
+  output logic              alloc_error,
   output logic              read_staged,
   output logic              write_staged,
 
@@ -55,14 +60,23 @@ module gearbox
   input  logic              took_w
 );
 
-  localparam int QUEUE_W = FLIT_W + 2;
+  localparam int QUEUE_W = FLIT_W + 3;
+
+  // mem reset as seen by the root side
+  logic mem_in_reset;
+
+  always_ff @(posedge clk) begin
+    mem_in_reset <= !mem_rst_n;
+  end
 
   // transit stages
   logic              transit1_valid;
+  logic              transit1_error;
   logic              transit1_head;
   logic              transit1_tail;
   logic [FLIT_W-1:0] transit1_flit;
   logic              transit2_valid;
+  logic              transit2_error;
   logic              transit2_head;
   logic              transit2_tail;
   logic [FLIT_W-1:0] transit2_flit;
@@ -78,9 +92,11 @@ module gearbox
   end
 
   always_ff @(posedge clk) begin
+    transit1_error <= mem_in_reset;
     transit1_head <= rel_head;
     transit1_tail <= rel_tail;
     transit1_flit <= rel_flit;
+    transit2_error <= transit1_error;
     transit2_head <= transit1_head;
     transit2_tail <= transit1_tail;
     transit2_flit <= transit1_flit;
@@ -97,6 +113,7 @@ module gearbox
   logic [QUEUE_W-1:0] queue_head;
 
   logic              head_valid;
+  logic              head_error;
   logic              head_head;
   logic              head_tail;
   logic [FLIT_W-1:0] head_flit;
@@ -107,8 +124,9 @@ module gearbox
   assign queue_head = queue_entry[queue_read_pointer];
 
   assign head_valid = queue_empty ? transit2_valid : 1'b1;
-  assign head_head = queue_empty ? transit2_head : queue_head[QUEUE_W-1];
-  assign head_tail = queue_empty ? transit2_tail : queue_head[QUEUE_W-2];
+  assign head_error = mem_in_reset || (queue_empty ? transit2_error : queue_head[QUEUE_W-1]);
+  assign head_head = queue_empty ? transit2_head : queue_head[QUEUE_W-2];
+  assign head_tail = queue_empty ? transit2_tail : queue_head[QUEUE_W-3];
   assign head_flit = queue_empty ? transit2_flit : queue_head[FLIT_W-1:0];
 
   assign consume = head_valid && head_accept;
@@ -137,7 +155,7 @@ module gearbox
 
   always_ff @(posedge clk) begin
     if (enqueue) begin
-      queue_entry[queue_write_pointer] <= {transit2_head, transit2_tail, transit2_flit};
+      queue_entry[queue_write_pointer] <= {transit2_error, transit2_head, transit2_tail, transit2_flit};
     end
   end
 
@@ -189,6 +207,7 @@ module gearbox
 
   // write assembly
   logic              assembly_valid;
+  logic              assembly_error;
   logic              assembly_have_first;
   logic [5:0]        assembly_pair;
   logic [5:0]        assembly_id;
@@ -218,12 +237,19 @@ module gearbox
   logic take_write_header;
   logic take_first;
   logic take_last;
+  logic stage_read;
+  logic stage_write;
+  logic write_error;
 
-  assign take_read = head_valid && head_read && ar_free && read_slot_ok;
+  assign take_read = head_valid && head_read && (ar_free || head_error) && read_slot_ok;
   assign take_write_header = head_valid && head_write && !assembly_valid;
   assign take_first = head_valid && head_data && !head_tail && assembly_valid && !assembly_have_first;
-  assign take_last = head_valid && head_data && head_tail && assembly_valid && w_free && write_entry_ok;
+  assign write_error = assembly_error || mem_in_reset;
+  assign take_last = head_valid && head_data && head_tail && assembly_valid && (w_free || write_error) &&
+                     write_entry_ok;
   assign head_accept = take_read || take_write_header || take_first || take_last;
+  assign stage_read = take_read && !head_error;
+  assign stage_write = take_last && !write_error;
 
   // allocation
   assign read_alloc = take_read;
@@ -235,6 +261,7 @@ module gearbox
   assign write_alloc = take_last;
   assign write_alloc_pair = assembly_pair;
   assign write_alloc_id = assembly_id;
+  assign alloc_error = take_read ? head_error : write_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -253,6 +280,7 @@ module gearbox
 
   always_ff @(posedge clk) begin
     if (take_write_header) begin
+      assembly_error <= head_error;
       assembly_pair <= head_flit[PAIR_LSB +: 6];
       assembly_id <= head_flit[ID_LSB +: 6];
       assembly_line <= head_flit[ADDR_LSB + 6 +: 34];
@@ -270,7 +298,7 @@ module gearbox
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_ar_valid <= 1'b0;
-    end else if (take_read) begin
+    end else if (stage_read) begin
       stage_ar_valid <= 1'b1;
     end else if (ar_taken) begin
       stage_ar_valid <= 1'b0;
@@ -278,7 +306,7 @@ module gearbox
   end
 
   always_ff @(posedge clk) begin
-    if (take_read) begin
+    if (stage_read) begin
       stage_ar_id <= read_slot;
       stage_ar_line <= head_flit[ADDR_LSB + 6 +: 34];
       stage_ar_cache <= head_flit[CACHE_LSB +: 4];
@@ -292,7 +320,7 @@ module gearbox
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_w_valid <= 1'b0;
-    end else if (take_last) begin
+    end else if (stage_write) begin
       stage_w_valid <= 1'b1;
     end else if (w_taken) begin
       stage_w_valid <= 1'b0;
@@ -300,7 +328,7 @@ module gearbox
   end
 
   always_ff @(posedge clk) begin
-    if (take_last) begin
+    if (stage_write) begin
       stage_aw_id <= write_entry;
       stage_aw_line <= assembly_line;
       stage_aw_cache <= assembly_cache;

@@ -261,8 +261,8 @@ module payload_buffer
     end
   end
 
-  // every write finds a slot unless both banks are full
+  // A write finds no slot only if both banks were full when it left its queue.
   no_slot_only_when_full : assert property (@(posedge clk) disable iff (!rst_n)
-    alloc_fail == 2'b00 || slots_gone);
+    alloc_fail == 2'b00 || $past(slots_gone));
 
 endmodule

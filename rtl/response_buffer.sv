@@ -29,6 +29,7 @@ module response_buffer
   input  logic                    write_alloc,
   input  logic [5:0]              write_alloc_pair,
   input  logic [5:0]              write_alloc_id,
+  input  logic                    alloc_error,
   input  logic                    write_staged,
   input  logic [5:0]              write_staged_entry,
 
@@ -131,7 +132,17 @@ module response_buffer
   assign mem_window = !phase_odd;
   assign r_accept = mem_window && r_event_valid && !after_reset;
   assign b_accept = mem_window && b_event_valid && !after_reset;
-  assign mem_flush = mem_window && !mem_rst_n;
+  // The flush lasts one clk_mem cycle beyond the reset, because a request staged in the last reset
+  // cycle is reported as taken only after the entry register has seen the reset end.
+  logic mem_reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (mem_window) begin
+      mem_reset_seen <= !mem_rst_n;
+    end
+  end
+
+  assign mem_flush = mem_window && (!mem_rst_n || mem_reset_seen);
 
   // free slot and entry for the next request
   // The registered choice can be one cycle stale, so it is checked again where it is used.
@@ -151,8 +162,11 @@ module response_buffer
   logic [5:0] write_alloc_entry;
   logic [5:0] write_alloc_pair_q;
   logic [5:0] write_alloc_id_q;
+  logic       alloc_error_q;
   logic [63:0] read_alloc_mask;
   logic [63:0] write_alloc_mask;
+  logic [63:0] read_alloc_error_mask;
+  logic [63:0] write_alloc_error_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,6 +187,7 @@ module response_buffer
     write_alloc_entry <= write_entry;
     write_alloc_pair_q <= write_alloc_pair;
     write_alloc_id_q <= write_alloc_id;
+    alloc_error_q <= alloc_error;
   end
 
   always_comb begin
@@ -182,21 +197,37 @@ module response_buffer
     write_alloc_mask[write_alloc_entry] = write_alloc_valid;
   end
 
+  // a request released during a mem reset is finished as soon as it is allocated
+  assign read_alloc_error_mask = alloc_error_q ? read_alloc_mask : '0;
+  assign write_alloc_error_mask = alloc_error_q ? write_alloc_mask : '0;
+
   assign read_available = ~read_busy & ~read_outstanding & ~read_alloc_mask;
   assign write_available = ~write_busy & ~write_outstanding & ~write_alloc_mask;
+
+  // A second choice that leaves out the offered slot lets reads take a slot in every cycle. It is
+  // computed from registers only, and the take of this cycle just selects between the two.
+  logic [63:0] read_slot_mask;
+  logic [63:0] read_other;
+
+  always_comb begin
+    read_slot_mask = '0;
+    read_slot_mask[read_slot] = 1'b1;
+  end
+
+  assign read_other = read_available & ~read_slot_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_slot_valid <= 1'b0;
       write_entry_valid <= 1'b0;
     end else begin
-      read_slot_valid <= |read_available;
+      read_slot_valid <= read_alloc ? |read_other : |read_available;
       write_entry_valid <= |write_available;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_slot <= first_index(read_available);
+    read_slot <= read_alloc ? first_index(read_other) : first_index(read_available);
     write_entry <= first_index(write_available);
   end
 
@@ -392,7 +423,8 @@ module response_buffer
       read_picked <= '0;
     end else begin
       read_busy <= (read_busy | read_alloc_mask) & ~read_free_mask;
-      read_done <= (read_done | read_respond_mask | read_flush_mask) & ~read_free_mask & ~read_alloc_mask;
+      read_done <= ((read_done | read_respond_mask | read_flush_mask) & ~read_free_mask & ~read_alloc_mask) |
+                   read_alloc_error_mask;
       read_picked <= (read_picked | read_pick_mask) & ~read_free_mask & ~read_alloc_mask;
     end
   end
@@ -401,7 +433,7 @@ module response_buffer
     for (int k = 0; k < 64; k++) begin
       if (read_respond_mask[k]) begin
         read_error[k] <= r_event_error;
-      end else if (read_flush_mask[k]) begin
+      end else if (read_flush_mask[k] || read_alloc_error_mask[k]) begin
         read_error[k] <= 1'b1;
       end
     end
@@ -493,7 +525,8 @@ module response_buffer
       write_picked <= '0;
     end else begin
       write_busy <= (write_busy | write_alloc_mask) & ~write_free_mask;
-      write_done <= (write_done | write_respond_mask | write_flush_mask) & ~write_free_mask & ~write_alloc_mask;
+      write_done <= ((write_done | write_respond_mask | write_flush_mask) & ~write_free_mask & ~write_alloc_mask) |
+                    write_alloc_error_mask;
       write_picked <= (write_picked | write_pick_mask) & ~write_free_mask & ~write_alloc_mask;
     end
   end
@@ -502,7 +535,7 @@ module response_buffer
     for (int k = 0; k < 64; k++) begin
       if (write_respond_mask[k]) begin
         write_error[k] <= b_event_error;
-      end else if (write_flush_mask[k]) begin
+      end else if (write_flush_mask[k] || write_alloc_error_mask[k]) begin
         write_error[k] <= 1'b1;
       end
     end

@@ -8,6 +8,11 @@ LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
 
 SIMULATE = poppy sim
 
+# simulator arguments: library file, macro definition and top parameter
+SIM_LIBRARY = -v
+SIM_DEFINE = -D
+SIM_PARAMETER = -G
+
 # equivalence of the last netlist of the flow with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one folder below.

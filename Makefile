@@ -98,3 +98,14 @@ clean:
 
 # clock tree, routing and the later stages
 include flow/stages.mk
+
+# project checks beyond sign-off
+include scripts/checks.mk
+include scripts/scan.mk
+
+.PHONY: ci
+
+# landing checks
+ci:
+	scripts/ci.sh
+

@@ -66,11 +66,6 @@ STARTUP_CELLS := $(STARTUP_DIR)/asap7_cells.v
 STARTUP_MODELS := models/fakeram_256x64.sv models/fakeram7_64x256.sv
 STARTUP_BENCH := scripts/startup_x.sv
 
-# simulator arguments: library file, macro definition and top parameter
-SIM_LIBRARY = -v
-SIM_DEFINE = -D
-SIM_PARAMETER = -G
-
 $(STARTUP_CELLS): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 	@mkdir -p $(@D)
 	@test -n "$^"

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Landing checks: function sign-off, flow through placement, equivalence,
+# early constraint sign-off and the project's own floorplan, scan and start-up
+# checks. Every step runs; the closing line counts them.
+set -u
+cd "$(dirname "$0")/.."
+
+config=signoff/adrift_rec.toml
+jobs=4
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    mkdir -p build/ci
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -20 "$log" | sed 's/^/    /'
+    fi
+    grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF ' "$log" | sed 's/^/    /' || true
+}
+
+# function: lock, design rules and every bench run on the RTL
+step signoff-function signoff run "$config" --only lock,design,bench --out build/signoff/ci-function -j "$jobs"
+
+# synthesis, floorplan, scan swap, placement and scan stitch
+step flow-place make place
+
+# the placed netlist against the RTL
+step equivalence make eqcheck
+
+# constraints and taps on the placed layout, in every mode and corner
+step signoff-early signoff run "$config" --early build/adrift_rec/3_place.def --out build/signoff/ci-early -j "$jobs"
+
+# floorplan, keep-out, pin, layer and chain targets, and their bad inputs
+step floorplan make check-floorplan
+step floorplan-bad-inputs make check-floorplan-cases
+
+# four-state start-up and SLVT share, each with its bad input
+step startup make check-startup
+step startup-bad-input make check-startup-bad
+step slvt make check-slvt SLVT_DESIGN=build/adrift_rec/3_place.def
+step slvt-bad-input make check-slvt-bad SLVT_DESIGN=build/adrift_rec/3_place.def
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,45 @@
+# Floorplan, keep-out, pin, layer and scan-chain targets of the placed block,
+# and the scan shift simulation through every chain
+
+FLOORPLAN_CHECK = CHECK_NETLIST=$(BUILD)/1_synth.v CHECK_CHAINS=$(BUILD)/reports/scan_chains.txt $(LAYOUT)
+
+.PHONY: check-floorplan check-floorplan-cases scan-shift scan-shift-cut
+
+check-floorplan: $(BUILD)/3_place.def
+	CHECK_DEF=$(BUILD)/3_place.def $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl
+
+# Every bad case must make its own check fail; the check's name is the second
+# word of the case's name.
+check-floorplan-cases: $(BUILD)/3_place.def
+	@mkdir -p $(BUILD)/cases
+	@for edit in tests/cases/floorplan_*.sed; do \
+	    name=$$(basename $$edit .sed); \
+	    check=$$(echo $$name | cut -d_ -f2); \
+	    def=$(BUILD)/3_place.def; \
+	    block=$(BLOCK_DIR); \
+	    case $$name in \
+	    *.def) def=$(BUILD)/cases/$$name; sed -f $$edit $(BUILD)/3_place.def > $$def ;; \
+	    *.setup) block=$(BUILD)/cases/$$name; mkdir -p $$block; sed -f $$edit $(BLOCK_DIR)/setup.tcl > $$block/setup.tcl ;; \
+	    esac; \
+	    if CHECK_DEF=$$def BLOCK_DIR=$$block $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl > $(BUILD)/cases/$$name.log 2>&1; then \
+	        echo "$$name: the check passed a bad input"; exit 1; \
+	    fi; \
+	    grep "^FAIL $$check " $(BUILD)/cases/$$name.log || { echo "$$name: $$check did not fail"; exit 1; }; \
+	done
+
+SCAN_SIM_DIR = $(BUILD)/scan_shift
+SCAN_MODELS = models/fakeram_256x64.sv models/fakeram7_64x256.sv
+
+scan-shift: $(BUILD)/3_place.v
+	tclsh scripts/scan_shift_sim.tcl $(BUILD)/3_place.v $(BUILD)/reports/scan_chains.txt \
+	    $(PLATFORM_DIR)/verilog/stdcell $(SCAN_SIM_DIR) $(SCAN_MODELS)
+	$(SIMULATE) -f $(SCAN_SIM_DIR)/scan_shift.f > $(SCAN_SIM_DIR)/scan_shift.log 2>&1; \
+	    status=$$?; tail -3 $(SCAN_SIM_DIR)/scan_shift.log; exit $$status
+
+# a netlist with one scan input cut must fail
+scan-shift-cut: $(BUILD)/3_place.v
+	sed -f tests/cases/scan_chain_cut.sed $(BUILD)/3_place.v > $(BUILD)/3_place_cut.v
+	tclsh scripts/scan_shift_sim.tcl $(BUILD)/3_place_cut.v $(BUILD)/reports/scan_chains.txt \
+	    $(PLATFORM_DIR)/verilog/stdcell $(SCAN_SIM_DIR)_cut $(SCAN_MODELS)
+	if $(SIMULATE) -f $(SCAN_SIM_DIR)_cut/scan_shift.f > $(SCAN_SIM_DIR)_cut/scan_shift.log 2>&1; then \
+	    echo "a cut chain passed"; exit 1; fi; grep "failed" $(SCAN_SIM_DIR)_cut/scan_shift.log

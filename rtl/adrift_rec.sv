@@ -173,6 +173,7 @@ module adrift_rec
   ) u_cfg_bridge (
     .clk(clk_root_g),
     .rst_n(rst_root_n_q),
+    .scan_en(scan_en),
     .cfg_rst_n(rst_cfg_n_q),
     .phase(phase),
     .reg_timeout(reg_timeout),
@@ -208,6 +209,7 @@ module adrift_rec
   divergence_log u_divergence_log (
     .clk(clk_cfg_g),
     .rst_n(rst_cfg_n_q),
+    .scan_en(scan_en),
     .record_valid(record_valid),
     .record(record),
     .record_dropped(record_dropped),
@@ -228,6 +230,7 @@ module adrift_rec
     .clk(clk_cfg_g),
     .rst_n(rst_cfg_n_q),
     .rst_pin_n(rst_cfg_n),
+    .scan_en(scan_en),
     .cfg_hsel(cfg_hsel),
     .cfg_haddr(cfg_haddr),
     .cfg_htrans(cfg_htrans),
@@ -696,6 +699,7 @@ module adrift_rec
     .clk             (clk_root_g),
     .rst_n           (rst_root_n_q),
     .mem_rst_n       (rst_mem_n_q),
+    .scan_en         (scan_en),
     .phase_odd       (phase[0]),
     .rel_valid       (rel_valid),
     .rel_head        (rel_head),
@@ -739,6 +743,7 @@ module adrift_rec
   axi_port u_axi_port (
     .clk              (clk_mem_g),
     .rst_n            (rst_mem_n_q),
+    .scan_en          (scan_en),
     .stage_ar_valid   (stage_ar_valid),
     .stage_ar_id      (stage_ar_id),
     .stage_ar_line    (stage_ar_line),

@@ -8,6 +8,7 @@ module axi_port
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // staging registers from the gearbox
   input  logic               stage_ar_valid,
@@ -149,23 +150,39 @@ module axi_port
   end
 
   // channel data
-  always_ff @(posedge clk) begin
-    if (take_ar) begin
-      axi_arid <= stage_ar_id;
-      ar_line <= stage_ar_line;
-      axi_arcache <= stage_ar_cache;
-      axi_arprot <= stage_ar_prot;
-      axi_arqos <= stage_ar_qos;
-    end
-    if (take_w) begin
-      axi_awid <= stage_aw_id;
-      aw_line <= stage_aw_line;
-      axi_awcache <= stage_aw_cache;
-      axi_awprot <= stage_aw_prot;
-      axi_awqos <= stage_aw_qos;
-      axi_wdata <= stage_w_data;
-      axi_wstrb <= stage_w_strb;
-    end
+  logic ar_clk;
+  logic w_clk;
+
+  clock_gate u_ar_gate (
+    .clk    (clk),
+    .en     (take_ar),
+    .test_en(scan_en),
+    .gclk   (ar_clk)
+  );
+
+  clock_gate u_w_gate (
+    .clk    (clk),
+    .en     (take_w),
+    .test_en(scan_en),
+    .gclk   (w_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    axi_arid <= stage_ar_id;
+    ar_line <= stage_ar_line;
+    axi_arcache <= stage_ar_cache;
+    axi_arprot <= stage_ar_prot;
+    axi_arqos <= stage_ar_qos;
+  end
+
+  always_ff @(posedge w_clk) begin
+    axi_awid <= stage_aw_id;
+    aw_line <= stage_aw_line;
+    axi_awcache <= stage_aw_cache;
+    axi_awprot <= stage_aw_prot;
+    axi_awqos <= stage_aw_qos;
+    axi_wdata <= stage_w_data;
+    axi_wstrb <= stage_w_strb;
   end
 
   // outstanding IDs and drop marks
@@ -219,12 +236,22 @@ module axi_port
     end
   end
 
+  logic r_event_clk;
+
+  clock_gate u_r_event_gate (
+    .clk    (clk),
+    .en     (r_done),
+    .test_en(scan_en),
+    .gclk   (r_event_clk)
+  );
+
+  always_ff @(posedge r_event_clk) begin
+    r_event_id <= axi_rid;
+    r_event_error <= axi_rresp != 2'b00 || !axi_rlast;
+    r_event_data <= axi_rdata;
+  end
+
   always_ff @(posedge clk) begin
-    if (r_done) begin
-      r_event_id <= axi_rid;
-      r_event_error <= axi_rresp != 2'b00 || !axi_rlast;
-      r_event_data <= axi_rdata;
-    end
     if (b_done) begin
       b_event_id <= axi_bid;
       b_event_error <= axi_bresp != 2'b00;

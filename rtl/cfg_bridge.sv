@@ -10,6 +10,7 @@ module cfg_bridge
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    cfg_rst_n,
   input  logic [1:0]              phase,
 
@@ -90,12 +91,19 @@ module cfg_bridge
   end
 
   // status held across the clk_cfg edge
-  always_ff @(posedge clk) begin
-    if (phase != 2'd3) begin
-      status_fence_state <= fence_state;
-      status_free_slots <= free_slots;
-      status_div_sync_error <= div_sync_error;
-    end
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk    (clk),
+    .en     (phase != 2'd3),
+    .test_en(scan_en),
+    .gclk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status_fence_state <= fence_state;
+    status_free_slots <= free_slots;
+    status_div_sync_error <= div_sync_error;
   end
 
   // record queue
@@ -113,9 +121,23 @@ module cfg_bridge
   assign push = div_valid && (count != 3'(DEPTH) || take);
   assign drop = div_valid && !push;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_index] <= incoming;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
+    logic        entry_load;
+    logic        entry_clk;
+    div_record_t entry_value;
+
+    assign entry_load = push && write_index == 2'(entry);
+    assign queue[entry] = entry_value;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (entry_load),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= incoming;
     end
   end
 
@@ -133,10 +155,17 @@ module cfg_bridge
 
   // handoff to the log, loaded at the end of phase 2
   // The cfg reset seen here in phase 2 is the one that the log sees at the next clk_cfg edge.
-  always_ff @(posedge clk) begin
-    if (take) begin
-      record <= queue[read_index];
-    end
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk    (clk),
+    .en     (take),
+    .test_en(scan_en),
+    .gclk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record <= queue[read_index];
   end
 
   always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module cfg_regs
   input  logic              clk,
   input  logic              rst_n,
   input  logic              rst_pin_n,
+  input  logic              scan_en,
 
   // AHB-Lite subordinate
   input  logic              cfg_hsel,
@@ -319,10 +320,23 @@ module cfg_regs
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // The reset is part of the gate enable, so that the synchronous reset still reaches the register.
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = !rst_n || (address_phase && !resetting && !cfg_hwrite);
+
+  clock_gate u_read_gate (
+    .clk    (clk),
+    .en     (read_load),
+    .test_en(scan_en),
+    .gclk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       cfg_hrdata <= '0;
-    end else if (address_phase && !resetting && !cfg_hwrite) begin
+    end else begin
       cfg_hrdata <= read_data;
     end
   end

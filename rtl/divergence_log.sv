@@ -4,6 +4,7 @@ module divergence_log
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // records from cfg_bridge
   input  logic        record_valid,
@@ -42,10 +43,24 @@ module divergence_log
   assign push = record_valid && (!full || remove || clear);
   assign lost = (record_valid && !push) || record_dropped;
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[tail_index] <= record;
+  // storage, one clock gate per entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_load;
+    logic        entry_clk;
+    div_record_t entry_value;
+
+    assign entry_load = push && tail_index == 3'(entry);
+    assign entries[entry] = entry_value;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (entry_load),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= record;
     end
   end
 

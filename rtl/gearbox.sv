@@ -12,6 +12,7 @@ module gearbox
   input  logic              clk,
   input  logic              rst_n,
   input  logic              mem_rst_n,
+  input  logic              scan_en,
   input  logic              phase_odd,
 
   // release stream
@@ -153,9 +154,24 @@ module gearbox
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      queue_entry[queue_write_pointer] <= {transit2_error, transit2_head, transit2_tail, transit2_flit};
+  // one clock gate per entry
+  for (genvar entry = 0; entry < RELQ_FLITS; entry++) begin : g_queue
+    logic               entry_load;
+    logic               entry_clk;
+    logic [QUEUE_W-1:0] entry_value;
+
+    assign entry_load = enqueue && queue_write_pointer == 4'(entry);
+    assign queue_entry[entry] = entry_value;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (entry_load),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= {transit2_error, transit2_head, transit2_tail, transit2_flit};
     end
   end
 
@@ -278,20 +294,36 @@ module gearbox
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_write_header) begin
-      assembly_error <= head_error;
-      assembly_pair <= head_flit[PAIR_LSB +: 6];
-      assembly_id <= head_flit[ID_LSB +: 6];
-      assembly_line <= head_flit[ADDR_LSB + 6 +: 34];
-      assembly_cache <= head_flit[CACHE_LSB +: 4];
-      assembly_prot <= head_flit[PROT_LSB +: 3];
-      assembly_qos <= head_flit[QOS_LSB +: 4];
-      assembly_strobes <= head_strobes;
-    end
-    if (take_first) begin
-      assembly_first <= head_flit;
-    end
+  logic assembly_header_clk;
+  logic assembly_first_clk;
+
+  clock_gate u_assembly_header_gate (
+    .clk    (clk),
+    .en     (take_write_header),
+    .test_en(scan_en),
+    .gclk   (assembly_header_clk)
+  );
+
+  clock_gate u_assembly_first_gate (
+    .clk    (clk),
+    .en     (take_first),
+    .test_en(scan_en),
+    .gclk   (assembly_first_clk)
+  );
+
+  always_ff @(posedge assembly_header_clk) begin
+    assembly_error <= head_error;
+    assembly_pair <= head_flit[PAIR_LSB +: 6];
+    assembly_id <= head_flit[ID_LSB +: 6];
+    assembly_line <= head_flit[ADDR_LSB + 6 +: 34];
+    assembly_cache <= head_flit[CACHE_LSB +: 4];
+    assembly_prot <= head_flit[PROT_LSB +: 3];
+    assembly_qos <= head_flit[QOS_LSB +: 4];
+    assembly_strobes <= head_strobes;
+  end
+
+  always_ff @(posedge assembly_first_clk) begin
+    assembly_first <= head_flit;
   end
 
   // read staging
@@ -305,14 +337,21 @@ module gearbox
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_read) begin
-      stage_ar_id <= read_slot;
-      stage_ar_line <= head_flit[ADDR_LSB + 6 +: 34];
-      stage_ar_cache <= head_flit[CACHE_LSB +: 4];
-      stage_ar_prot <= head_flit[PROT_LSB +: 3];
-      stage_ar_qos <= head_flit[QOS_LSB +: 4];
-    end
+  logic stage_ar_clk;
+
+  clock_gate u_stage_ar_gate (
+    .clk    (clk),
+    .en     (stage_read),
+    .test_en(scan_en),
+    .gclk   (stage_ar_clk)
+  );
+
+  always_ff @(posedge stage_ar_clk) begin
+    stage_ar_id <= read_slot;
+    stage_ar_line <= head_flit[ADDR_LSB + 6 +: 34];
+    stage_ar_cache <= head_flit[CACHE_LSB +: 4];
+    stage_ar_prot <= head_flit[PROT_LSB +: 3];
+    stage_ar_qos <= head_flit[QOS_LSB +: 4];
   end
 
   // write staging
@@ -327,17 +366,24 @@ module gearbox
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_write) begin
-      stage_aw_id <= write_entry;
-      stage_aw_line <= assembly_line;
-      stage_aw_cache <= assembly_cache;
-      stage_aw_prot <= assembly_prot;
-      stage_aw_qos <= assembly_qos;
-      stage_w_strb <= assembly_strobes;
-      stage_w_data[511:256] <= head_flit;
-      stage_w_data[255:0] <= assembly_have_first ? assembly_first : head_flit;
-    end
+  logic stage_w_clk;
+
+  clock_gate u_stage_w_gate (
+    .clk    (clk),
+    .en     (stage_write),
+    .test_en(scan_en),
+    .gclk   (stage_w_clk)
+  );
+
+  always_ff @(posedge stage_w_clk) begin
+    stage_aw_id <= write_entry;
+    stage_aw_line <= assembly_line;
+    stage_aw_cache <= assembly_cache;
+    stage_aw_prot <= assembly_prot;
+    stage_aw_qos <= assembly_qos;
+    stage_w_strb <= assembly_strobes;
+    stage_w_data[511:256] <= head_flit;
+    stage_w_data[255:0] <= assembly_have_first ? assembly_first : head_flit;
   end
 
   // drop request

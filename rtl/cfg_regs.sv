@@ -144,7 +144,9 @@ module cfg_regs
   assign selected = cfg_hsel && (cfg_htrans == TRANS_NONSEQ || cfg_htrans == TRANS_SEQ);
   assign address_phase = selected && cfg_hready;
   assign request_ok = listed && cfg_hsize == 3'b010;
-  assign error_first = cfg_hresp && !cfg_hreadyout;
+  // Both the ERROR sequence and a held transfer are seen through HREADY, which is low while our own data
+  // phase waits. Idle after power-up, HREADY is high, so neither flag can hold an unknown state there.
+  assign error_first = cfg_hresp && !cfg_hready;
 
   // The pin is looked at as well as the entry register, because a data phase that starts in the first
   // reset cycle would otherwise complete with OKAY while the registers are being reset.
@@ -161,7 +163,7 @@ module cfg_regs
     error_next = 1'b0;
     if (error_first) begin
       error_next = 1'b1;
-    end else if (pending_q) begin
+    end else if (pending_q && !cfg_hready) begin
       if (!rst_pin_n) begin
         pending_next = 1'b1;
         ready_next = 1'b0;

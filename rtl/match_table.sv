@@ -550,6 +550,7 @@ module match_table
   logic [NPAIRS-1:0] drain_pending;
   logic              drain_done;
   logic [NPAIRS-1:0] drain_left;
+  logic [8:0]        sweep_loc_next;
   logic [5:0]        drain_finished;
   logic [5:0]      drain_pair;
   logic [ID_W-1:0] drain_id;
@@ -806,6 +807,7 @@ module match_table
 
   assign drain_left = drain_pending & ~(drain_done ? pair_bit(drain_finished) : '0);
   assign sweep_candidate = drain_left != '0 ? drain_stored : sweep_stored != 2'b00;
+  assign sweep_loc_next = drain_left != '0 ? drain_loc : sweep_at[sweep_pick];
 
   // A newly fenced pair is drained first: its IDs are walked through their locations
   // instead of waiting for the sweep to come round.
@@ -871,7 +873,7 @@ module match_table
                     && !way_ew[w] && !way_hdr[w];
       way_ce[w] = way_ew[w] || way_hdr[w] || sweep_issue[w];
       way_we[w] = way_ew[w] && !way_hdr[w];
-      way_addr[w] = way_hdr[w] ? way_hdr_set[w] : way_ew[w] ? way_ew_set[w] : sweep_ptr[w];
+      way_addr[w] = way_hdr[w] ? way_hdr_set[w] : way_ew[w] ? way_ew_set[w] : sweep_loc_next[7:0];
       way_wdata[w] = ew_entry[way_ew_link[w]][0];
     end
   end
@@ -1027,7 +1029,7 @@ module match_table
 
   always_ff @(posedge clk) begin
     if (sweep_state == SWEEP_IDLE) begin
-      sweep_loc <= drain_left != '0 ? drain_loc : sweep_at[sweep_pick];
+      sweep_loc <= sweep_loc_next;
     end
     if (sweep_state == SWEEP_READ) begin
       sweep_entry <= way_rdata[sweep_way];

@@ -15,6 +15,11 @@ Every mesh output and ``mesh_stall`` is driven from a clk_root register, every
 AXI output from a clk_mem register, and every AHB output from a clk_cfg
 register. Copy c is 0 or 1.
 
+clk_mem and clk_cfg are made inside the block from clk_root. clk_mem rises on
+every second root edge and clk_cfg on every fourth, and once the divider has
+loaded its phase, the root edge that samples a ``div_sync`` pulse is a rising
+edge of both. The ports on those clocks are timed against these edges.
+
 ============================== ==== ========== ========= ===================================
 Port                           Dir  Width      Clock     Notes
 ============================== ==== ========== ========= ===================================
@@ -59,7 +64,7 @@ Port                           Dir  Width      Clock     Notes
 ``cfg_irq``                    out  1          clk_cfg   level
 ``scan_clk``                   in   1          .         10 ns, shift mode only
 ``test_mode``, ``scan_en``     in   1          scan_clk
-``scan_in``, ``scan_out``      in,  32         scan_clk  chains stitched by the flow
+``scan_in``, ``scan_out``      in,  80         scan_clk  one bit per chain
                                out
 ============================== ==== ========== ========= ===================================
 
@@ -113,7 +118,8 @@ Bits         Field      Meaning
 
 A read answered OKAY is followed by its data flits in the same order as a write
 packet's. For a 32-byte read the one data flit is the addressed half of the
-512-bit beat.
+512-bit beat. There can be cycles without a flit between a read response's
+header and its data flits.
 
 ``MEMORY_ERROR`` answers a merged request whose AXI response was SLVERR, DECERR
 or EXOKAY, whose R beat had ``rlast`` low, or that was in flight or released
@@ -138,7 +144,9 @@ between them. Bubbles inside a packet (cycles without a flit) are legal on both
 links.
 
 A merged response is sent on both response links in the same cycles, flit for
-flit. A flit of it is sent only when both links hold a credit.
+flit. A flit of it is sent only when both links hold a credit. The response
+links run at full rate only when the router returns each credit within 3
+cycles of taking the flit.
 
 Pacing
 ------
@@ -147,7 +155,17 @@ Pacing
 It is high when copy c owns ``PAIR_LIMIT`` or more waiting first copies of pair
 p, or when it owns at least one and the free payload slots are fewer than
 ``SLOT_THRESHOLD``. It is a register that follows the pending count in one
-cycle. The mesh must keep this promise, counted at our port: after the first
+cycle.
+
+Copy c owns a waiting first copy from the cycle its header leaves the ingress
+queue ahead of its twin's. When the flits do not wait in the queue, the stall
+bit is high after the third root edge from the edge that loads into the port
+register the header that brings the count to ``PAIR_LIMIT``. For the slot
+threshold it is high after the fifth root edge from the edge that loads the
+first-copy flit whose slot takes the free count below ``SLOT_THRESHOLD``. A
+flit that waits in its queue delays the stall by as many cycles.
+
+The mesh must keep this promise, counted at our port: after the first
 cycle in which ``mesh_stall{c}[p]`` is high at our output, at most K = 2 more
 packet headers of pair p on copy c arrive while it stays high. Packets already
 under way finish. A copy is never stalled for twins that it owes.
@@ -166,18 +184,26 @@ a 32-byte access. For a 64-byte write ``wstrb`` is the header's byte mask. For a
 32-byte write the data flit is placed in the addressed half of ``wdata``, and
 ``wstrb`` is the byte mask ANDed with the 32 strobes of that half.
 
-AW and its W beat are presented in the same clk_mem cycle. The block chooses the
-IDs. Each ``arid`` and each ``awid`` is used by at most one outstanding
-transaction, so responses may come back in any order between IDs. An R or B
-response whose ID has no outstanding transaction is taken and ignored.
-``axi_rready`` and ``axi_bready`` are high at all times outside mem reset,
-because a read is issued only with its response slot reserved.
+AW and its W beat are presented in the same clk_mem cycle. A read's ID is its
+response slot and a write's ID is its tracking entry, each 0 to 63. Each
+``arid`` and each ``awid`` is used by at most one outstanding transaction, so
+responses may come back in any order between IDs. An R or B response whose ID
+has no outstanding transaction is taken and ignored. ``axi_rready`` and
+``axi_bready`` are high at all times outside mem reset, because a read is
+issued only with its response slot reserved.
 
 The latency bound is 12 root cycles. The bench counts root cycles from the root
 edge that samples the later copy's last flit of a packet at the request port to
 the first root edge at which ``axi_arvalid`` or ``axi_awvalid`` of the merged
-request is high. The bound holds without contention in both clk_mem phases. A
-read takes 8 or 9 cycles and a write 10 or 11.
+request is high. Without contention, and in both clk_mem phases, the counts are
+these:
+
+=============================================== ======= ===============
+Request                                         Read    64-byte write
+=============================================== ======= ===============
+later copy's last flit after the first copy's   8 or 9  10 or 11
+both copies' last flits in the same cycle       8 to 10 10 to 12
+=============================================== ======= ===============
 
 Registers
 ---------
@@ -186,7 +212,7 @@ Registers are 32 bits wide at word offsets in ``cfg_haddr[11:0]``. Only 32-bit
 accesses (``cfg_hsize`` 2) to listed offsets are legal, and any other transfer
 addressed to us gets the two-cycle ``ERROR`` response. A write to a read-only
 register is ignored with OKAY. Every transfer that is not answered with ERROR
-completes with zero wait states.
+completes with zero wait states, reads included.
 
 ====== =================== ====== ================== ============================================
 Offset Name                Access Reset              Content
@@ -217,16 +243,57 @@ Offset Name                Access Reset              Content
 0x048  ``LOG_HEAD2``       RO     .                  [7:0] address [39:32], [20:16] word index
 0x04C  ``LOG_HEAD3``       RO     .                  copy 0's word
 0x050  ``LOG_HEAD4``       RO     .                  copy 1's word
-0x060  ``IRQ_STATUS``      RW1C   0                  [0] a record entered the log, [1] overflow,
-                                                     [2] ``div_sync`` error
+0x060  ``IRQ_STATUS``      RW1C   0                  [0] a record entered the log, [1] a record
+                                                     was lost, [2] ``div_sync`` error rose
 ====== =================== ====== ================== ============================================
 
-``cfg_irq`` is ``CTRL[0]`` AND the OR of ``IRQ_STATUS``, registered. The log
-kinds are 1 HEADER_MISMATCH, 2 DATA_MISMATCH, 3 TIMEOUT, 4 ID_REUSE,
-5 MALFORMED and 6 NO_SLOT. The word index is the data flit number times 8 plus
-the 32-bit word within the flit, 0 for kinds without data, and the two words
-are zero where a copy has none. Records wait in a four-entry queue on the root
-side, and any beyond that or beyond the eight log entries set the overflow bit.
+``cfg_irq`` is ``CTRL[0]`` AND the OR of ``IRQ_STATUS``, registered. Each
+``IRQ_STATUS`` bit is set by every event of its kind: bit 0 by each record
+that enters the log, bit 1 by each record that is lost and bit 2 when the
+``div_sync`` error rises. An event in the same cycle as a write of one to its
+bit wins, so the bit stays set. The overflow bits (``STATUS[17]`` and
+``IRQ_STATUS[1]``) are flags, not counts. Records wait in a four-entry queue on
+the root side, and a record that finds that queue or the eight-entry log full
+is lost.
+
+Divergence records
+------------------
+
+A log record names the pair, the ID, a copy, the kind, an address and the first
+differing 32-bit word. The kinds are 1 HEADER_MISMATCH, 2 DATA_MISMATCH,
+3 TIMEOUT, 4 ID_REUSE, 5 MALFORMED and 6 NO_SLOT. The trailing copy is the one
+whose header finds the waiting first copy, and copy 1 when both headers reach
+their queue heads in the same cycle.
+
+================= =============================== ===================================
+Kind              Copy                            Address
+================= =============================== ===================================
+HEADER_MISMATCH   the trailing copy               the trailing copy's header
+DATA_MISMATCH     the trailing copy               the trailing copy's header
+TIMEOUT           the copy whose request waited   the waiting request's header
+ID_REUSE          the copy that reused the ID     the header of its second request
+MALFORMED         the copy that sent the packet   the packet's header (bits [63:24]
+                                                  as received)
+NO_SLOT           the copy whose first-copy flit  that packet's header
+                  found no slot
+================= =============================== ===================================
+
+The word index is the flit's position in the packet (0 for the header, 1 and 2
+for the data flits) times 8 plus the 32-bit word within the flit.
+``LOG_HEAD3`` and ``LOG_HEAD4`` hold copy 0's and copy 1's word there. For the
+kinds other than HEADER_MISMATCH and DATA_MISMATCH the index and both words are
+zero. A pair out of range is recorded with its pair field as received, and no
+fence is raised for it.
+
+A divergence fences its pair. The fenced pair's waiting first copies are
+answered with ``CHECK_ERROR`` on their own links within one sweep of the match
+table, and a first copy whose twin is missing is answered within the timeout
+plus one sweep. The timeout counts from the request's arrival in units of 64
+root cycles, so it fires between ``TIMEOUT`` x 64 and (``TIMEOUT`` + 1) x 64
+cycles after it. One sweep takes 256 cycles, plus 4 cycles for each stored
+entry that it visits and 2 more for each entry that it times out. The cycles
+spent on a stored entry are counted only when its way has no match read or
+entry write.
 
 A ``FENCE_CLEAR`` bit takes effect at the end of the first cycle in which every
 ID of the pair balances between the copies, and not while the pair is
@@ -243,15 +310,15 @@ Case                                       Outcome
 ========================================== ==========================================
 Headers of one key on both links in one    link 0 is the first copy, link 1 matches
 cycle                                      it
-Two merged writes to one address           AXI issue order is release order (the order
-                                           in which their later tails compared
-                                           equal); the two carry different AW IDs
-A read and a write to one address from     order free
-different pairs, or from one pair on
-different IDs
-Two merged reads to one address            order free; each copy gets its own pair's
-                                           data
-Error and merged responses on one          order free between different keys
+Two merged writes to one address           issued in release order (the order in
+                                           which their later tails compared equal)
+                                           on different AW IDs; AXI does not order
+                                           them, so the value that memory keeps is
+                                           free
+A merged read and a merged write to one    order free: the read returns the data from
+address                                    before or after the write
+Two merged reads to one address            order free
+Responses of different keys on one         order free
 response link
 The two copies of a merged response        both links in the same cycles
 Second request of a copy on a key that it  both of its requests get CHECK_ERROR,
@@ -269,26 +336,52 @@ Resets seen at the ports
 ------------------------
 
 =============== ====================================== ====================================
-Reset           During the reset                       First cycle after it ends
+Reset           During the reset                       After it ends
 =============== ====================================== ====================================
-``rst_root_n``  request flits ignored, no credit       both links start with full credits,
-                pulses, no response flits, stall       and a request flit is accepted and
-                outputs low; outstanding AXI           handled normally; a merged request
-                transactions complete and their        waits for any old response still
-                responses are dropped; an issued AW    owed on its AXI ID
-                and its W beat stay in the output
+``rst_root_n``  request flits ignored, no credit       both links start with full credits;
+                pulses, no response flits, stall       a request flit in the first cycle
+                outputs low; outstanding AXI           is accepted and handled normally;
+                transactions complete and their        a merged read or write waits for
+                responses are dropped; an issued AW    any old response still owed on its
+                and its W beat stay in the output      AXI ID, up to one memory latency
                 registers
-``rst_mem_n``   every AXI valid and ready output low;  ``axi_rready`` and ``axi_bready``
-                transactions in flight and merged      high; a request released once the
-                requests released in the meantime are  root side has seen the reset end is
-                answered MEMORY_ERROR to both copies   issued normally
-``rst_cfg_n``   registers at reset values, log and     a pending transfer ends with the
-                interrupt cleared, ``cfg_irq`` low;    two-cycle ERROR; later transfers
-                traffic runs; an address phase to us   are served normally
-                during the reset (or in the cycle
-                before) is held with
-                ``cfg_hreadyout`` low
+``rst_mem_n``   AXI valid and ready outputs low;       ``axi_rready`` and ``axi_bready``
+                transactions taken on AXI without a    high again; merged requests
+                response, and merged requests          released after the reset are issued
+                released during the reset, answered    normally
+                ``MEMORY_ERROR`` on both links
+                without reaching AXI; matching goes
+                on
+``rst_cfg_n``   registers at reset values, log and     a held transfer ends with the
+                ``IRQ_STATUS`` cleared, ``cfg_irq``    two-cycle ERROR; later transfers
+                low; traffic runs; a transfer to us    are served normally
+                is held with ``cfg_hreadyout`` low
 =============== ====================================== ====================================
+
+**Mem reset timing.** Take edge A as the clk_mem edge that samples ``rst_mem_n``
+low and edge B as the one that samples it high. Every AXI valid and ready
+output is low from the clk_mem edge after A, so they can still be high in the
+first clk_mem cycle of the reset. ``axi_rready`` and ``axi_bready`` are high
+again from the clk_mem edge after B. A merged request whose later copy's last
+flit is loaded into its port register at A or later, and more than 28 root
+cycles before B, is answered ``MEMORY_ERROR`` to both copies and never reaches
+AXI. A request whose last flit arrives within those 28 cycles can wait behind
+both ingress queues (16 flits) and the pipeline (12 cycles), so it is either
+answered ``MEMORY_ERROR`` or released after the reset and issued normally.
+Both outcomes are correct. A request whose last flit arrives after B is issued
+normally.
+
+**Cfg reset timing.** A transfer whose address phase is sampled while
+``rst_cfg_n`` is low, at the pin or at its entry register, is held with
+``cfg_hreadyout`` low. Its two-cycle ``ERROR`` starts in the first clk_cfg
+cycle after the pin is sampled high, and a held write is not performed. The
+entry register takes the pin one clk_cfg edge late, so an address phase
+sampled at the first clk_cfg edge after ``rst_cfg_n`` rises is held and
+answered with ERROR in the same way. The first address phase that is served is
+the one sampled at the next edge, one clk_cfg cycle after the pin rises.
+Divergence records raised during the reset wait in the four-entry root queue
+and enter the log after it, and records beyond those four are lost and set the
+overflow bits.
 
 The chip's part of the root reset is binding. ``rst_root_n`` stays asserted,
 and the tiles send nothing new to this channel, until every earlier request and

@@ -70,6 +70,17 @@ throughput does not depend on it. Each copy of a pair has ``IDS`` IDs, which is
 512 / ``NPAIRS`` rounded down to a power of two (32, 16 and 8 at 16, 32 and 48
 pairs).
 
+Size
+----
+
+Trial synthesis at ``NPAIRS`` = 32 gave 98,422 cells, of which 30,169 are
+registers. At 16 and 48 pairs it gave 94,746 and 102,154 cells, so the
+parameter moves the size by about 4% each way. Most registers sit in the
+256-bit queues: the two 8-flit ingress queues, the 16-flit release queue, the
+merged-packet store in ``compare_merge`` and the AXI staging. No value of
+``NPAIRS`` comes near the 50,000 cells first estimated, so ``NPAIRS`` stays at
+32 and the planned size is about 100,000 cells.
+
 Throughput
 ----------
 
@@ -121,10 +132,15 @@ Cycle  Read                                    64-byte write
 10, 11 .                                       AW and W in the AXI registers
 ====== ======================================= =========================================
 
-A read therefore shows ``axi_arvalid`` at cycle 8 or 9 and a write shows
-``axi_awvalid`` at 10 or 11, depending on the clk_mem phase. The write is later
-because the release stream carries one 256-bit flit per cycle and AW waits for
-its complete W beat. Reads keep three cycles of margin and writes one.
+The clk_mem phase decides whether the AXI register takes the request in cycle 8
+or 9. The write is later because the release stream carries one 256-bit flit
+per cycle and AW waits for its complete W beat. Reads keep three cycles of
+margin and writes one.
+
+Twins whose last flits arrive in the same cycle take one cycle more. The
+trailing flit cannot leave its queue before the first copy's flit has a slot
+(rule 5 below), so it reaches the payload stage one cycle late. A 64-byte write
+then just meets the bound in the adverse clk_mem phase.
 
 A data flit goes from the queue head straight into the payload stage when the
 match stage ahead of it is empty. This matters when the first copy's tail is
@@ -304,13 +320,21 @@ Timeouts
 --------
 
 Each stored match entry carries a coarse arrival timestamp in units of 64 root
-cycles. A sweep reads one location in every cycle in which its way has no match
-read or entry write, about half of the cycles at full rate. The sweep acts only
-on an entry whose stored flag is set, and it checks the flags again in the cycle
-it acts. So it never times out an entry that a twin header has claimed, nor an
-open entry whose SRAM location still holds an older, closed entry. An open
-entry is timed from its own open-entry register. A missing twin is found within
-the timeout plus one sweep of the 512 locations.
+cycles. The sweep keeps one pointer per way. A location without a stored entry
+is passed in one cycle, both ways stepping together. A stored entry is read in
+a cycle in which its way has no match read or entry write, checked over three
+more cycles and closed if its twin is overdue. A timed-out entry also reads its
+stored header for the log record's address, which takes two more cycles. At
+full rate each way is free in about half of the cycles.
+
+The sweep acts only on an entry whose stored flag is set, and it checks the
+flags again in the cycle it acts. So it never times out an entry that a twin
+header has claimed, nor an open entry whose SRAM location still holds an
+older, closed entry. An open entry is timed from its own open-entry register.
+
+When a pair is fenced, the sweep leaves its pointers and walks the pair's IDs,
+one per cycle, closing each stored entry of the pair in the same way. An open
+entry of a fenced pair is closed when its last flit has a slot.
 
 Clocking
 --------
@@ -335,9 +359,11 @@ uses the same trees.
 
 The phase counter has no reset. It loads its phase from ``div_sync`` while
 ``rst_mem_n`` and ``rst_cfg_n``, sampled on clk_root, are both asserted, and the
-chip gives at least two pulses in that window. Later a pulse that disagrees
-with the counter is ignored and sets ``div_sync_error``, so a divided clock
-never gets a short pulse and a root reset alone never stops the divided clocks.
+chip gives at least two pulses in that window. Once loaded, the root edge that
+samples a ``div_sync`` pulse is a rising edge of clk_cfg and of clk_mem. Later
+a pulse that disagrees with the counter is ignored and sets
+``div_sync_error``, so a divided clock never gets a short pulse and a root
+reset alone never stops the divided clocks.
 
 The insertion budget at SS is below. A register with an enable hangs below one
 more clock gate, and a divided sink also below its divider gate.
@@ -366,41 +392,42 @@ active low and synchronous to its clock. Each is registered at entry and used
 as a synchronous reset, so every register is a scan register. No port accepts
 a transfer while the logic behind it is in reset.
 
+What each reset shows at the ports, cycle by cycle, is specified in the
+interface document.
+
 **Root reset alone.** The chip keeps ``rst_root_n`` asserted, and the tiles send
 nothing new to this channel, until every earlier request and response of the
 channel has been drained from the mesh and discarded. The router's ends of the
-four links are reset with it. During the reset we ignore the request links,
-send no response and hold the stall outputs low, and the root domain clears the
-match flags, open entries, free lists, pending counts, fences, marks, release
-queue, error queues and response slots. The clk_mem side is not reset. Its
-per-ID outstanding bits stay, every outstanding ID gets a drop mark, and the
-AXI responses of those transactions are taken and dropped. AW and its W beat
-enter the clk_mem output registers in the same clk_mem cycle, and a root reset
-does not clear those registers, so an issued write always completes with its
-data. After the reset both link ends start with full credits. A request that
-arrives in the first cycle after the reset is handled normally, and if its AXI
-ID still carries a drop mark it waits in the release queue until the old
-response has been dropped.
+four links are reset with it. The root domain clears the match flags, open
+entries, free lists, pending counts, fences, marks, release queue, error queues
+and response slots. The clk_mem side is not reset. Its per-ID outstanding bits
+stay, every outstanding ID gets a drop mark, and the AXI responses of those
+transactions are taken and dropped. AW and its W beat enter the clk_mem output
+registers in the same clk_mem cycle, and a root reset does not clear those
+registers, so an issued write always completes with its data. A new request
+whose AXI ID still carries a drop mark waits in the release queue until the old
+response has been dropped, which can take up to one memory latency.
 
 **Mem reset alone.** The controller is reset together with ``rst_mem_n``, so
-every AXI transaction in flight ends. During the reset every AXI valid and ready
-output is low. The root side sees the reset through its entry register and
-answers every outstanding AXI transaction, and every merged request released
-while the reset lasts, with ``MEMORY_ERROR`` to both copies. Matching goes on.
-From the first clk_mem cycle after the reset ``axi_rready`` and ``axi_bready``
-are high, and a request released in the root cycle after the root side has seen
-the reset end is issued normally.
+every AXI transaction in flight ends. The root side sees the reset through the
+entry register and one more root register. A packet that leaves the compare
+stage while the root side sees the reset is marked, and a packet at the head of
+the release queue while it is marked, or while the root side sees the reset, is
+given its response slot or write entry as a memory error without being staged.
+So the release queue keeps draining and matching goes on. A request taken into
+the AXI channel registers that has no response yet is answered from its slot
+or entry in the same way. Packets released after the root side has seen the
+reset end are staged and issued normally, and a packet that was held up in the
+ingress queues near the end of the reset can be one of them.
 
 **Cfg reset alone.** The configuration registers return to their reset values,
 the log and ``IRQ_STATUS`` are emptied and ``cfg_irq`` falls. Traffic keeps
 running, and the root copies of the configuration follow the reset values
 within a few root cycles. Fences live in the root domain and stay. Divergence
 records raised during the reset wait in the four-entry root queue and enter the
-log after it, and records beyond four are counted as overflow. An AHB address
-phase addressed to us during the reset, or in the cycle before it, is
-remembered in a pending register. Its data phase is held with ``cfg_hreadyout``
-low and ended after the reset with the two-cycle ``ERROR`` response, and a
-write is not performed.
+log after it. The AHB subordinate watches the ``rst_cfg_n`` pin as well as its
+entry register, so that a transfer that starts in the first reset cycle cannot
+complete while the registers are being reset.
 
 Floorplan
 ---------
@@ -411,23 +438,21 @@ stall outputs are on the west edge, AXI4 on the east edge, AHB-Lite and
 clk_root at mid-north and scan on the south edge.
 
 Utilization counts standard cells and macros over the core, as the placer and
-sign-off do. The planned figures rest on an estimate of 7,000 um2 of cells and
-the 10,134 um2 of the twelve macros.
+sign-off do. The core is sized so that the placed design, cells after scan
+insertion plus the 10,134 um2 of the twelve macros, fills 54% of it at 1.4:1.
 
 ==================================== =============================
-Item                                 Planned value
+Item                                 Value
 ==================================== =============================
-cell area (estimate)                 7,000 um2
 macro area                           10,134 um2
 utilization at start                 54%
-core area                            31,730 um2
-core outline (1.4:1)                 about 211 x 151 um
+core outline (1.4:1)                 269.1 x 192.2 um
+core area                            51,720 um2
 density over placeable area, after   65% or less
 global placement
 ==================================== =============================
 
-The outline is fixed at RTL freeze, and these numbers are then replaced by the
-synthesized cell area at 54%.
+The outline is fixed at RTL freeze, which has not been declared yet.
 
 .. code-block:: text
 
@@ -447,6 +472,10 @@ AXI registers and gearbox take a band along the east edge. Request data crosses
 the core once west to east and response data once east to west, each with two
 transit registers. Keep-outs are sized from each macro's pins and hold buffers,
 and the pin edges keep 10 um free of macros for the port registers.
+
+The flow stitches the scan registers into 80 chains (``scan_in`` and
+``scan_out`` are 80 bits wide) by location after the first global placement.
+Each chain stays within one clock domain and holds at most 400 registers.
 
 Signals route on M1 to M7. M8 and M9 carry the power mesh, with sparse M5 to M7
 straps down to the rails and the macros' M4 power pins. The IR drop limit of

@@ -24,11 +24,17 @@ module adrift_rec_tb;
   // a timeout may each wait this long for the sweep.
   localparam int SWEEP_CYCLES = 512 + 64;
 
-  // A first-copy flit taken at the port on edge e is at its queue head in cycle e+1, in the match stage
-  // in e+2 and written to a slot in e+3. The free count register shows it in e+4 and the stall register
-  // in e+5. The pending count moves no later than the slot write, so a limit stall is no slower.
-  localparam int STALL_DELAY = 5;
+  // A header taken at the port on edge e leaves its queue in cycle e+1, which moves the pending count on
+  // edge e+2 and the stall register on e+3. A first-copy flit is written to a slot on edge e+3, and the
+  // free count register and the stall register follow on e+4 and e+5.
+  localparam int LIMIT_STALL_DELAY = 3;
+  localparam int SLOT_STALL_DELAY = 5;
   localparam int RESET_AXI_GRACE = 6;
+
+  // A request whose later copy arrives this close to the end of a mem reset may wait behind both
+  // ingress queues and the pipeline, and so be released after the reset and issued normally.
+  localparam int MEM_RESET_BACKLOG = 2 * REQ_CREDITS + LATENCY_BOUND;
+
   localparam logic [39:0] BASE_ADDRESS = 40'h10_0000_0000;
 
   // register offsets
@@ -395,6 +401,10 @@ module adrift_rec_tb;
     t.arrived[copy] = 1;
     t.arrival[copy] = cycle + 1;
     if (t.arrived[other]) begin
+      // completed during a mem reset, so it may be answered with a memory error before the reset ends
+      if (!rst_mem_n) begin
+        t.memory_exposed = 1;
+      end
       model.judge(t);
     end else begin
       // a fenced pair answers each copy without waiting for the twin
@@ -1030,6 +1040,7 @@ module adrift_rec_tb;
   function automatic void note_latency(transaction t, longint seen_cycle);
     longint later;
     longint latency;
+    int same_cycle;
     if (!measure_latency || seen_cycle < 0) begin
       return;
     end
@@ -1040,17 +1051,15 @@ module adrift_rec_tb;
     if (latency > latency_worst) begin
       latency_worst = latency;
     end
-    // The per-kind figures hold when the first copy is stored before its twin arrives. Twins in one
-    // cycle wait for the first copy's slot (rule 5) and are held to the bound alone.
-    if (t.arrival[0] == t.arrival[1]) begin
-      return;
+    // Twins in one cycle wait for the first copy's slot (rule 5) and may take one cycle more.
+    same_cycle = t.arrival[0] == t.arrival[1];
+    if (!t.write && (latency < READ_LATENCY_MIN || latency > READ_LATENCY_MAX + same_cycle)) begin
+      fail($sformatf("read latency %0d, outside %0d to %0d: %s", latency, READ_LATENCY_MIN,
+                     READ_LATENCY_MAX + same_cycle, describe(t)));
     end
-    if (!t.write && (latency < READ_LATENCY_MIN || latency > READ_LATENCY_MAX)) begin
-      fail($sformatf("read latency %0d, outside %0d to %0d: %s", latency, READ_LATENCY_MIN, READ_LATENCY_MAX, describe(t)));
-    end
-    if (t.write && t.len == 2 && (latency < WRITE_LATENCY_MIN || latency > WRITE_LATENCY_MAX)) begin
-      fail($sformatf("write latency %0d, outside %0d to %0d: %s", latency, WRITE_LATENCY_MIN, WRITE_LATENCY_MAX,
-                     describe(t)));
+    if (t.write && t.len == 2 && (latency < WRITE_LATENCY_MIN || latency > WRITE_LATENCY_MAX + same_cycle)) begin
+      fail($sformatf("write latency %0d, outside %0d to %0d: %s", latency, WRITE_LATENCY_MIN,
+                     WRITE_LATENCY_MAX + same_cycle, describe(t)));
     end
   endfunction
 
@@ -1193,8 +1202,9 @@ module adrift_rec_tb;
     end
   endfunction
 
-  // Requests that complete their compare well inside a mem reset are released while it lasts and must
-  // be answered with MEMORY_ERROR without reaching AXI. The margins cover the entry registers.
+  // Requests whose later copy arrives from the clk_mem edge that samples the reset, until the backlog
+  // margin before the edge that samples its end, are released while it lasts and must be answered with
+  // MEMORY_ERROR without reaching AXI.
   function automatic void mark_released_in_reset();
     foreach (all_transactions[index]) begin
       transaction t;
@@ -1204,7 +1214,7 @@ module adrift_rec_tb;
         continue;
       end
       later = t.arrival[0] > t.arrival[1] ? t.arrival[0] : t.arrival[1];
-      if (later >= mem_reset_start + 6 && later <= mem_reset_end - 6) begin
+      if (later >= mem_reset_start + 2 && later < mem_reset_end + 2 - MEM_RESET_BACKLOG) begin
         t.memory_must_fail = 1;
       end
     end
@@ -1390,6 +1400,10 @@ module adrift_rec_tb;
       end
       for (int copy = 0; copy < 2; copy++) begin
         drive_request_link(copy);
+      end
+      // a last flit taken up to the clk_mem edge that samples the end of a mem reset may go either way
+      if (cycle == mem_reset_end + 1) begin
+        expose_to_memory_reset();
       end
       check_unknown_outputs();
     end
@@ -1681,7 +1695,7 @@ module adrift_rec_tb;
     while (model.expected_log.size() != 0 && count != 0) begin
       record_t expected;
       logic [31:0] head [5];
-      expected = model.expected_log.pop_front();
+      expected = model.take_record();
       ahb_read(REG_LOG_HEAD0, head[0]);
       ahb_read(REG_LOG_HEAD1, head[1]);
       ahb_read(REG_LOG_HEAD2, head[2]);
@@ -1704,7 +1718,7 @@ module adrift_rec_tb;
     end
     if (model.expected_log.size() != 0) begin
       fail($sformatf("%0d expected log records missing", model.expected_log.size()));
-      model.expected_log.delete();
+      model.forget_records();
     end
   endtask
 
@@ -1730,6 +1744,9 @@ module adrift_rec_tb;
     longint start;
     per_pair = 64;
     memory_latency = 20;
+
+    // a twin timeout well below the run's length, which no twin may reach
+    ahb_write(REG_TIMEOUT, 32'h10);
     for (int pair = 0; pair < NPAIRS; pair++) begin
       int lead;
       lead = mixed ? pick(2) : 0;
@@ -1851,7 +1868,7 @@ module adrift_rec_tb;
     end
     tick(400);
     mem_reset_request = 1;
-    tick(40);
+    tick(80);
     mem_reset_request = 0;
     tick(2);
     for (int pair = 0; pair < 4; pair++) begin
@@ -1903,7 +1920,7 @@ module adrift_rec_tb;
     end
     tick(200);
     ahb_expect(REG_LOG_COUNT, 32'h1, 32'hf);
-    void'(model.expected_log.pop_front());
+    void'(model.take_record());
     if (cfg_irq !== 1'b1) begin
       fail("cfg_irq low with a record in the log");
     end
@@ -1935,6 +1952,17 @@ module adrift_rec_tb;
     ahb_expect(REG_SLOT_THRESHOLD, DEFAULT_SLOT_THRESHOLD);
     ahb_expect(REG_IRQ_STATUS, 32'h1);
     log_check();
+
+    // An address phase at the first clk_cfg edge after the reset ends meets the entry register still in
+    // reset, so it is held and ends with ERROR.
+    cfg_reset_request = 1;
+    tick(12);
+    cfg_reset_request = 0;
+    ahb_access(0, REG_ID, 32'h0, 3'd2, rdata, error);
+    if (!error || ahb_current.address_cycle != cfg_reset_end) begin
+      fail($sformatf("AHB read presented as cfg reset ended: error %0d, address phase %0d cycles after the pin rose",
+                     error, ahb_current.address_cycle - cfg_reset_end));
+    end
 
     // a transfer in the first clk_cfg cycle after reset
     cfg_reset_request = 1;
@@ -2115,9 +2143,9 @@ module adrift_rec_tb;
     end else begin
       limit_edge = held[3].header_edge[0];
       $display("stall rose %0d cycles after the edge that took the fourth header", stall_rise[0][pair] - limit_edge);
-      if (stall_rise[0][pair] - limit_edge > STALL_DELAY) begin
-        fail($sformatf("mesh_stall0[0] rose %0d cycles after the limit's header, more than %0d",
-                       stall_rise[0][pair] - limit_edge, STALL_DELAY));
+      if (stall_rise[0][pair] - limit_edge != LIMIT_STALL_DELAY) begin
+        fail($sformatf("mesh_stall0[0] rose %0d cycles after the limit's header, expected %0d",
+                       stall_rise[0][pair] - limit_edge, LIMIT_STALL_DELAY));
       end
       begin
         int after_stall;
@@ -2159,9 +2187,9 @@ module adrift_rec_tb;
       crossing = held[1].flit_edges[0][1];
       $display("slot stall rose %0d cycles after the edge that took the flit crossing the threshold",
                stall_rise[0][pair] - crossing);
-      if (stall_rise[0][pair] - crossing != STALL_DELAY) begin
+      if (stall_rise[0][pair] - crossing != SLOT_STALL_DELAY) begin
         fail($sformatf("mesh_stall0[1] rose %0d cycles after the threshold's flit, expected %0d",
-                       stall_rise[0][pair] - crossing, STALL_DELAY));
+                       stall_rise[0][pair] - crossing, SLOT_STALL_DELAY));
       end
     end
     drain(2000);
@@ -2560,7 +2588,7 @@ module adrift_rec_tb;
     ahb_write(REG_LOG_CLEAR, 32'h1);
     ahb_expect(REG_LOG_COUNT, 32'h0, 32'hf);
     ahb_expect(REG_STATUS, 32'h0, 32'h2_0000);
-    model.expected_log.delete();
+    model.forget_records();
     ahb_write(REG_FENCE_FORCE_LO, 32'h1ff0_0200);
     ahb_expect(REG_FENCE_LO, 32'h0);
     for (int pair = 0; pair < NPAIRS; pair++) begin

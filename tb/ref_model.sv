@@ -268,6 +268,7 @@ package adrift_ref;
   class checker_model;
     bit fenced [NPAIRS];
     record_t expected_log [$];
+    transaction log_source [$];
 
     function new();
       for (int pair = 0; pair < NPAIRS; pair++) begin
@@ -340,8 +341,10 @@ package adrift_ref;
       return packet[index / 8][(index % 8) * 32 +: 32];
     endfunction
 
-    // Outcome of a transaction whose two packets have both arrived. The later copy completes the
-    // comparison, and the record names it and its own header's address.
+    // Outcome of a transaction whose two packets have both arrived. The trailing copy, whose header
+    // found the waiting first copy, completes the comparison, and the record names it and its own
+    // header's address. Which copy trails is known only once both headers have left their queues, so
+    // the record is completed when it is taken.
     function void judge(transaction t);
       int difference;
       int later;
@@ -375,6 +378,24 @@ package adrift_ref;
       record.value0 = word_of(t.packet[0], difference);
       record.value1 = word_of(t.packet[1], difference);
       expected_log.push_back(record);
+      log_source.push_back(t);
+    endfunction
+
+    function record_t take_record();
+      record_t record;
+      transaction t;
+      record = expected_log.pop_front();
+      t = log_source.pop_front();
+      if (t != null && t.first_copy >= 0) begin
+        record.copy = 1'(1 - t.first_copy);
+        record.address = t.packet[record.copy][0][ADDR_LSB +: ADDR_W];
+      end
+      return record;
+    endfunction
+
+    function void forget_records();
+      expected_log.delete();
+      log_source.delete();
     endfunction
 
     // a record of a kind the bench raises on its own (timeout, ID reuse, malformed)
@@ -387,6 +408,7 @@ package adrift_ref;
       record.kind = kind;
       record.address = address;
       expected_log.push_back(record);
+      log_source.push_back(null);
       if (pair < NPAIRS) begin
         fenced[pair] = 1;
       end

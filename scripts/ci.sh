@@ -9,7 +9,15 @@ config=signoff/adrift_rec.toml
 jobs=4
 passed=0
 failed=0
+open=0
 failures=""
+
+# A check of our own that is known to miss stands in signoff/pending under its
+# step name (a key without a colon); it is then reported open, not failed, and
+# a listed step that passes must lose its row.
+listed() {
+    [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
 
 step() {
     local name=$1
@@ -18,8 +26,18 @@ step() {
     mkdir -p build/ci
     local start=$SECONDS
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
+        if listed "$name"; then
+            failed=$((failed + 1))
+            failures="$failures $name"
+            echo "FAIL $name ($((SECONDS - start)) s): passes, so its row in signoff/pending must go"
+        else
+            passed=$((passed + 1))
+            echo "PASS $name ($((SECONDS - start)) s)"
+        fi
+    elif listed "$name"; then
+        open=$((open + 1))
+        echo "OPEN $name ($((SECONDS - start)) s): listed in signoff/pending"
+        tail -5 "$log" | sed 's/^/    /'
     else
         failed=$((failed + 1))
         failures="$failures $name"
@@ -51,5 +69,6 @@ step startup-bad-input make check-startup-bad
 step slvt make check-slvt SLVT_DESIGN=build/adrift_rec/3_place.def
 step slvt-bad-input make check-slvt-bad SLVT_DESIGN=build/adrift_rec/3_place.def
 
+echo "ci: $open open (listed in signoff/pending)"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,10 +1,14 @@
 include = "signoff/adrift_rec.limits.toml"
 design = "design.json"
 
+# the flow's build folder; -D build=... judges another one
+[vars]
+build = "build/adrift_rec"
+
 [files]
-synth = "build/adrift_rec/1_synth.v"
-def = "build/adrift_rec/6_final.def"
-gds = "build/adrift_rec/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

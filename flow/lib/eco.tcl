@@ -25,6 +25,7 @@ set before [cell_places]
 
 # edits and repair
 global_route -start_incremental
+unset_dont_use [get_lib_cells $eco_delay_cell]
 foreach pin $eco_hold_pins {
     insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
 }

@@ -293,7 +293,8 @@ module adrift_rec_tb;
 
   // Tile links
 
-  transaction source [2][NPAIRS][$];
+  // one queue per pair field value, so that a header with its pair out of range can be sent too
+  transaction source [2][1 << PAIR_FIELD_W][$];
   transaction sending [2];
   int send_index [2];
   int send_gap [2];
@@ -437,9 +438,9 @@ module adrift_rec_tb;
     if (sending[copy] == null) begin
       int start;
       start = random_pair_order ? pick(NPAIRS) : pair_cursor[copy];
-      for (int step = 0; step < NPAIRS; step++) begin
+      for (int step = 0; step < (1 << PAIR_FIELD_W); step++) begin
         int pair;
-        pair = (start + step) % NPAIRS;
+        pair = step < NPAIRS ? (start + step) % NPAIRS : step;
         if (source[copy][pair].size() != 0 && may_send(copy, source[copy][pair][0])) begin
           sending[copy] = source[copy][pair].pop_front();
           send_index[copy] = 0;

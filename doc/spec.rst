@@ -438,21 +438,25 @@ stall outputs are on the west edge, AXI4 on the east edge, AHB-Lite and
 clk_root at mid-north and scan on the south edge.
 
 Utilization counts standard cells and macros over the core, as the placer and
-sign-off do. The core is sized so that the placed design, cells after scan
-insertion plus the 10,134 um2 of the twelve macros, fills 54% of it at 1.4:1.
+sign-off do. The core was sized so that the frozen RTL's synthesized cells and
+the 10,134 um2 of the twelve macros, 26,764 um2 together, fill 54% of it at
+1.4:1, rounded up to whole rows and sites. The die adds a 1.08 um margin on
+each side.
 
 ==================================== =============================
 Item                                 Value
 ==================================== =============================
 macro area                           10,134 um2
 utilization at start                 54%
-core outline (1.4:1)                 269.1 x 192.2 um
-core area                            51,720 um2
+core outline (1.4:1)                 263.466 x 188.190 um
+core area                            49,582 um2
+die outline                          265.626 x 190.350 um
 density over placeable area, after   65% or less
 global placement
 ==================================== =============================
 
-The outline is fixed at RTL freeze, which has not been declared yet.
+The outline was fixed at RTL freeze and is set in the block's flow settings,
+so a later netlist change moves utilization, not the outline.
 
 .. code-block:: text
 
@@ -477,10 +481,25 @@ The flow stitches the scan registers into 80 chains (``scan_in`` and
 ``scan_out`` are 80 bits wide) by location after the first global placement.
 Each chain stays within one clock domain and holds at most 400 registers.
 
-Signals route on M1 to M7. M8 and M9 carry the power mesh, with sparse M5 to M7
-straps down to the rails and the macros' M4 power pins. The IR drop limit of
-2.5% per rail is checked at the workload's power with 4 mW added for every
-SRAM, which overstates the SRAMs a little.
+Signals route on M1 to M7. M8 and M9 carry the power mesh, whose M9 straps are
+the block's supply pins, and straps on M5 to M7 take it down to the M1 and M2
+rails and the macros' M4 power pins.
+
+===== ============== ============ =========
+Layer Direction      Width (um)   Pitch (um)
+===== ============== ============ =========
+M1/M2 rails          0.018        0.54
+M5    vertical       0.12         5.4
+M6    horizontal     0.288        5.4
+M7    vertical       0.544        10.8
+M8    horizontal     1.6          10.8
+M9    vertical       1.6          10.8
+===== ============== ============ =========
+
+The pitch gives a pair of straps, one for VDD and one for VSS. The first routed
+grid, at twice these pitches above M4, dropped 3.3% on VDD, so every pitch
+was halved. The IR drop limit of 2.5% per rail is checked at the workload's
+power with 4 mW added for every SRAM, which overstates the SRAMs a little.
 
 Protocol model results
 ----------------------

@@ -17,15 +17,13 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {sqrt($cell_area / $utilization / $aspect)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
 set margin 1.08
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "core %.2f x %.2f um, cells and macros %.0f um2" $core_width $core_height $cell_area]
+puts [format "core %.3f x %.3f um, cells and macros %.0f um2, utilization %.1f%%" $core_width $core_height \
+    $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 # macro groups
 proc macros_of {master pattern} {
@@ -216,16 +214,18 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The rails follow the rows on M1 and M2. Sparse straps on M5 to M7 take them
-# up to the M8 and M9 mesh, which carries the block's supply pins on M9.
+# The rails follow the rows on M1 and M2. Straps on M5 to M7 take them up to
+# the M8 and M9 mesh, which carries the block's supply pins on M9.
+# The pitches are half those of the first routed run, whose grid dropped 3.3%
+# on VDD and 2.9% on VSS against the 2.5% limit.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -72,10 +72,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(FLOW_LIB)/merge_gds.py
 	    --cells $(GDS_CELLS) --allow-empty 'fakeram.*' $@ > $(BUILD)/logs/6_final_gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/6_final_gds.log; exit 1; }
 
-# picture of the final layout
-$(BUILD)/reports/final.png: $(BUILD)/6_final.def $(FLOW_LIB)/image.tcl
-	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< IMAGE=$@ IMAGE_WIDTH=640 \
+# pictures of the final layout: every wire, and the clock nets over the macros
+$(BUILD)/reports/final.png $(BUILD)/reports/final_clock.png &: $(BUILD)/6_final.def $(FLOW_LIB)/image.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< IMAGE=$(BUILD)/reports/final.png IMAGE_WIDTH=480 \
 	    openroad -exit -no_splash $(FLOW_LIB)/image.tcl > $(BUILD)/logs/final_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< IMAGE=$(BUILD)/reports/final_clock.png IMAGE_WIDTH=480 \
+	    IMAGE_SIGNALS=0 openroad -exit -no_splash $(FLOW_LIB)/image.tcl > $(BUILD)/logs/final_clock_image.log 2>&1
 
 # hand-off views, one corner a session
 # The timing models are written from the functional constraints without the
@@ -94,6 +96,17 @@ $(VIEWS_DIR)/$(TOP).lef: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(SDC_FUNC) $(S
 	        || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
 
-# sign-off of the final layout
-signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds
-	signoff run signoff/$(TOP).toml -j 4
+# sign-off of the final layout, then our own checks on it
+# Every step runs even after a failure, and the target fails if any did.
+SIGNOFF_CHECKS := check-clocks check-slvt check-startup scan-shift check-floorplan
+
+signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(BUILD)/6_final.v \
+    $(VIEWS_DIR)/$(TOP).lef $(BUILD)/reports/final.png
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j 4 || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check STARTUP_NETLIST=$(BUILD)/6_final.v \
+	        SCAN_NETLIST=$(BUILD)/6_final.v || { status=1; echo "FAIL $$check"; }; \
+	done; \
+	exit $$status

@@ -29,9 +29,10 @@ check-floorplan-cases: $(BUILD)/3_place.def
 
 SCAN_SIM_DIR = $(BUILD)/scan_shift
 SCAN_MODELS = models/fakeram_256x64.sv models/fakeram7_64x256.sv
+SCAN_NETLIST ?= $(BUILD)/3_place.v
 
-scan-shift: $(BUILD)/3_place.v
-	tclsh scripts/scan_shift_sim.tcl $(BUILD)/3_place.v $(BUILD)/reports/scan_chains.txt \
+scan-shift: $(SCAN_NETLIST)
+	tclsh scripts/scan_shift_sim.tcl $(SCAN_NETLIST) $(BUILD)/reports/scan_chains.txt \
 	    $(PLATFORM_DIR)/verilog/stdcell $(SCAN_SIM_DIR) $(SCAN_MODELS)
 	$(SIMULATE) -f $(SCAN_SIM_DIR)/scan_shift.f > $(SCAN_SIM_DIR)/scan_shift.log 2>&1; \
 	    status=$$?; tail -3 $(SCAN_SIM_DIR)/scan_shift.log; exit $$status

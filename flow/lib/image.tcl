@@ -5,10 +5,15 @@ foreach lef [concat $::env(LEF_CELLS) $::env(LEF_MACROS)] {
 }
 read_def $::env(STAGE_DEF)
 
-# cells and macros, without the grid
+# cells, macros and wires, without the grid
+# With IMAGE_SIGNALS set to 0 only the clock nets are drawn over the macros.
 set width 1600
 if {[info exists ::env(IMAGE_WIDTH)]} {
     set width $::env(IMAGE_WIDTH)
 }
+set signals true
+if {[info exists ::env(IMAGE_SIGNALS)] && !$::env(IMAGE_SIGNALS)} {
+    set signals false
+}
 save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $::env(IMAGE)
+    -display_option [list Nets/Signal $signals] $::env(IMAGE)

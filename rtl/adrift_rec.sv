@@ -648,11 +648,13 @@ module adrift_rec
   logic [5:0]              read_alloc_id;
   logic [1:0]              read_alloc_len;
   logic                    read_alloc_half;
+  logic                    read_alloc_error;
   logic                    write_entry_ok;
   logic [5:0]              write_entry;
   logic                    write_alloc;
   logic [5:0]              write_alloc_pair;
   logic [5:0]              write_alloc_id;
+  logic                    write_alloc_error;
   logic                    read_staged;
   logic                    write_staged;
 
@@ -683,7 +685,6 @@ module adrift_rec
   logic                    r_event_error;
   logic [511:0]            r_event_data;
   logic                    b_event_valid;
-  logic                    alloc_error;
   logic [5:0]              b_event_id;
   logic                    b_event_error;
 
@@ -718,7 +719,8 @@ module adrift_rec
     .write_alloc     (write_alloc),
     .write_alloc_pair(write_alloc_pair),
     .write_alloc_id  (write_alloc_id),
-    .alloc_error     (alloc_error),
+    .read_alloc_error (read_alloc_error),
+    .write_alloc_error(write_alloc_error),
     .read_staged     (read_staged),
     .write_staged    (write_staged),
     .stage_ar_valid  (stage_ar_valid),
@@ -819,6 +821,7 @@ module adrift_rec
     .read_alloc_id     (read_alloc_id),
     .read_alloc_len    (read_alloc_len),
     .read_alloc_half   (read_alloc_half),
+    .read_alloc_error  (read_alloc_error),
     .read_staged       (read_staged),
     .read_staged_slot  (stage_ar_id),
     .write_entry_ok    (write_entry_ok),
@@ -826,7 +829,7 @@ module adrift_rec
     .write_alloc       (write_alloc),
     .write_alloc_pair  (write_alloc_pair),
     .write_alloc_id    (write_alloc_id),
-    .alloc_error       (alloc_error),
+    .write_alloc_error (write_alloc_error),
     .write_staged      (write_staged),
     .write_staged_entry(stage_aw_id),
     .read_outstanding  (read_outstanding),

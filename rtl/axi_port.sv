@@ -181,8 +181,24 @@ module axi_port
     axi_awcache <= stage_aw_cache;
     axi_awprot <= stage_aw_prot;
     axi_awqos <= stage_aw_qos;
-    axi_wdata <= stage_w_data;
-    axi_wstrb <= stage_w_strb;
+  end
+
+  // W data and strobes in four gated slices, so that each gate sits close enough to its registers
+  // in the tree for the crossing budget of its enable, which the root-side staging launches
+  for (genvar slice = 0; slice < 4; slice++) begin : g_w
+    logic slice_clk;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (take_w),
+      .test_en(scan_en),
+      .gclk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      axi_wdata[slice*128 +: 128] <= stage_w_data[slice*128 +: 128];
+      axi_wstrb[slice*16 +: 16] <= stage_w_strb[slice*16 +: 16];
+    end
   end
 
   // outstanding IDs and drop marks

@@ -116,8 +116,17 @@ module cfg_bridge
   assign incoming.value0 = div_value0;
   assign incoming.value1 = div_value1;
 
+  // The hand-off looks at a root copy of the cfg reset. The cfg reset register changes only at the
+  // clk_cfg edge, two root cycles before phase 2, so the copy agrees with it at the hand-off. Taken
+  // straight from clk_cfg, the reset reached the queue's clock gates 81 ps after their clock at SS.
+  logic cfg_rst_root_n;
+
+  always_ff @(posedge clk) begin
+    cfg_rst_root_n <= cfg_rst_n;
+  end
+
   assign handoff = phase == 2'd2;
-  assign take = handoff && cfg_rst_n && count != 3'd0;
+  assign take = handoff && cfg_rst_root_n && count != 3'd0;
   assign push = div_valid && (count != 3'(DEPTH) || take);
   assign drop = div_valid && !push;
 

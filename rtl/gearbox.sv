@@ -1,11 +1,13 @@
 // Root side of the memory port. Merged packets arrive over two transit stages into a
 // fall-through release queue, and the flit at its head is turned into an AXI read request or,
-// with its data flits packed into one 512-bit beat, a write request. Each request waits in a
-// staging register that the clk_mem side of axi_port samples at the end of a phase-odd cycle,
-// and the staging register is freed in the next phase-even cycle when axi_port reports the take.
-// A packet released while the root side sees the mem reset is marked, and at the head of the queue it takes
+// with its data flits packed into one 512-bit beat, a write request. Reads move on through a
+// fall-through read queue of their own, so that writes are not held up behind reads waiting for AR.
+// Each request waits in a staging register that the clk_mem side of axi_port samples at the end of
+// a phase-odd cycle, and the staging register is freed in the next phase-even cycle when axi_port
+// reports the take.
+// A packet released while the root side sees the mem reset is marked, and at the head of its queue it takes
 // its response slot or write entry as a memory error without being staged. During the reset every packet
-// at the head is taken that way, so the queue keeps draining and matching goes on.
+// at the head is taken that way, so the queues keep draining and matching goes on.
 module gearbox
   import adrift_pkg::*;
 (
@@ -35,7 +37,8 @@ module gearbox
   output logic              write_alloc,
   output logic [5:0]        write_alloc_pair,
   output logic [5:0]        write_alloc_id,
-  output logic              alloc_error,
+  output logic              read_alloc_error,
+  output logic              write_alloc_error,
   output logic              read_staged,
   output logic              write_staged,
 
@@ -155,12 +158,15 @@ module gearbox
   end
 
   // one clock gate per entry
+  // The entry at the write pointer is free, so it takes every arriving flit, also one that passes
+  // straight through. Its gate then sees only root-side state and no AXI handshake from clk_mem,
+  // whose arrival at these gates high in the tree would break the crossing budget.
   for (genvar entry = 0; entry < RELQ_FLITS; entry++) begin : g_queue
     logic               entry_load;
     logic               entry_clk;
     logic [QUEUE_W-1:0] entry_value;
 
-    assign entry_load = enqueue && queue_write_pointer == 4'(entry);
+    assign entry_load = transit2_valid && queue_write_pointer == 4'(entry);
     assign queue_entry[entry] = entry_value;
 
     clock_gate u_gate (
@@ -221,6 +227,104 @@ module gearbox
     end
   end
 
+  // read queue
+  // AR takes one read per clk_mem cycle, half the release rate, so a read leaves the release queue
+  // whenever the read queue has room and the writes behind it go on. Reads stay in order among
+  // themselves, and a later write may reach AXI first, which the port contract allows. Sixteen
+  // entries absorb a run of 32 reads, one per pair, arriving at one per root cycle.
+  localparam int READ_QUEUE_DEPTH = 16;
+  localparam int READ_QUEUE_POINTER_W = $clog2(READ_QUEUE_DEPTH);
+
+  typedef struct packed {
+    logic        error;
+    logic [5:0]  pair;
+    logic [5:0]  id;
+    logic [1:0]  len;
+    logic        half;
+    logic [33:0] line;
+    logic [3:0]  cache;
+    logic [2:0]  prot;
+    logic [3:0]  qos;
+  } read_request_t;
+
+  read_request_t [READ_QUEUE_DEPTH-1:0] read_queue_entry;
+  read_request_t                        head_request;
+  read_request_t                        read_queue_head;
+  read_request_t                        read_request;
+  logic [READ_QUEUE_POINTER_W-1:0]      read_queue_write_pointer;
+  logic [READ_QUEUE_POINTER_W-1:0]      read_queue_read_pointer;
+  logic [READ_QUEUE_POINTER_W:0]        read_queue_count;
+  logic                                 read_queue_empty;
+  logic                                 read_queue_full;
+  logic                                 read_valid;
+  logic                                 read_error;
+  logic                                 read_enqueue;
+  logic                                 read_dequeue;
+  logic                                 take_read;
+
+  assign head_request.error = queue_empty ? transit2_error : queue_head[QUEUE_W-1];
+  assign head_request.pair = head_flit[PAIR_LSB +: 6];
+  assign head_request.id = head_flit[ID_LSB +: 6];
+  assign head_request.len = head_len;
+  assign head_request.half = head_half;
+  assign head_request.line = head_flit[ADDR_LSB + 6 +: 34];
+  assign head_request.cache = head_flit[CACHE_LSB +: 4];
+  assign head_request.prot = head_flit[PROT_LSB +: 3];
+  assign head_request.qos = head_flit[QOS_LSB +: 4];
+
+  assign read_queue_empty = read_queue_count == '0;
+  assign read_queue_full = read_queue_count == (READ_QUEUE_POINTER_W + 1)'(READ_QUEUE_DEPTH);
+  assign read_queue_head = read_queue_entry[read_queue_read_pointer];
+
+  // an empty read queue is passed through
+  assign read_valid = read_queue_empty ? head_valid && head_read : 1'b1;
+  assign read_request = read_queue_empty ? head_request : read_queue_head;
+  assign read_error = mem_in_reset || read_request.error;
+
+  assign read_enqueue = head_valid && head_read && !read_queue_full && !(read_queue_empty && take_read);
+  assign read_dequeue = !read_queue_empty && take_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_queue_write_pointer <= '0;
+      read_queue_read_pointer <= '0;
+      read_queue_count <= '0;
+    end else begin
+      if (read_enqueue) begin
+        read_queue_write_pointer <= read_queue_write_pointer + 1'b1;
+      end
+      if (read_dequeue) begin
+        read_queue_read_pointer <= read_queue_read_pointer + 1'b1;
+      end
+      if (read_enqueue && !read_dequeue) begin
+        read_queue_count <= read_queue_count + 1'b1;
+      end else if (read_dequeue && !read_enqueue) begin
+        read_queue_count <= read_queue_count - 1'b1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < READ_QUEUE_DEPTH; entry++) begin : g_read_queue
+    logic          entry_load;
+    logic          entry_clk;
+    read_request_t entry_value;
+
+    assign entry_load = head_valid && head_read && !read_queue_full
+                        && read_queue_write_pointer == READ_QUEUE_POINTER_W'(entry);
+    assign read_queue_entry[entry] = entry_value;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (entry_load),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= head_request;
+    end
+  end
+
   // write assembly
   logic              assembly_valid;
   logic              assembly_error;
@@ -249,7 +353,6 @@ module gearbox
   assign write_staged = stage_w_valid && !w_taken;
 
   // accept rules
-  logic take_read;
   logic take_write_header;
   logic take_first;
   logic take_last;
@@ -257,27 +360,29 @@ module gearbox
   logic stage_write;
   logic write_error;
 
-  assign take_read = head_valid && head_read && (ar_free || head_error) && read_slot_ok;
+  assign take_read = read_valid && (ar_free || read_error) && read_slot_ok;
   assign take_write_header = head_valid && head_write && !assembly_valid;
   assign take_first = head_valid && head_data && !head_tail && assembly_valid && !assembly_have_first;
   assign write_error = assembly_error || mem_in_reset;
   assign take_last = head_valid && head_data && head_tail && assembly_valid && (w_free || write_error) &&
                      write_entry_ok;
-  assign head_accept = take_read || take_write_header || take_first || take_last;
-  assign stage_read = take_read && !head_error;
+  assign head_accept = (head_valid && head_read && !read_queue_full) || take_write_header || take_first ||
+                       take_last;
+  assign stage_read = take_read && !read_error;
   assign stage_write = take_last && !write_error;
 
   // allocation
   assign read_alloc = take_read;
-  assign read_alloc_pair = head_flit[PAIR_LSB +: 6];
-  assign read_alloc_id = head_flit[ID_LSB +: 6];
-  assign read_alloc_len = head_len;
-  assign read_alloc_half = head_half;
+  assign read_alloc_pair = read_request.pair;
+  assign read_alloc_id = read_request.id;
+  assign read_alloc_len = read_request.len;
+  assign read_alloc_half = read_request.half;
 
   assign write_alloc = take_last;
   assign write_alloc_pair = assembly_pair;
   assign write_alloc_id = assembly_id;
-  assign alloc_error = take_read ? head_error : write_error;
+  assign read_alloc_error = read_error;
+  assign write_alloc_error = write_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -348,10 +453,10 @@ module gearbox
 
   always_ff @(posedge stage_ar_clk) begin
     stage_ar_id <= read_slot;
-    stage_ar_line <= head_flit[ADDR_LSB + 6 +: 34];
-    stage_ar_cache <= head_flit[CACHE_LSB +: 4];
-    stage_ar_prot <= head_flit[PROT_LSB +: 3];
-    stage_ar_qos <= head_flit[QOS_LSB +: 4];
+    stage_ar_line <= read_request.line;
+    stage_ar_cache <= read_request.cache;
+    stage_ar_prot <= read_request.prot;
+    stage_ar_qos <= read_request.qos;
   end
 
   // write staging
@@ -381,9 +486,29 @@ module gearbox
     stage_aw_cache <= assembly_cache;
     stage_aw_prot <= assembly_prot;
     stage_aw_qos <= assembly_qos;
-    stage_w_strb <= assembly_strobes;
-    stage_w_data[511:256] <= head_flit;
-    stage_w_data[255:0] <= assembly_have_first ? assembly_first : head_flit;
+  end
+
+  // The W beat is gated in four slices of 128 bits with their strobes. One gate for all 576
+  // registers sat 90 ps ahead of them in the tree, beyond the crossing budget of its enable,
+  // which the AXI handshake from clk_mem launches.
+  logic [511:0] stage_w_next;
+
+  assign stage_w_next = {head_flit, assembly_have_first ? assembly_first : head_flit};
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_stage_w
+    logic slice_clk;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (stage_write),
+      .test_en(scan_en),
+      .gclk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      stage_w_data[slice*128 +: 128] <= stage_w_next[slice*128 +: 128];
+      stage_w_strb[slice*16 +: 16] <= assembly_strobes[slice*16 +: 16];
+    end
   end
 
   // drop request

@@ -20,6 +20,7 @@ module response_buffer
   input  logic [5:0]              read_alloc_id,
   input  logic [1:0]              read_alloc_len,
   input  logic                    read_alloc_half,
+  input  logic                    read_alloc_error,
   input  logic                    read_staged,
   input  logic [5:0]              read_staged_slot,
 
@@ -29,7 +30,7 @@ module response_buffer
   input  logic                    write_alloc,
   input  logic [5:0]              write_alloc_pair,
   input  logic [5:0]              write_alloc_id,
-  input  logic                    alloc_error,
+  input  logic                    write_alloc_error,
   input  logic                    write_staged,
   input  logic [5:0]              write_staged_entry,
 
@@ -162,7 +163,8 @@ module response_buffer
   logic [5:0] write_alloc_entry;
   logic [5:0] write_alloc_pair_q;
   logic [5:0] write_alloc_id_q;
-  logic       alloc_error_q;
+  logic       read_alloc_error_q;
+  logic       write_alloc_error_q;
   logic [63:0] read_alloc_mask;
   logic [63:0] write_alloc_mask;
   logic [63:0] read_alloc_error_mask;
@@ -187,7 +189,8 @@ module response_buffer
     write_alloc_entry <= write_entry;
     write_alloc_pair_q <= write_alloc_pair;
     write_alloc_id_q <= write_alloc_id;
-    alloc_error_q <= alloc_error;
+    read_alloc_error_q <= read_alloc_error;
+    write_alloc_error_q <= write_alloc_error;
   end
 
   always_comb begin
@@ -198,8 +201,8 @@ module response_buffer
   end
 
   // a request released during a mem reset is finished as soon as it is allocated
-  assign read_alloc_error_mask = alloc_error_q ? read_alloc_mask : '0;
-  assign write_alloc_error_mask = alloc_error_q ? write_alloc_mask : '0;
+  assign read_alloc_error_mask = read_alloc_error_q ? read_alloc_mask : '0;
+  assign write_alloc_error_mask = write_alloc_error_q ? write_alloc_mask : '0;
 
   assign read_available = ~read_busy & ~read_outstanding & ~read_alloc_mask;
   assign write_available = ~write_busy & ~write_outstanding & ~write_alloc_mask;

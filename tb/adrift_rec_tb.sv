@@ -34,6 +34,7 @@ module adrift_rec_tb;
   // A request whose later copy arrives this close to the end of a mem reset may wait behind both
   // ingress queues and the pipeline, and so be released after the reset and issued normally.
   localparam int MEM_RESET_BACKLOG = 2 * REQ_CREDITS + LATENCY_BOUND;
+  localparam int READS_WAITING_MIN = 16;
 
   localparam logic [39:0] BASE_ADDRESS = 40'h10_0000_0000;
 
@@ -322,7 +323,8 @@ module adrift_rec_tb;
   longint read_flits_returned [2];
   longint window_start = -1;
   longint window_end = -1;
-  longint window_flits = 0;
+  longint window_read_flits = 0;
+  longint window_write_flits = 0;
   longint window_link_flits [2] = '{0, 0};
   longint window_response_flits [2] = '{0, 0};
 
@@ -589,6 +591,11 @@ module adrift_rec_tb;
       end
       response_flits[copy].push_back(mesh_rsp_flit[copy]);
       response_cycles[copy].push_back(cycle);
+
+      // Only a read answered OKAY has flits after its header, so each one is a merged data flit.
+      if (copy == 0 && mesh_rsp_head[copy] !== 1'b1 && cycle >= window_start && cycle < window_end) begin
+        window_read_flits++;
+      end
       if (mesh_rsp_tail[copy] === 1'b1) begin
         response_open[copy] = 0;
         check_response(copy);
@@ -713,9 +720,6 @@ module adrift_rec_tb;
           end
         end
         read_flits_returned[copy] += expected_len;
-        if (copy == 0 && cycle >= window_start && cycle < window_end) begin
-          window_flits += expected_len;
-        end
       end
     end
 
@@ -771,6 +775,7 @@ module adrift_rec_tb;
   longint r_count = 0;
   longint latency_worst = -1;
   bit measure_latency = 0;
+  bit ar_hold = 0;
 
   function automatic void enter_lookup(transaction t);
     logic [39:0] line;
@@ -986,8 +991,10 @@ module adrift_rec_tb;
       end
     end
     memory[line] = line_value;
+
+    // AW and W are taken together, so this is the cycle in which the beat's data flits pass
     if (cycle >= window_start && cycle < window_end) begin
-      window_flits += t.len;
+      window_write_flits += t.len;
     end
     response.resp = pick(100) < error_percent ? 2'b10 : 2'b00;
     response.last = 1;
@@ -1042,7 +1049,7 @@ module adrift_rec_tb;
     longint later;
     longint latency;
     int same_cycle;
-    if (!measure_latency || seen_cycle < 0) begin
+    if (!(measure_latency || t.timed) || seen_cycle < 0) begin
       return;
     end
     later = t.arrival[0] > t.arrival[1] ? t.arrival[0] : t.arrival[1];
@@ -1082,7 +1089,7 @@ module adrift_rec_tb;
     end
     axi_awready = pick(100) < ready_percent;
     axi_wready = pick(100) < ready_percent;
-    axi_arready = pick(100) < ready_percent;
+    axi_arready = pick(100) < ready_percent && !ar_hold;
 
     if (b_current == null) begin
       b_current = next_response(b_pending);
@@ -1221,6 +1228,21 @@ module adrift_rec_tb;
     end
   endfunction
 
+  // merged reads past both ingress queues, by the credits, and not yet taken on AR when the mem reset starts
+  transaction reads_waiting_at_reset [$];
+
+  function automatic void note_waiting_reads();
+    reads_waiting_at_reset.delete();
+    foreach (all_transactions[index]) begin
+      transaction t;
+      t = all_transactions[index];
+      if (!t.write && t.dequeued[0] && t.dequeued[1] && t.outcome[0] == OUTCOME_MERGED && !t.released &&
+          !t.memory_done && !t.answered[0] && !t.answered[1]) begin
+        reads_waiting_at_reset.push_back(t);
+      end
+    end
+  endfunction
+
   function automatic void lose(transaction t);
     if (t != null && !t.memory_done) begin
       t.memory_lost = 1;
@@ -1353,6 +1375,7 @@ module adrift_rec_tb;
       if (mem_reset_request) begin
         mem_reset_start = cycle;
         mem_cycle_in_reset = 0;
+        note_waiting_reads();
         reset_memory();
       end else begin
         mem_reset_end = cycle;
@@ -1743,6 +1766,8 @@ module adrift_rec_tb;
   task automatic run_throughput(bit mixed, string figure);
     int per_pair;
     longint start;
+    longint window_flits;
+    int round_length;
     per_pair = 64;
     memory_latency = 20;
 
@@ -1761,15 +1786,21 @@ module adrift_rec_tb;
       end
     end
     start = cycle;
+
+    // The window spans whole rounds of the stimulus (every pair sends a write and a read, four link cycles),
+    // because the burst and idle phases within a round would otherwise make the count depend on where it starts.
+    round_length = NPAIRS * 4;
     window_start = start + 1000;
-    window_end = start + 3000;
+    window_end = window_start + round_length * ((2000 + round_length - 1) / round_length);
     drain(8000);
     if (cycle < window_end) begin
       fail($sformatf("traffic ended at cycle %0d, before the end of the measuring window", cycle));
     end
+    window_flits = window_read_flits + window_write_flits;
     $display("FIGURE %s %0d", figure, (window_flits * 1000 + (window_end - window_start) / 2) / (window_end - window_start));
-    $display("merged flits %0d and request link flits %0d, %0d over %0d cycles", window_flits, window_link_flits[0],
-             window_link_flits[1], window_end - window_start);
+    $display("merged flits %0d (%0d read, %0d written) and request link flits %0d, %0d over %0d cycles", window_flits,
+             window_read_flits, window_write_flits, window_link_flits[0], window_link_flits[1],
+             window_end - window_start);
     for (int copy = 0; copy < 2; copy++) begin
       $display("copy %0d request link idle: %0d cycles with nothing to send, %0d without a credit, %0d stalled", copy,
                idle_cycles[copy][0], idle_cycles[copy][1], idle_cycles[copy][2]);
@@ -1863,6 +1894,8 @@ module adrift_rec_tb;
   endtask
 
   task automatic test_reset_mem();
+    transaction burst [$];
+    transaction probe;
     memory_latency = 40;
     for (int pair = 0; pair < NPAIRS; pair++) begin
       stream(pair, 24, 0, 3, 0, 1);
@@ -1899,6 +1932,104 @@ module adrift_rec_tb;
       end
       if (lost == 0) begin
         fail("mem reset found no transaction in flight");
+      end
+    end
+
+    // A run of reads, one per pair at full rate, piles up behind a held AR with writes behind it when
+    // the next mem reset starts. Each is answered once, alike on both links.
+    ar_hold = 1;
+    for (int pair = 0; pair < NPAIRS; pair++) begin
+      transaction t;
+      t = make_transaction(pair, 0, 2, 0, 2);
+      submit(t);
+      burst.push_back(t);
+    end
+    for (int pair = 0; pair < 8; pair++) begin
+      transaction t;
+      t = make_transaction(pair, 1, 2, 0, 2);
+      submit(t);
+      burst.push_back(t);
+    end
+    begin
+      longint limit;
+      bit queued_reads;
+      limit = cycle + 200;
+      queued_reads = 1;
+      while (queued_reads && cycle < limit) begin
+        tick();
+        queued_reads = 0;
+        for (int index = 0; index < NPAIRS; index++) begin
+          queued_reads |= !burst[index].dequeued[0] || !burst[index].dequeued[1];
+        end
+      end
+    end
+    tick(20);
+    mem_reset_request = 1;
+    while (rst_mem_n) begin
+      tick();
+    end
+    ar_hold = 0;
+    $display("%0d merged reads past both ingress queues and not taken on AR when mem reset started",
+             reads_waiting_at_reset.size());
+    if (reads_waiting_at_reset.size() < READS_WAITING_MIN) begin
+      fail($sformatf("only %0d merged reads waiting for AR when mem reset started, expected at least %0d",
+                     reads_waiting_at_reset.size(), READS_WAITING_MIN));
+    end
+    tick(80);
+
+    // a read whose last flits arrive on both links in the first root cycle after the reset ends
+    mem_reset_request = 0;
+    while (!rst_mem_n) begin
+      tick();
+    end
+    probe = make_transaction(0, 0, 2, 0, -1);
+    probe.not_before[0] = mem_reset_end + 2;
+    probe.not_before[1] = mem_reset_end + 2;
+    probe.timed = 1;
+    submit(probe);
+    drain(1500);
+    if (probe.arrival[0] != mem_reset_end + 3 || probe.arrival[1] != mem_reset_end + 3) begin
+      fail($sformatf("bench: the read after mem reset arrived %0d and %0d cycles after the reset ended, not 3",
+                     probe.arrival[0] - mem_reset_end, probe.arrival[1] - mem_reset_end));
+    end
+    if (!probe.released || probe.status[0] != STATUS_OKAY) begin
+      fail($sformatf("the read in the first cycle after mem reset was not issued and answered OKAY: %s",
+                     describe(probe)));
+    end
+
+    // every waiting read answered on both links, the same way
+    begin
+      int memory_errors;
+      int issued_after;
+      memory_errors = 0;
+      issued_after = 0;
+      foreach (reads_waiting_at_reset[index]) begin
+        transaction t;
+        t = reads_waiting_at_reset[index];
+        if (!t.answered[0] || !t.answered[1]) begin
+          fail($sformatf("read waiting for AR at mem reset not answered on both links: %s", describe(t)));
+        end else if (t.status[0] != t.status[1]) begin
+          fail($sformatf("read waiting for AR at mem reset answered %0d and %0d: %s", t.status[0], t.status[1],
+                         describe(t)));
+        end else if (t.status[0] == STATUS_MEMERR && !t.released) begin
+          memory_errors++;
+        end else if (t.released && t.release_cycle > mem_reset_end) begin
+          issued_after++;
+        end else begin
+          fail($sformatf("read waiting for AR at mem reset answered %0d: %s", t.status[0], describe(t)));
+        end
+      end
+      $display("%0d waiting reads answered MEMORY_ERROR, %0d issued after the reset", memory_errors, issued_after);
+    end
+    for (int copy = 0; copy < 2; copy++) begin
+      int answered;
+      answered = 0;
+      foreach (all_transactions[index]) begin
+        answered += all_transactions[index].answered[copy];
+      end
+      if (response_packets[copy] != answered) begin
+        fail($sformatf("copy %0d: %0d response packets for %0d answered requests", copy, response_packets[copy],
+                       answered));
       end
     end
   endtask

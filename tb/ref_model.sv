@@ -149,6 +149,7 @@ package adrift_ref;
     bit memory_lost;
     bit memory_exposed;
     bit memory_must_fail;
+    bit timed;
     longint response_cycles [2][$];
     beat_t read_beat;
     logic [1:0] memory_resp;
@@ -167,6 +168,7 @@ package adrift_ref;
       memory_lost = 0;
       memory_exposed = 0;
       memory_must_fail = 0;
+      timed = 0;
       memory_resp = 2'b00;
       read_beat = '0;
       for (int copy = 0; copy < 2; copy++) begin

@@ -371,6 +371,14 @@ answered ``MEMORY_ERROR`` or released after the reset and issued normally.
 Both outcomes are correct. A request whose last flit arrives after B is issued
 normally.
 
+A merged read that was released before A and still waits for AR, in the read
+queue or the AR staging register, is answered ``MEMORY_ERROR`` on both links if
+it reaches the head of its queue while the root side sees the reset, and is
+otherwise issued after B and answered from memory. Both outcomes are correct.
+During the reset the read queue drains at up to one read per root cycle, so a
+reset that is long against the queue's 16 entries answers all of them
+``MEMORY_ERROR``.
+
 **Cfg reset timing.** A transfer whose address phase is sampled while
 ``rst_cfg_n`` is low, at the pin or at its entry register, is held with
 ``cfg_hreadyout`` low. Its two-cycle ``ERROR`` starts in the first clk_cfg

@@ -51,8 +51,9 @@ Unit                Clock        Contents
 ``compare_merge``   root         flit compare, merged packet, divergence records
 ``pacing``          root         pending counts per pair and copy, fences, balance
                                  marks, stall registers
-``gearbox``         root and mem 2:1 packing, release queue, AW, AR and W staging,
-                                 write tracking, R and B return
+``gearbox``         root and mem 2:1 packing, release queue, 16-entry read queue,
+                                 AW, AR and W staging, write tracking, R and B
+                                 return
 ``axi_port``        mem          AXI4 channel registers, per-ID outstanding bits and
                                  drop marks
 ``response_buffer`` root         2 x 64x256 SRAM, responses to one or both copies
@@ -79,7 +80,9 @@ parameter moves the size by about 4% each way. Most registers sit in the
 256-bit queues: the two 8-flit ingress queues, the 16-flit release queue, the
 merged-packet store in ``compare_merge`` and the AXI staging. No value of
 ``NPAIRS`` comes near the 50,000 cells first estimated, so ``NPAIRS`` stays at
-32 and the planned size is about 100,000 cells.
+32 and the planned size is about 100,000 cells. The frozen RTL, with the
+gearbox's read queue, synthesizes to 112,395 cells, of which 31,254 are
+registers.
 
 Throughput
 ----------
@@ -97,13 +100,31 @@ write always goes to the bank that the read leaves free, so nothing is lost. The
 sustained workload runs this way and must reach 1000 merged data flits per
 1000 root cycles.
 
+The memory side takes one AR per clk_mem cycle, which is one read every second
+root cycle, while a write needs three root cycles of the release stream for its
+header and two data flits. Reads and writes alternate within each pair, but
+the pairs are served in turn, so the release stream can carry a run of one
+read from every pair and then a run of writes. With reads held at the head of
+the release queue, such runs give five cycles for every four data flits, 800
+per 1000 cycles. The gearbox therefore moves each read into a 16-entry read
+queue as soon as it reaches the head, and the writes behind it go on. The
+queue drains at one read per clk_mem cycle, so a run of 32 reads arriving one a
+cycle needs 16 entries. Reads keep their order, and a later write can reach AXI
+ahead of an earlier read, which the port contract leaves free.
+
 When the leading copy differs from pair to pair, both links can carry trailing
 flits in the same cycle, and their two compare reads fall in one bank about half
 of the time. That happens in about 1/8 of the cycles, and at full load the lost
 bank cycle is never made up. One of the two operations per cycle is lost in an
-eighth of the cycles, which costs 1/16 of the bandwidth, so throughput falls by
-about 6% to about 940 flits per 1000 cycles. The mixed-lead bench run measures
-it.
+eighth of the cycles, which costs 1/16 of the bandwidth, about 6%.
+
+The mixed-lead bench run measures 852 flits per 1000 cycles, well below the
+940 that bank conflicts alone would leave. Counted by a probe over 2,000 cycles of
+the same traffic, the request links lost 281 cycles to bank conflicts, 89 to a full free-slot
+list, which holds both links at once, and 82 to match-way conflicts. The
+estimate had left the last two out. Mixed leads are the unusual case, because
+the tile pairs run in staggered lockstep, so the loss is stated and not
+designed out.
 
 Pipeline and latency
 --------------------
@@ -412,9 +433,9 @@ response has been dropped, which can take up to one memory latency.
 every AXI transaction in flight ends. The root side sees the reset through the
 entry register and one more root register. A packet that leaves the compare
 stage while the root side sees the reset is marked, and a packet at the head of
-the release queue while it is marked, or while the root side sees the reset, is
-given its response slot or write entry as a memory error without being staged.
-So the release queue keeps draining and matching goes on. A request taken into
+the release queue or the read queue while it is marked, or while the root side
+sees the reset, is given its response slot or write entry as a memory error
+without being staged. So both queues keep draining and matching goes on. A request taken into
 the AXI channel registers that has no response yet is answered from its slot
 or entry in the same way. Packets released after the root side has seen the
 reset end are staged and issued normally, and a packet that was held up in the
@@ -439,7 +460,7 @@ clk_root at mid-north and scan on the south edge.
 
 Utilization counts standard cells and macros over the core, as the placer and
 sign-off do. The core was sized so that the frozen RTL's synthesized cells and
-the 10,134 um2 of the twelve macros, 26,764 um2 together, fill 54% of it at
+the 10,134 um2 of the twelve macros, 27,171 um2 together, fill 54% of it at
 1.4:1, rounded up to whole rows and sites. The die adds a 1.08 um margin on
 each side.
 
@@ -448,9 +469,9 @@ Item                                 Value
 ==================================== =============================
 macro area                           10,134 um2
 utilization at start                 54%
-core outline (1.4:1)                 263.466 x 188.190 um
-core area                            49,582 um2
-die outline                          265.626 x 190.350 um
+core outline (1.4:1)                 265.734 x 189.810 um
+core area                            50,439 um2
+die outline                          267.894 x 191.970 um
 density over placeable area, after   65% or less
 global placement
 ==================================== =============================

@@ -332,6 +332,23 @@ foreach group [concat $expected_groups $other_groups] {
     puts $table [format "  %9s %9s %9s  %s -> %s" [ps $launch_arrival] [ps $capture_arrival] [ps $difference] \
       $launch "$capture ([dict get $kind_of $capture])"]
   }
+
+  # worst pair of each capture instance, so that one wide register does not hide the others
+  set seen [dict create]
+  puts $table ""
+  puts $table [format "  %9s %9s %9s  %s" launch_ps capture_ps difference "worst pair of each capture instance"]
+  foreach row $group_rows {
+    lassign $row magnitude difference launch launch_arrival capture capture_arrival
+    if {[dict exists $seen $capture]} {
+      continue
+    }
+    dict set seen $capture 1
+    puts $table [format "  %9s %9s %9s  %s -> %s" [ps $launch_arrival] [ps $capture_arrival] [ps $difference] \
+      $launch "$capture ([dict get $kind_of $capture])"]
+    if {[dict size $seen] >= $shown_pairs} {
+      break
+    }
+  }
 }
 close $table
 puts "crossing table written to $table_file"

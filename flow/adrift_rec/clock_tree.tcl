@@ -79,3 +79,65 @@ set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr 
 create_ndr -name clock_trunk -width *2 -spacing *2
 set root_mux [clock_instance *u_root_mux*u_mux]
 set trunk_nets [list clk_root [[[$root_mux findITerm Y] getNet] getName]]
+
+# clock gates on crossings
+# The tree builder hangs every clock gate about 80 ps above its registers, so a
+# gate whose enable is launched from another clock sees that launch up to 90 ps
+# late at SS, beyond the 80 ps crossing budget. Once the tree stands, a clock
+# buffer in front of such a gate moves it and its registers later, which the
+# insertion and skew limits leave room for. The budget keeps 10 ps of the
+# limit for routing.
+set crossing_gate_budget 70.0
+set crossing_gate_buffer BUFx4_ASAP7_75t_SL
+
+proc crossing_gate_lags {budget} {
+    set lags {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        set enable_pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+        set gate_clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
+        if {[llength $gate_clocks] != 1} {
+            continue
+        }
+        set gate_arrival [get_property $clock_pin arrival_max_rise]
+        set latest ""
+        foreach start [get_fanin -to $enable_pin -startpoints_only -flat] {
+            set start_clocks [lmap clock [get_property $start clocks] {get_name $clock}]
+            if {[llength $start_clocks] != 1 || [lindex $start_clocks 0] eq [lindex $gate_clocks 0]} {
+                continue
+            }
+            set arrival [get_property $start arrival_max_rise]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+        if {$latest ne "" && $latest - $gate_arrival > $budget} {
+            lappend lags [list $clock_pin [expr {$latest - $gate_arrival - $budget}]]
+        }
+    }
+    return $lags
+}
+
+proc balance_crossing_gates {budget buffer} {
+    set inserted 0
+    for {set round 0} {$round < 4} {incr round} {
+        set lags [crossing_gate_lags $budget]
+        if {[llength $lags] == 0} {
+            break
+        }
+        foreach lag $lags {
+            lassign $lag clock_pin missing
+            set name [string map {/ _ . _ [ _ ] _} [get_full_name $clock_pin]]
+            insert_buffer -buffer_cell $buffer -load_pins [list $clock_pin] \
+                -buffer_name crossing_delay_${round}_$name -net_name crossing_delay_${round}_$name
+            incr inserted
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    set left [crossing_gate_lags $budget]
+    puts "clock tree: $inserted buffers in front of crossing clock gates, [llength $left] gates still over $budget ps"
+    foreach lag $left {
+        puts [format "  %s %.1f ps over" [get_full_name [lindex $lag 0]] [lindex $lag 1]]
+    }
+}

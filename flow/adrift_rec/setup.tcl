@@ -31,12 +31,12 @@ set dont_use_cells {
 
 # floorplan
 # The core outline is fixed at RTL freeze. It was sized from the frozen RTL's
-# synthesized cells and macros (26,764 um2) at 54% utilization and 1.4:1, on
+# synthesized cells and macros (27,171 um2) at 54% utilization and 1.4:1, on
 # the row height and site width.
 set utilization 0.54
 set aspect 1.4
-set core_width 263.466
-set core_height 188.19
+set core_width 265.734
+set core_height 189.81
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

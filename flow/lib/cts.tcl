@@ -21,6 +21,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+unset_dont_use $crossing_gate_buffer
+balance_crossing_gates $crossing_gate_budget $crossing_gate_buffer
+set_dont_use $crossing_gate_buffer
 report_corners cts_tree
 
 # repair

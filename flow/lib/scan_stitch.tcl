@@ -69,14 +69,39 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# Whether a net reaches a port, directly or through buffers and inverters
+proc reaches_port {net depth} {
+  if {$net eq "NULL" || $depth > 8} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_buffer $inst]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [reaches_port [$output getNet] [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # How poor a register is as a chain's last
+# A port register is held near its port only by its buffered output, so the
+# scan_out wire, which runs to the south edge, would pull it away. One such end
+# took an AXI data register 140 um from the east edge, and spread its clock
+# gate's registers so far that the gate sat 116 ps ahead of them in the tree.
 proc end_rank {inst clock domain_of} {
   set source [source_register [$inst findITerm D]]
   if {$source ne "" && [dict get $domain_of [$source getName]] ne $clock} {
     return 2
   }
-  set output_net [[$inst findITerm QN] getNet]
-  if {$output_net ne "NULL" && [llength [$output_net getBTerms]] > 0} {
+  if {[reaches_port [[$inst findITerm QN] getNet] 0]} {
     return 1
   }
   return 0
@@ -232,9 +257,8 @@ proc stitch_scan_chains {} {
 
   # Chain ends
   # A chain should not end on a register fed straight from another domain, as a
-  # synchronizer's first stage would be, nor on one that drives a port, which
-  # would put two ports on one net. The last register is swapped for the nearest
-  # better one.
+  # synchronizer's first stage would be, nor on one that drives a port. The last
+  # register is swapped for the nearest better one.
   set moved_ends 0
   set crossing_ends 0
   set stitched {}

@@ -79,7 +79,7 @@ $(BUILD)/reports/final.png $(BUILD)/reports/final_clock.png &: $(BUILD)/6_final.
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< IMAGE=$(BUILD)/reports/final_clock.png IMAGE_WIDTH=480 \
 	    IMAGE_SIGNALS=0 openroad -exit -no_splash $(FLOW_LIB)/image.tcl > $(BUILD)/logs/final_clock_image.log 2>&1
 
-# hand-off views, one corner a session
+# hand-off views, one corner a session, and the pin order
 # The timing models are written from the functional constraints without the
 # driving cell of the ports.
 VIEWS_DIR := $(BUILD)/views

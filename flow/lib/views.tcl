@@ -26,3 +26,43 @@ write_timing_model -library_name ${top}_[string tolower $corner] $views/$top.[st
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
 }
+
+# pin order
+# Pins by edge, in order along the edge (west and east from south to north,
+# north and south from west to east), with the pin's centre and layer.
+if {$corner eq "SS"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set sides {W {} E {} N {} S {}}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+            set gaps [list W [expr {$x - [$die xMin] / double($dbu)}] E [expr {[$die xMax] / double($dbu) - $x}] \
+                N [expr {[$die yMax] / double($dbu) - $y}] S [expr {$y - [$die yMin] / double($dbu)}]]
+            set side W
+            set nearest [dict get $gaps W]
+            dict for {name gap} $gaps {
+                if {$gap < $nearest} {
+                    set side $name
+                    set nearest $gap
+                }
+            }
+            set along [expr {$side in {W E} ? $y : $x}]
+            dict lappend sides $side [list $along [$bterm getName] $x $y $layer]
+        }
+    }
+    set channel [open $views/$top.pins w]
+    puts $channel "# $top pin order: edge, pin, centre x and y in um, layer"
+    dict for {side pins} $sides {
+        puts $channel "#$side"
+        foreach pin [lsort -real -index 0 $pins] {
+            lassign $pin along name x y layer
+            puts $channel [format "%s %.3f %.3f %s" $name $x $y $layer]
+        }
+    }
+    close $channel
+}

@@ -47,8 +47,9 @@ step() {
     grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF ' "$log" | sed 's/^/    /' || true
 }
 
-# function: lock, design rules and every bench run on the RTL
-step signoff-function signoff run "$config" --only lock,design,bench --out build/signoff/ci-function -j "$jobs"
+# function: lock, design rules, every bench run on the RTL, mutants and coverage
+step signoff-function signoff run "$config" --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci-function -j "$jobs"
 
 # synthesis, floorplan, scan swap, placement and scan stitch
 step flow-place make place
@@ -62,6 +63,10 @@ step signoff-early signoff run "$config" --early build/adrift_rec/3_place.def --
 # floorplan, keep-out, pin, layer and chain targets, and their bad inputs
 step floorplan make check-floorplan
 step floorplan-bad-inputs make check-floorplan-cases
+
+# scan shift through every chain of the placed netlist, and a cut chain
+step scan-shift make scan-shift
+step scan-shift-cut-chain make scan-shift-cut
 
 # four-state start-up and SLVT share, each with its bad input
 step startup make check-startup

@@ -148,6 +148,7 @@ module match_table
   localparam logic [2:0] SWEEP_CLOSE = 3'd3;
   localparam logic [2:0] SWEEP_ADDR = 3'd4;
   localparam logic [2:0] SWEEP_ADDR_WAIT = 3'd5;
+  localparam logic [2:0] SWEEP_ISSUE = 3'd6;
 
   function automatic logic pair_fenced(
     input logic [NPAIRS-1:0] fences,
@@ -564,7 +565,22 @@ module match_table
   logic [63:0]     sweep_entry;
   logic            sweep_live;
   logic            sweep_candidate;
+  logic            sweep_loc_stored;
   logic            sweep_need;
+
+  // A location holds a stored entry when its flag is set and its entry is not open,
+  // waiting for its write or closing.
+  function automatic logic entry_stored(input logic [8:0] loc);
+    logic elsewhere;
+    elsewhere = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      elsewhere = elsewhere || (oe_active[c] && oe_loc[c] == loc) || (cl_valid[c] && cl_loc[c] == loc);
+      for (int k = 0; k < EW_DEPTH; k++) begin
+        elsewhere = elsewhere || (ew_valid[c][k] && ew_loc[c][k] == loc);
+      end
+    end
+    return !elsewhere && !pending_clear(loc) && (valid_flag[loc[8]][loc[7:0]] || pending_set(loc) != 2'b00);
+  endfunction
 
   // flit plans and resource needs
   logic [1:0]             ready;
@@ -782,27 +798,25 @@ module match_table
   end
 
 
-  // Both ways are scanned at once. A valid location is stored in its way unless its
-  // entry is still open, waiting for its write or closing.
+  // Both ways are scanned at once. The picked location is registered and read in the
+  // next cycle, so the SRAM address comes from a register and not from the drain and
+  // pointer logic. In that cycle the lookup of its way checks the flags again,
+  // because a header can claim the entry meanwhile.
   logic [1:0][8:0] sweep_at;
+  logic [1:0][8:0] sweep_look;
+  logic [1:0]      sweep_look_stored;
   logic [1:0]      sweep_stored;
   logic            sweep_pick;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      logic elsewhere;
       sweep_at[w] = {1'(w), sweep_ptr[w]};
-      elsewhere = 1'b0;
-      for (int c = 0; c < 2; c++) begin
-        elsewhere = elsewhere || (oe_active[c] && oe_loc[c] == sweep_at[w]) || (cl_valid[c] && cl_loc[c] == sweep_at[w]);
-        for (int k = 0; k < EW_DEPTH; k++) begin
-          elsewhere = elsewhere || (ew_valid[c][k] && ew_loc[c][k] == sweep_at[w]);
-        end
-      end
-      sweep_stored[w] = sweep_state == SWEEP_IDLE && !elsewhere && !pending_clear(sweep_at[w])
-                     && (valid_flag[w][sweep_ptr[w]] || pending_set(sweep_at[w]) != 2'b00);
+      sweep_look[w] = sweep_state == SWEEP_ISSUE ? {1'(w), sweep_loc[7:0]} : sweep_at[w];
+      sweep_look_stored[w] = entry_stored(sweep_look[w]);
+      sweep_stored[w] = sweep_state == SWEEP_IDLE && sweep_look_stored[w];
     end
     sweep_pick = sweep_stored[sweep_way] ? sweep_way : !sweep_way;
+    sweep_loc_stored = sweep_state == SWEEP_ISSUE && sweep_look_stored[sweep_way];
   end
 
   assign drain_left = drain_pending & ~(drain_done ? pair_bit(drain_finished) : '0);
@@ -813,7 +827,6 @@ module match_table
   // instead of waiting for the sweep to come round.
   always_comb begin
     logic [8:0] key;
-    logic       elsewhere;
     drain_pair = '0;
     for (int p = NPAIRS - 1; p >= 0; p--) begin
       if (drain_left[p]) begin
@@ -822,15 +835,7 @@ module match_table
     end
     key = 9'((32'(drain_pair) << ID_W) | 32'(drain_id));
     drain_loc = {key[0] ^ key[ID_W], key[8:1]};
-    elsewhere = 1'b0;
-    for (int c = 0; c < 2; c++) begin
-      elsewhere = elsewhere || (oe_active[c] && oe_loc[c] == drain_loc) || (cl_valid[c] && cl_loc[c] == drain_loc);
-      for (int k = 0; k < EW_DEPTH; k++) begin
-        elsewhere = elsewhere || (ew_valid[c][k] && ew_loc[c][k] == drain_loc);
-      end
-    end
-    drain_stored = sweep_state == SWEEP_IDLE && !elsewhere && !pending_clear(drain_loc)
-                && (valid_flag[drain_loc[8]][drain_loc[7:0]] || pending_set(drain_loc) != 2'b00);
+    drain_stored = sweep_state == SWEEP_IDLE && entry_stored(drain_loc);
   end
 
   // Match SRAM ports: a header read first, then an entry write, then the sweep. The
@@ -869,11 +874,10 @@ module match_table
       end
     end
     for (int w = 0; w < 2; w++) begin
-      sweep_issue[w] = sweep_candidate && (drain_left != '0 ? drain_loc[8] : sweep_pick) == 1'(w)
-                    && !way_ew[w] && !way_hdr[w];
+      sweep_issue[w] = sweep_loc_stored && sweep_way == 1'(w) && !way_ew[w] && !way_hdr[w];
       way_ce[w] = way_ew[w] || way_hdr[w] || sweep_issue[w];
       way_we[w] = way_ew[w] && !way_hdr[w];
-      way_addr[w] = way_hdr[w] ? way_hdr_set[w] : way_ew[w] ? way_ew_set[w] : sweep_loc_next[7:0];
+      way_addr[w] = way_hdr[w] ? way_hdr_set[w] : way_ew[w] ? way_ew_set[w] : sweep_loc[7:0];
       way_wdata[w] = ew_entry[way_ew_link[w]][0];
     end
   end
@@ -956,18 +960,18 @@ module match_table
       drain_finished <= drain_pair;
       case (sweep_state)
         SWEEP_IDLE: begin
+          sweep_way <= sweep_loc_next[8];
+          sweep_draining <= drain_left != '0;
+          sweep_addr_done <= 1'b0;
+          if (sweep_candidate) begin
+            sweep_state <= SWEEP_ISSUE;
+          end
           if (drain_left != '0) begin
             if (!drain_stored) begin
               drain_id <= drain_id + 1'b1;
               if (32'(drain_id) == IDS - 1) begin
                 drain_done <= 1'b1;
               end
-            end else if (sweep_issue[drain_loc[8]]) begin
-              sweep_state <= SWEEP_READ;
-              sweep_way <= drain_loc[8];
-              sweep_draining <= 1'b1;
-              sweep_live <= 1'b1;
-              sweep_addr_done <= 1'b0;
             end
           end else begin
             for (int w = 0; w < 2; w++) begin
@@ -975,15 +979,14 @@ module match_table
                 sweep_ptr[w] <= sweep_ptr[w] + 8'd1;
               end
             end
-            if (sweep_issue[sweep_pick]) begin
-              sweep_state <= SWEEP_READ;
-              sweep_way <= sweep_pick;
-              sweep_draining <= 1'b0;
-              sweep_live <= 1'b1;
-              sweep_addr_done <= 1'b0;
-            end else begin
-              sweep_way <= !sweep_way;
-            end
+          end
+        end
+        SWEEP_ISSUE: begin
+          sweep_live <= 1'b1;
+          if (!sweep_loc_stored) begin
+            sweep_state <= SWEEP_IDLE;
+          end else if (sweep_issue != 2'b00) begin
+            sweep_state <= SWEEP_READ;
           end
         end
         SWEEP_READ: begin
@@ -1644,7 +1647,7 @@ module match_table
 
   assign answer_busy = (hdr[0] && fenced[0]) || (hdr[1] && fenced[1])
                     || (p2_valid[0] && p2_kind[0] == KIND_ERROR) || (p2_valid[1] && p2_kind[1] == KIND_ERROR)
-                    || cl_valid != 2'b00 || sweep_state != SWEEP_IDLE;
+                    || cl_valid != 2'b00 || (sweep_state != SWEEP_IDLE && sweep_state != SWEEP_ISSUE);
 
   // one compare read per bank in every cycle
   one_read_per_bank : assert property (@(posedge clk) disable iff (!rst_n)

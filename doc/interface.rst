@@ -290,7 +290,7 @@ answered with ``CHECK_ERROR`` on their own links within one sweep of the match
 table, and a first copy whose twin is missing is answered within the timeout
 plus one sweep. The timeout counts from the request's arrival in units of 64
 root cycles, so it fires between ``TIMEOUT`` x 64 and (``TIMEOUT`` + 1) x 64
-cycles after it. One sweep takes 256 cycles, plus 4 cycles for each stored
+cycles after it. One sweep takes 256 cycles, plus 5 cycles for each stored
 entry that it visits and 2 more for each entry that it times out. The cycles
 spent on a stored entry are counted only when its way has no match read or
 entry write.

@@ -342,9 +342,13 @@ Timeouts
 
 Each stored match entry carries a coarse arrival timestamp in units of 64 root
 cycles. The sweep keeps one pointer per way. A location without a stored entry
-is passed in one cycle, both ways stepping together. A stored entry is read in
-a cycle in which its way has no match read or entry write, checked over three
-more cycles and closed if its twin is overdue. A timed-out entry also reads its
+is passed in one cycle, both ways stepping together. A stored entry is picked
+and its location registered in one cycle, read at that registered location in
+a later cycle in which its way has no match read or entry write, checked over
+three more cycles and closed if its twin is overdue. The flags are checked
+again when it is read, so an entry that a header claimed meanwhile is passed
+over. Reading from the registered location keeps the pick's logic out of the
+SRAM address path. A timed-out entry also reads its
 stored header for the log record's address, which takes two more cycles. At
 full rate each way is free in about half of the cycles.
 
@@ -404,6 +408,15 @@ difference at its registers is the divider gate's offset plus a small local
 spread, at most 80 ps. The root to mem and mem to root registers sit in the
 east band beside ``axi_port``, and configuration passes through root registers
 beside ``cfg_regs``.
+
+A clock gate whose enable is launched by the other clock is a capture point of
+its crossing too, and the tree builder hangs every gate 80 to 110 ps above its
+registers at SS. The release queue and the read queue therefore load their
+entries from root-side state only, the record hand-off to the log looks at a
+root copy of the cfg reset, and the W staging and W channel registers are
+gated in four slices of 128 bits. Once the tree is built, the flow puts a clock buffer in front of each
+remaining gate whose enable arrives more than 70 ps after its clock at SS,
+which moves the gate and its registers 15 to 25 ps later.
 
 Resets
 ------

@@ -99,11 +99,13 @@ $(VIEWS_DIR)/$(TOP).lef: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(SDC_FUNC) $(S
 # sign-off of the final layout, then our own checks on it
 # Every step runs even after a failure, and the target fails if any did.
 SIGNOFF_CHECKS := check-clocks check-slvt check-startup scan-shift check-floorplan
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(BUILD)/6_final.v \
     $(VIEWS_DIR)/$(TOP).lef $(BUILD)/reports/final.png
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j 4 || status=1; \
+	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check STARTUP_NETLIST=$(BUILD)/6_final.v \

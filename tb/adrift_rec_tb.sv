@@ -24,6 +24,12 @@ module adrift_rec_tb;
   // a timeout may each wait this long for the sweep.
   localparam int SWEEP_CYCLES = 512 + 64;
 
+  // A new fence walks its pair's IDs one per cycle and spends a few cycles on each stored entry. We
+  // allow IDS cycles for the walk and 8 for each of the four waiting entries of the drain check, plus
+  // 20 from the divergence's own answer, whose location differs.
+  localparam int DRAIN_PAIR = 18;
+  localparam int DRAIN_CYCLES = IDS + 4 * 8 + 20;
+
   // A header taken at the port on edge e leaves its queue in cycle e+1, which moves the pending count on
   // edge e+2 and the stall register on e+3. A first-copy flit is written to a slot on edge e+3, and the
   // free count register and the stall register follow on e+4 and e+5.
@@ -440,9 +446,12 @@ module adrift_rec_tb;
     if (sending[copy] == null) begin
       int start;
       start = random_pair_order ? pick(NPAIRS) : pair_cursor[copy];
+      // Pair fields out of range come first, so that traffic on the other pairs cannot hold them back.
       for (int step = 0; step < (1 << PAIR_FIELD_W); step++) begin
         int pair;
-        pair = step < NPAIRS ? (start + step) % NPAIRS : step;
+        int outside;
+        outside = (1 << PAIR_FIELD_W) - NPAIRS;
+        pair = step < outside ? NPAIRS + step : (start + step - outside) % NPAIRS;
         if (source[copy][pair].size() != 0 && may_send(copy, source[copy][pair][0])) begin
           sending[copy] = source[copy][pair].pop_front();
           send_index[copy] = 0;
@@ -1460,6 +1469,50 @@ module adrift_rec_tb;
     return {cfg_hreadyout, cfg_hresp, cfg_irq, cfg_hrdata, 1'b0};
   endfunction
 
+  // Every output comes from a register on clk_root or on a divided clock that rises with it. So an
+  // output sampled a quarter period after a rising edge must not have moved a quarter period after the
+  // falling edge that follows, which a register on the wrong clock edge would show.
+  logic [1023:0] mesh_after_rise;
+  logic [1023:0] axi_after_rise;
+  logic [127:0] cfg_after_rise;
+  logic [SCAN_CHAINS-1:0] scan_after_rise;
+
+  function automatic logic [1023:0] mesh_outputs();
+    return {mesh_rsp_valid[0], mesh_rsp_head[0], mesh_rsp_tail[0], mesh_rsp_flit[0], mesh_req_credit[0],
+            mesh_rsp_valid[1], mesh_rsp_head[1], mesh_rsp_tail[1], mesh_rsp_flit[1], mesh_req_credit[1],
+            mesh_stall[0], mesh_stall[1]};
+  endfunction
+
+  function automatic logic [1023:0] axi_outputs();
+    return {axi_output_digest(), axi_wdata};
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk_root);
+      #(period_ns / 4.0);
+      mesh_after_rise = mesh_outputs();
+      axi_after_rise = axi_outputs();
+      cfg_after_rise = 128'(cfg_output_digest());
+      scan_after_rise = scan_out;
+      #(period_ns / 2.0);
+      if (monitors_on) begin
+        if (mesh_outputs() !== mesh_after_rise) begin
+          fail("mesh outputs changed around a falling edge of clk_root");
+        end
+        if (axi_outputs() !== axi_after_rise) begin
+          fail("AXI outputs changed around a falling edge of clk_root");
+        end
+        if (128'(cfg_output_digest()) !== cfg_after_rise) begin
+          fail("AHB outputs changed around a falling edge of clk_root");
+        end
+        if (scan_out !== scan_after_rise) begin
+          fail("scan_out changed around a falling edge of clk_root");
+        end
+      end
+    end
+  end
+
   function automatic void check_unknown_outputs();
     if (!rst_mem_n || cycle < mem_reset_end + 8) begin
       return;
@@ -2068,6 +2121,23 @@ module adrift_rec_tb;
     during.packet[1][0][ADDR_LSB + 6] = ~during.packet[1][0][ADDR_LSB + 6];
     submit(during);
     await(during, 200);
+
+    // Five malformed packets with their pair out of range follow. The root queue keeps the first three
+    // of them, and the last two are lost.
+    for (int index = 0; index < 5; index++) begin
+      transaction t;
+      t = make_transaction(NPAIRS - 2, 0, 2, 0, -1);
+      t.pair = NPAIRS + 4;
+      t.packet[0][0][PAIR_LSB +: PAIR_FIELD_W] = PAIR_FIELD_W'(t.pair);
+      t.silent[1] = 1;
+      t.judged = 1;
+      t.outcome[0] = OUTCOME_CHECK_ERROR;
+      submit(t);
+      await(t, 200);
+      if (index < 3) begin
+        model.note(t.pair, t.id, 0, DIV_MALFORMED, t.address);
+      end
+    end
     fork
       ahb_access(1, REG_TIMEOUT, 32'h55, 3'd2, rdata, error);
       begin
@@ -2082,7 +2152,8 @@ module adrift_rec_tb;
     ahb_expect(REG_CTRL, 32'h1);
     ahb_expect(REG_PAIR_LIMIT, 32'(IDS));
     ahb_expect(REG_SLOT_THRESHOLD, DEFAULT_SLOT_THRESHOLD);
-    ahb_expect(REG_IRQ_STATUS, 32'h1);
+    ahb_expect(REG_IRQ_STATUS, 32'h3);
+    ahb_expect(REG_STATUS, 32'h2_0000, 32'h2_0000);
     log_check();
 
     // An address phase at the first clk_cfg edge after the reset ends meets the entry register still in
@@ -2451,13 +2522,48 @@ module adrift_rec_tb;
     opener.outcome[0] = OUTCOME_CHECK_ERROR;
     submit(opener);
     drain(400);
+
+    // A request of another fenced pair on the same ID leaves pair 7's balance as it is.
+    begin
+      transaction other;
+      int marked_id;
+      marked_id = opener.id;
+      other = make_transaction(9, 0, 2, 0, 2);
+      other.packet[1][0][QOS_LSB] = ~other.packet[1][0][QOS_LSB];
+      submit(other);
+      drain(400);
+      other = one_copy(9, marked_id, 1);
+      submit(other);
+      drain(400);
+    end
     ahb_write(REG_FENCE_CLEAR_LO, 32'h80);
     tick(200);
-    ahb_expect(REG_FENCE_LO, 32'h80);
-    ahb_write(REG_FENCE_FORCE_LO, 32'h80);
+    ahb_expect(REG_FENCE_LO, 32'h280);
+
+    // Check errors of the fenced pair 9 pile up while copy 0's response link has no credit, and each
+    // is still answered once.
+    response_credit_delay = 400;
+    begin
+      transaction blocked [$];
+      for (int index = 0; index < IDS - 2; index++) begin
+        transaction t;
+        t = one_copy(9, next_id[9], 0);
+        t.not_before[0] = cycle + 10 * index;
+        submit(t);
+        blocked.push_back(t);
+      end
+      while (!blocked[blocked.size() - 1].arrived[0]) begin
+        tick();
+      end
+      tick(20);
+    end
+    response_credit_delay = 0;
+    drain(1000);
+    ahb_write(REG_FENCE_FORCE_LO, 32'h280);
     tick(20);
     ahb_expect(REG_FENCE_LO, 32'h0);
     model.fenced[7] = 0;
+    model.fenced[9] = 0;
     model.fenced[6] = 0;
     stream(7, 12, 0, 3, cycle, 1);
     drain(1000);
@@ -2490,6 +2596,54 @@ module adrift_rec_tb;
       tick(20);
       ahb_expect(REG_FENCE_LO, 32'h0);
       model.fenced[8] = 0;
+    end
+
+    // A new fence drains the waiting first copies of its pair by walking the pair's IDs, without
+    // waiting for the sweep to come round to them. The second round follows at once on the next IDs,
+    // whose locations a sweep that closed the first round's entries has only just passed.
+    for (int round = 0; round < 2; round++) begin
+      transaction waiting [$];
+      longint fence_answer;
+      longint latest;
+      longint limit;
+      bit all_answered;
+      for (int index = 0; index < 4; index++) begin
+        transaction t;
+        t = one_copy(DRAIN_PAIR, next_id[DRAIN_PAIR], 0);
+        submit(t);
+        waiting.push_back(t);
+      end
+      tick(40);
+      opener = make_transaction(DRAIN_PAIR, 0, 2, 0, 2);
+      opener.packet[1][0][PROT_LSB] = ~opener.packet[1][0][PROT_LSB];
+      submit(opener);
+      limit = cycle + 400 + SWEEP_CYCLES;
+      all_answered = 0;
+      while (!all_answered && cycle < limit) begin
+        tick();
+        all_answered = opener.answered[0] && opener.answered[1];
+        foreach (waiting[index]) begin
+          all_answered &= waiting[index].answered[0];
+        end
+      end
+      if (!all_answered) begin
+        fail($sformatf("pair %0d: the fence or its drain was not answered", DRAIN_PAIR));
+      end else begin
+        fence_answer = opener.answer_cycle[0] < opener.answer_cycle[1] ? opener.answer_cycle[0] : opener.answer_cycle[1];
+        latest = fence_answer;
+        foreach (waiting[index]) begin
+          if (waiting[index].answer_cycle[0] > latest) begin
+            latest = waiting[index].answer_cycle[0];
+          end
+        end
+        $display("drain of pair %0d answered %0d cycles after the divergence", DRAIN_PAIR, latest - fence_answer);
+        if (latest - fence_answer > DRAIN_CYCLES) begin
+          fail($sformatf("drain of pair %0d took %0d cycles, more than %0d", DRAIN_PAIR, latest - fence_answer,
+                         DRAIN_CYCLES));
+        end
+      end
+      ahb_write(REG_FENCE_FORCE_LO, 32'(1) << DRAIN_PAIR);
+      model.fenced[DRAIN_PAIR] = 0;
     end
 
     // a forced clear of a pair without a fence changes nothing
@@ -2717,6 +2871,20 @@ module adrift_rec_tb;
     ahb_expect(REG_LOG_COUNT, 32'h8, 32'hf);
     ahb_expect(REG_STATUS, 32'h2_0000, 32'h2_0000);
     ahb_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+
+    // the lost record alone holds the interrupt
+    ahb_write(REG_IRQ_STATUS, 32'h1);
+    ahb_expect(REG_IRQ_STATUS, 32'h2);
+    tick(8);
+    if (cfg_irq !== 1'b1) begin
+      fail("cfg_irq low with IRQ_STATUS[1] alone set and enabled");
+    end
+    ahb_write(REG_IRQ_STATUS, 32'h2);
+    ahb_expect(REG_IRQ_STATUS, 32'h0);
+    tick(8);
+    if (cfg_irq !== 1'b0) begin
+      fail("cfg_irq still high after IRQ_STATUS[1] was cleared");
+    end
     ahb_write(REG_LOG_CLEAR, 32'h1);
     ahb_expect(REG_LOG_COUNT, 32'h0, 32'hf);
     ahb_expect(REG_STATUS, 32'h0, 32'h2_0000);

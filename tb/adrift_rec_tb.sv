@@ -422,7 +422,9 @@ module adrift_rec_tb;
         t.outcome[0] = OUTCOME_CHECK_ERROR;
         t.outcome[1] = OUTCOME_CHECK_ERROR;
       end
-      enter_lookup(t);
+      if (!t.answered[copy]) begin
+        enter_lookup(t);
+      end
     end
   endfunction
 
@@ -654,7 +656,7 @@ module adrift_rec_tb;
     t.answer_cycle[copy] = cycle;
     t.response_cycles[copy] = response_cycles[copy];
     t.status[copy] = status;
-    if (!t.arrived[copy]) begin
+    if (!t.arrived[copy] && !(t.timed_from_header && t.started[copy])) begin
       fail($sformatf("copy %0d: response before the request's last flit: %s", copy, describe(t)));
     end
 
@@ -2192,6 +2194,7 @@ module adrift_rec_tb;
     transaction data_case;
     transaction timeout_case;
     transaction late_twin;
+    transaction stalled_case;
     transaction reuse_first;
     transaction reuse_second;
     transaction bad_opcode;
@@ -2244,6 +2247,36 @@ module adrift_rec_tb;
     late_twin.outcome[1] = OUTCOME_CHECK_ERROR;
     submit(late_twin);
     await(late_twin, 400);
+
+    // A first copy that stops inside its packet is timed from its header, so it is answered before its
+    // tail, which comes well after the timeout and one sweep. Copy 0 stalls on pair 6, and copy 1 on pair 9
+    // once the other traffic has drained, because its twins would time out behind the stall.
+    for (int copy = 0; copy < 2; copy++) begin
+      if (copy == 1) begin
+        drain(3000);
+      end
+      stalled_case = make_transaction(copy == 0 ? 6 : 9, 1, 2, copy, -1);
+      stalled_case.silent[1 - copy] = 1;
+      stalled_case.judged = 1;
+      stalled_case.timed_from_header = 1;
+      stalled_case.outcome[copy] = OUTCOME_CHECK_ERROR;
+      stalled_case.gap[copy] = '{0, 0, 2 * 64 + SWEEP_CYCLES + 100};
+      submit(stalled_case);
+      tick(2);
+      while (!stalled_case.answered[copy] && cycle < stalled_case.start_cycle[copy] + 2 * 64 + SWEEP_CYCLES) begin
+        tick();
+      end
+      if (!stalled_case.answered[copy]) begin
+        fail($sformatf("stalled first copy %0d: not answered within the timeout and one sweep of its header", copy));
+      end
+      while (!stalled_case.arrived[copy]) begin
+        tick();
+      end
+      $display("stalled first copy %0d answered %0d cycles after its header", copy,
+               stalled_case.answer_cycle[copy] - stalled_case.start_cycle[copy]);
+      model.note(stalled_case.pair, stalled_case.id, copy, DIV_TIMEOUT, stalled_case.address);
+      tick(20);
+    end
     ahb_write(REG_TIMEOUT, 32'h100);
 
     // ID reuse: copy 0 sends a second request on an ID that is still waiting
@@ -2288,7 +2321,7 @@ module adrift_rec_tb;
       fail("cfg_irq low with records in the log");
     end
     log_check();
-    ahb_expect(REG_FENCE_LO, 32'h0000_003e);
+    ahb_expect(REG_FENCE_LO, 32'h0000_027e);
 
     // more malformed packets: bad length, misaligned address, tail early, tail late, ID and pair out of range
     for (int variant = 0; variant < 6; variant++) begin
@@ -2316,7 +2349,33 @@ module adrift_rec_tb;
       model.note(t.pair, t.id, 0, DIV_MALFORMED, t.packet[0][0][ADDR_LSB +: ADDR_W]);
     end
     log_check();
-    ahb_expect(REG_FENCE_LO, 32'h0000_7c3e);
+    ahb_expect(REG_FENCE_LO, 32'h0000_7e7e);
+
+    // More ID reuse on copy 0, with nothing else on the link. The first request of pair 7 is one flit
+    // and that of pair 8 two, so the two second requests sit in different halves of the queue head.
+    for (int round = 0; round < 2; round++) begin
+      transaction first;
+      transaction second;
+      drain(600);
+      first = make_transaction(7 + round, round, 2 - round, 0, -1);
+      first.silent[1] = 1;
+      first.judged = 1;
+      first.outcome[0] = OUTCOME_CHECK_ERROR;
+      second = make_transaction(7 + round, round, 2 - round, 0, -1);
+      second.id = first.id;
+      second.build(1);
+      second.reuse_id = 1;
+      second.silent[1] = 1;
+      second.judged = 1;
+      second.outcome[0] = OUTCOME_CHECK_ERROR;
+      submit(first);
+      submit(second);
+      await(first, SWEEP_CYCLES);
+      await(second, SWEEP_CYCLES);
+      model.note(7 + round, first.id, 0, DIV_ID_REUSE, second.address);
+    end
+    log_check();
+    ahb_expect(REG_FENCE_LO, 32'h0000_7ffe);
     ahb_write(REG_IRQ_STATUS, 32'h7);
     tick(8);
     if (cfg_irq !== 1'b0) begin
@@ -2651,6 +2710,33 @@ module adrift_rec_tb;
     tick(30);
     ahb_write(REG_FENCE_FORCE_LO, 32'h100);
     drain(1000);
+
+    // Check errors of pair 9 pile up in the same way on copy 1's response link.
+    opener = make_transaction(9, 0, 2, 0, 2);
+    opener.packet[1][0][QOS_LSB] = ~opener.packet[1][0][QOS_LSB];
+    submit(opener);
+    drain(400);
+    response_credit_delay = 400;
+    begin
+      transaction blocked [$];
+      for (int index = 0; index < IDS - 2; index++) begin
+        transaction t;
+        t = one_copy(9, next_id[9], 1);
+        t.not_before[1] = cycle + 10 * index;
+        submit(t);
+        blocked.push_back(t);
+      end
+      while (!blocked[blocked.size() - 1].arrived[1]) begin
+        tick();
+      end
+      tick(20);
+    end
+    response_credit_delay = 0;
+    drain(1000);
+    ahb_write(REG_FENCE_FORCE_LO, 32'h200);
+    model.fenced[9] = 0;
+    tick(20);
+    ahb_expect(REG_FENCE_LO, 32'h0);
     log_check();
   endtask
 

@@ -123,6 +123,7 @@ package adrift_ref;
     int gap [2][$];
     transaction after;
     bit reuse_id;
+    bit timed_from_header;
 
     // progress at the ports
     bit started [2];
@@ -160,6 +161,7 @@ package adrift_ref;
       lag = 0;
       after = null;
       reuse_id = 0;
+      timed_from_header = 0;
       judged = 0;
       first_copy = -1;
       owned = 0;

@@ -2,7 +2,7 @@
 
 TOP := adrift_rec
 NPAIRS := 32
-THREADS := 4
+THREADS := 8
 BUILD := build/$(TOP)
 BLOCK_DIR := flow/$(TOP)
 FLOW_LIB := flow/lib

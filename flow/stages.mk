@@ -10,10 +10,9 @@ finish: $(BUILD)/6_final.gds
 views: $(BUILD)/views/$(TOP).lef
 image: $(BUILD)/reports/final.png
 
-# The stages from the clock tree on run the layout tool on more threads.
-LATE_STAGES := $(foreach stage,4_cts 5_route 5_eco 6_final,$(BUILD)/$(stage).odb $(BUILD)/$(stage).def) \
-    $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/views/$(TOP).lef
-$(LATE_STAGES): THREADS := 8
+# Every stage runs on the Makefile's THREADS. A thread count set for some
+# targets only would pass on to their prerequisites, whose stage sums then
+# change between make calls and rerun them.
 
 # clock tree, with setup and hold repair at both corners
 CTS_INPUTS = $(BUILD)/3_place.odb $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clock.tcl \

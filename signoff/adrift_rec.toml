@@ -1,5 +1,6 @@
 include = "signoff/adrift_rec.limits.toml"
 design = "design.json"
+patience = 6
 
 # the flow's build folder; -D build=... judges another one
 [vars]

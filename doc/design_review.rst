@@ -8,18 +8,18 @@ for none, the model, bench run or flow run that covers it, and the state of
 that check. Bench runs are named by their ``test=`` argument. A second review
 of the specified plan added rows R1 to R6.
 
-The state column gives the result of the latest run of the twelve bench runs,
-of which eleven pass. The pacing run fails in its buffer overrun case, where
-the design keeps sending responses for requests of one fenced pair that were
-already answered. Model results are given in the specification, and the rows
-that rest on flow runs have no run record yet.
+The state column gives the result of the latest bench runs on the frozen RTL,
+all twelve of which pass, and of the clock report and the whole sign-off run
+recorded in ``runs/``. Model results are given in the specification. Rows A1
+and A2 record architecture changes made after the first layouts, with the case
+that called for each.
 
 ========== === ================================== ==================================== ============================ ======================
 #          Sev Failing case                       Fix or reason                        Covered by                   State
 ========== === ================================== ==================================== ============================ ======================
-O1         S   Slots fixed when the entry is      Each slot is taken in its own        pipeline model (one access   passes at 813 flits
-               written land in the bank of the    payload write cycle in the bank the  per bank); ``test=workload`` per 1000 cycles, short
-               concurrent compare read about half read leaves; the entry is written    at 1000 flits per 1000       of 1000
+O1         S   Slots fixed when the entry is      Each slot is taken in its own        pipeline model (one access   passes at 1000 flits
+               written land in the bank of the    payload write cycle in the bank the  per bank); ``test=workload`` per 1000 cycles
+               concurrent compare read about half read leaves; the entry is written    at 1000 flits per 1000
                of the time, and the buffer loses  once after its last flit             cycles
                12 to 25% of its throughput
 O2         S   Same-cycle headers and a bubble    Rule 5: a trailing flit leaves its   pipeline model (C3);         passes
@@ -32,15 +32,15 @@ O3         S   One pending count per pair: with   Pending counts per pair and co
                entries, the stalled copy is the   count only                           ``test=mixed_lead``
                only one that could lower the
                count, and the pair hangs
-O4, L2, B4 S   The slot reserve left out flits    Every accepted flit counts as a      protocol model (C2);         fails (pacing)
+O4, L2, B4 S   The slot reserve left out flits    Every accepted flit counts as a      protocol model (C2);         passes
                already in the queues, the         first copy; K counted at our port;   ``test=pacing``
                pipeline and the mesh; with leads  threshold 30 + 6 x NPAIRS; a first
                on both links the queue heads find copy without a slot fences its pair
                no slot while their twins wait     and is consumed
                behind them, a deadlock
-O5         S   Mixed leads put two compare reads  No change, the buffer bandwidth is   ``test=mixed_lead`` at about passes at 834, below
-               in one bank in about 1/8 of        fixed; staggered lockstep is the     940 flits per 1000 cycles    the stated 940
-               cycles, about 6% of throughput     normal case and the loss is stated
+O5         S   Mixed leads put two compare reads  No change, the buffer bandwidth is   ``test=mixed_lead`` at about passes at 852; the
+               in one bank in about 1/8 of        fixed; staggered lockstep is the     940 flits per 1000 cycles    specification gives the
+               cycles, about 6% of throughput     normal case and the loss is stated                                two causes left out
 L1         S   A root reset alone leaves credits  The router's link ends are reset     ``test=reset_root``          passes
                and partial packets in the router, with ``rst_root_n``; both ends
                so credits are lost or doubled and restart with full credits
@@ -60,34 +60,35 @@ L5         S   After a root reset alone a new     Per-ID outstanding bits and dr
                read is still outstanding and      a root reset                         memory latency over 200
                returns the old data to both                                            cycles
                copies
-L6         S   The divider follows ``div_sync``   The phase counter has no reset and   four-state start-up run;     bench runs pass;
-               only under resets that its own     loads from ``div_sync`` while both   ``test=reset_root`` (clk_mem four-state run not
-               clocks drive, so it never leaves X divided resets are asserted; later   keeps running); late         recorded
+L6         S   The divider follows ``div_sync``   The phase counter has no reset and   four-state start-up run;     passes, the four-state
+               only under resets that its own     loads from ``div_sync`` while both   ``test=reset_root`` (clk_mem start-up run too
+               clocks drive, so it never leaves X divided resets are asserted; later   keeps running); late
                                                   disagreeing pulses set a flag        ``div_sync`` case in
                                                                                        ``test=ahb``
 L7         S   A per-pair twin timer fires while  Timestamp in each entry and a sweep  ``test=workload`` with a     passes
                a lagging pair keeps matching, or  in idle way cycles                   timeout of 1,024 cycles;
                misses one dropped twin                                                 ``test=divergence`` with a
                                                                                        dropped twin
-B1         S   clk_root insertion comes to about  Budget 45 + 260 + 40 ps; SLVT mux,   clock-tree trial on the      no run recorded
-               400 ps against 350                 buffers and gates; own trunk         first netlist, insertion at
-                                                                                       SS and FF
-B2         S   A divider register near the root   Division by clock gates after the    the same trial, skew and     no run recorded
-               breaks the skew, and moved late it single test mux                      crossing report
-               puts clk_mem insertion at about
-               640 ps
-B3         S   The crossing budget is spent twice Compact crossing groups, with        crossing report at SS and FF no run recorded
-               and root and cfg sinks sit 100 ps  configuration passed through root
-               apart                              registers beside ``cfg_regs``
+B1         S   clk_root insertion comes to about  Budget 45 + 260 + 40 ps; SLVT mux,   clock-tree trial on the      met: clk_root insertion
+               400 ps against 350                 buffers and gates; own trunk         first netlist, insertion at  341.7 ps at SS, 226.8 at
+                                                                                       SS and FF                    FF (run 06)
+B2         S   A divider register near the root   Division by clock gates after the    the same trial, skew and     met: skew 70.1, 43.6 and
+               breaks the skew, and moved late it single test mux                      crossing report              35.6 ps on clk_root,
+               puts clk_mem insertion at about                                                                      clk_mem and clk_cfg at
+               640 ps                                                                                               SS; clk_mem insertion
+                                                                                                                    317.0 ps (run 06)
+B3         S   The crossing budget is spent twice Compact crossing groups, with        crossing report at SS and FF met: worst crossing
+               and root and cfg sinks sit 100 ps  configuration passed through root                                 difference 69.2 ps at
+               apart                              registers beside ``cfg_regs``                                     SS, 45.4 at FF (run 06)
 B5         M   The AXI register one root cycle    The AXI register is the gearbox's    ``test=latency`` in both     passes, worst 11
                after the gearbox's clk_mem stage  clk_mem stage                        clk_mem phases               cycles
                costs the latency margin
-B6         M   4 mW per SRAM on top of the        No change: the limit adds 4 mW per   IR report with the SRAM rows no run recorded
-               Liberty power counts the SRAMs     macro, which only overstates the
+B6         M   4 mW per SRAM on top of the        No change: the limit adds 4 mW per   IR report with the SRAM rows met: 0.96% on VDD and
+               Liberty power counts the SRAMs     macro, which only overstates the                                  0.74% on VSS (run 06)
                twice                              drop
-B7         M   5 um keep-outs leave the west band Keep-outs sized by pins and hold     floorplan check in CI,       no run recorded
-               short of room and about 70% dense  buffers; placeable density at most   density after global
-               after scan and buffering           65%; ingress may spill east          placement
+B7         M   5 um keep-outs leave the west band Keep-outs sized by pins and hold     floorplan check in CI,       met: density 59.6% after
+               short of room and about 70% dense  buffers; placeable density at most   density after global         placement, keep-outs
+               after scan and buffering           65%; ingress may spill east          placement                    closed (run 06)
 R1         S   The sweep reads a stale SRAM entry The sweep selects and acts only on   pipeline model (C5);         passes
                at the location of an open first   stored entries and rechecks the      ``test=divergence``
                copy and times it out              flags; open entries are timed from
@@ -100,7 +101,7 @@ R3         S   Equal answer counts clear a fence  A requested clear waits until 
                while each copy leads on another   ID balances; an unbalanced pair      ``test=fence``
                ID, or never clear because the     needs the forced clear after both
                count started at the fence         tiles are reset and drained
-R4         S   A first copy finds no slot in the  Banks kept level; the compare read   pipeline model (C4);         fails (pacing)
+R4         S   A first copy finds no slot in the  Banks kept level; the compare read   pipeline model (C4);         passes
                bank the read leaves while the     waits one cycle and the write takes  ``test=pacing``
                other bank has room, and a healthy the other bank; no slot only when
                pair is fenced                     both are full
@@ -110,6 +111,18 @@ R5         S   A root reset clears the clk_mem    AW and its W beat enter the ou
 R6         M   An AHB write during cfg reset is   The address phase is held in a       ``test=reset_cfg``,          passes
                lost but reported OKAY             pending register and ended after     ``test=ahb``
                                                   reset with the two-cycle ERROR
+A1         S   A run of reads, one from each      A 16-entry read queue takes each     ``test=workload``;           passes at 1000 flits per
+               pair, waits at the head of the     read as it reaches the head; reads   ``test=reset_mem`` with 32   1000 cycles
+               release queue for AR, which takes  keep their order, and a write may    reads waiting for AR
+               one read per clk_mem cycle, and    reach AXI before an earlier read,
+               holds the writes behind it: 813    which the contract leaves free
+               flits per 1000 cycles
+A2         S   Clock gates hang 80 to 110 ps      Queue entries load from their own    clock report at SS and FF    met after run 04: 69.2
+               above their registers, so a gate   clock's state; the cfg reset reaches (runs 04 and 06)             ps worst at SS in run 06
+               whose enable another clock         the record hand-off through a root
+               launches misses the 80 ps crossing copy; a clock buffer goes in front
+               limit by up to 30 ps at SS         of each remaining crossing gate
+                                                  after the tree is built
 ========== === ================================== ==================================== ============================ ======================
 
 Model counterexamples
@@ -123,11 +136,11 @@ counterexample is replayed by a bench case.
 === ========================================================== ==================== ======================
 C1  Fence cleared on equal answer counts while copy 0 leads on ``test=fence``       passes
     one ID and copy 1 on another
-C2  Ingress waiting for a slot: both queue heads are first     ``test=pacing``      fails
+C2  Ingress waiting for a slot: both queue heads are first     ``test=pacing``      passes
     copies without a slot, twins behind them
 C3  Trailing data flit compared before the first copy's data   ``test=bubbles``     passes
     flit, held back by a bubble, has a slot
-C4  Healthy first copy fenced for no slot while the read's     ``test=pacing``      fails
+C4  Healthy first copy fenced for no slot while the read's     ``test=pacing``      passes
     bank has room
 C5  Sweep times out an open entry on stale SRAM contents       ``test=divergence``  passes
 === ========================================================== ==================== ======================

@@ -295,9 +295,12 @@ entry that it visits and 2 more for each entry that it times out. The cycles
 spent on a stored entry are counted only when its way has no match read or
 entry write.
 
-A ``FENCE_CLEAR`` bit takes effect at the end of the first cycle in which every
-ID of the pair balances between the copies, and not while the pair is
-unbalanced because one copy ran two requests ahead on an ID under the fence.
+A ``FENCE_CLEAR`` bit is held until every ID of the pair balances between the
+copies, and never takes effect while the pair is unbalanced because one copy
+ran two requests ahead on an ID under the fence. The pairs are checked in turn,
+one per root cycle, so the clear takes effect within ``NPAIRS`` root cycles of
+the first cycle in which the pair balances, at the end of a cycle in which it
+still balances.
 A ``FENCE_FORCE`` bit clears the fence and its balance at once. Software uses it
 only after both tiles of the pair are reset and the mesh holds no request of
 the pair. Both have no effect on a pair without a fence.

@@ -489,7 +489,8 @@ density over placeable area, after   65% or less
 global placement
 ==================================== =============================
 
-The outline was fixed at RTL freeze and is set in the block's flow settings,
+The outline was fixed at RTL freeze (the RTL of commit cf9a8ac) and is set in
+the block's flow settings,
 so a later netlist change moves utilization, not the outline.
 
 .. code-block:: text

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each run that decided something has a record here. Slack is the worst setup
+slack on ``clk_root`` at SS in the functional mode and hold the worst hold
+slack over both corners, in ps. Routed figures are the router's own after its
+repair rounds on extracted wires, and sign-off's figures are in the records.
+Overflow is counted against the real track capacity after global routing.
+Area is the standard-cell and macro area from the router's report. "n/a"
+marks a figure whose log was not kept.
+
+===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
+Run   Commit     Change                                  Stage      WNS    TNS    Hold  Overflow DRC   Area
+                                                                                                       (um2)
+===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
+01    d3bb891    trial synthesis at 16, 32, 48 pairs     synthesis  +8 est 0      n/a   n/a      n/a   25,687
+02-1  n/a        first tree and route                    GDS        met    0      -7.6  n/a      0     n/a
+02-3  n/a        hold margin for the shift mode          GDS        +46.8  0      +3.0  n/a      0     29,771
+03-A  6feb781    power grid at half the strap pitches    GDS        +31.9  0      +5.9  n/a      0     30,988
+03-B  6feb781    grid halved on M7 to M9 only            GDS        +22.3  0      +5.9  n/a      0     31,037
+03-C  1e7c8ba-   gearbox read queue                      GDS        +39.9  0      n/a   n/a      0     31,499
+04-D  1e7c8ba-   queue loads, W gates in slices          GDS        +44.6  0      n/a   n/a      0     n/a
+04-E  1e7c8ba-   chain ends, cfg reset root copy         GDS        +48.5  0      n/a   n/a      0     n/a
+04-F  c8e05ed    buffers in front of crossing gates      GDS        +21.8  0      +9.1  0        0     31,521
+05    cf9a8ac    sweep read at its registered location   placement  -10.1  -18.5  n/a   n/a      n/a   n/a
+06    33b62a7    whole sign-off run                      sign-off   +26.8  0      +0.9  0        0     31,693
+===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
+
+Layouts C, D and E were built from the working tree on the way to commit
+1e7c8ba and c8e05ed, and are marked ``1e7c8ba-``.
+
+================================= ======================================================
+Record                            Runs
+================================= ======================================================
+``01-trial-synthesis.rst``        01
+``02-first-routes.rst``           02
+``03-grid-and-read-queue.rst``    03-A, 03-B, 03-C
+``04-crossing-gates.rst``         04-D, 04-E, 04-F
+``05-sweep-read.rst``             05
+``06-whole-signoff.rst``          06
+================================= ======================================================
+
+``signoff.csv`` holds the main figures of run 06, written by the sign-off
+command under ``make signoff SIGNOFF_FLAGS=--record``. Later whole runs are
+compared with it, and a change that moves the figures renews it the same way.

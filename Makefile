@@ -1,7 +1,7 @@
 # ADRIFT-REC block build
 
 TOP := adrift_rec
-NPAIRS := 32
+NPAIRS := 16
 THREADS := 8
 BUILD := build/$(TOP)
 BLOCK_DIR := flow/$(TOP)

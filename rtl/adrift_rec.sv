@@ -3,7 +3,7 @@
 module adrift_rec
   import adrift_pkg::*;
 #(
-  parameter int NPAIRS = 32
+  parameter int NPAIRS = 16
 ) (
   // clocks and resets
   input  logic                   clk_root,
@@ -110,8 +110,7 @@ module adrift_rec
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  // ---- CTRL instances for adrift_rec (paste into the top; NPAIRS is the top parameter) ----
-  // SLOT_THRESHOLD_RESET is the specification's derived default for SLOT_THRESHOLD; the value here is a placeholder.
+  // free-slot threshold after reset
   localparam logic [9:0] SLOT_THRESHOLD_RESET = 10'(30 + 6 * NPAIRS);
 
   // clocks, resets and phase (from clock_reset)

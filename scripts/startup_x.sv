@@ -5,7 +5,7 @@ module startup_x_tb;
 
   import adrift_pkg::*;
 
-  parameter int NPAIRS = 32;
+  parameter int NPAIRS = 16;
   parameter int RESET_CYCLES = 32;
   parameter int CHECK_CYCLES = 64;
 

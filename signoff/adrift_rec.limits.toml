@@ -99,3 +99,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: die 267.894 x 191.970 um, 1.4:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 51427.0
+max = 51428.2

@@ -3,7 +3,7 @@ package adrift_ref;
 
   import adrift_pkg::*;
 
-  localparam int NPAIRS = 32;
+  localparam int NPAIRS = 16;
   localparam int IDS = ids_of(NPAIRS);
 
   typedef logic [FLIT_W-1:0] flit_t;

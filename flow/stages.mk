@@ -37,15 +37,19 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/sums/route.sum
 	$(LAYOUT) -log $(BUILD)/logs/5_route.log $(FLOW_LIB)/route.tcl > /dev/null \
 	    || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }
 
-# ECO round on the routed database: named fixes, repair on extracted wires and
-# an incremental route of the touched nets
-ECO_INPUTS = $(BUILD)/5_route.odb $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/eco.tcl \
-    $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/report.tcl $(FLOW_LIB)/eco.tcl
+# ECO rounds on the routed database: shift hold first, then named fixes and
+# functional repair on extracted wires, each with an incremental route of the
+# touched nets
+ECO_INPUTS = $(BUILD)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/eco.tcl \
+    $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/report.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl \
+    $(FLOW_LIB)/eco_shift.tcl
 
 $(BUILD)/sums/eco.sum: $(BUILD)/5_route.odb FORCE
 	$(call stage_sum,$(ECO_INPUTS),$(LAYOUT))
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/sums/eco.sum
+	$(LAYOUT) -log $(BUILD)/logs/5_eco_shift.log $(FLOW_LIB)/eco_shift.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/5_eco_shift.log; exit 1; }
 	$(LAYOUT) -log $(BUILD)/logs/5_eco.log $(FLOW_LIB)/eco.tcl > /dev/null \
 	    || { tail -20 $(BUILD)/logs/5_eco.log; exit 1; }
 

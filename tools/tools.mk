@@ -20,8 +20,8 @@ EQUIV_DIR = $(BUILD)/eqcheck
 EQUIV_NETLIST = $(BUILD)/3_place.v
 export EQUIV_BUDGET_S = 3600
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_NETLIST) $(BUILD)/1_synth.v
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST) $(BUILD)/1_synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top $(TOP) -G NPAIRS=$(NPAIRS) --threads $(THREADS) \

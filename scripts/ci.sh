@@ -6,7 +6,14 @@ set -u
 cd "$(dirname "$0")/.."
 
 config=signoff/adrift_rec.toml
-jobs=4
+
+# The function sign-off runs beside the flow and the layout checks. Its bench
+# and mutant runs take one core each, and the flow's stages take their own
+# thread count, so the two together fill the machine's 15 cores.
+function_jobs=10
+layout_jobs=2
+layout_threads=4
+layout_make="make THREADS=$layout_threads"
 passed=0
 failed=0
 open=0
@@ -48,31 +55,42 @@ step() {
 }
 
 # function: lock, design rules, every bench run on the RTL, mutants and coverage
-step signoff-function signoff run "$config" --only lock,design,bench,mutants,coverage \
-    --out build/signoff/ci-function -j "$jobs"
+mkdir -p build/ci
+( step signoff-function signoff run "$config" --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci-function -j "$function_jobs" > build/ci/signoff-function.out ) &
+function_pid=$!
 
 # synthesis, floorplan, scan swap, placement and scan stitch
-step flow-place make place
+step flow-place $layout_make place
 
 # the placed netlist against the RTL
-step equivalence make eqcheck
+step equivalence $layout_make equivalence
 
 # constraints and taps on the placed layout, in every mode and corner
-step signoff-early signoff run "$config" --early build/adrift_rec/3_place.def --out build/signoff/ci-early -j "$jobs"
+step signoff-early signoff run "$config" --early build/adrift_rec/3_place.def --out build/signoff/ci-early -j "$layout_jobs"
 
 # floorplan, keep-out, pin, layer and chain targets, and their bad inputs
-step floorplan make check-floorplan
-step floorplan-bad-inputs make check-floorplan-cases
+step floorplan $layout_make check-floorplan
+step floorplan-bad-inputs $layout_make check-floorplan-cases
 
 # scan shift through every chain of the placed netlist, and a cut chain
-step scan-shift make scan-shift
-step scan-shift-cut-chain make scan-shift-cut
+step scan-shift $layout_make scan-shift
+step scan-shift-cut-chain $layout_make scan-shift-cut
 
 # four-state start-up and SLVT share, each with its bad input
-step startup make check-startup
-step startup-bad-input make check-startup-bad
-step slvt make check-slvt SLVT_DESIGN=build/adrift_rec/3_place.def
-step slvt-bad-input make check-slvt-bad SLVT_DESIGN=build/adrift_rec/3_place.def
+step startup $layout_make check-startup
+step startup-bad-input $layout_make check-startup-bad
+step slvt $layout_make check-slvt SLVT_DESIGN=build/adrift_rec/3_place.def
+step slvt-bad-input $layout_make check-slvt-bad SLVT_DESIGN=build/adrift_rec/3_place.def
+
+# the function sign-off's result, counted once it ends
+wait "$function_pid"
+cat build/ci/signoff-function.out
+case "$(head -1 build/ci/signoff-function.out)" in
+    PASS*) passed=$((passed + 1)) ;;
+    OPEN*) open=$((open + 1)) ;;
+    *) failed=$((failed + 1)); failures="$failures signoff-function" ;;
+esac
 
 echo "ci: $open open (listed in signoff/pending)"
 echo "ci: $passed passed, $failed failed"

@@ -1,0 +1,1 @@
+s/^set utilization 0.54$/set utilization 0.60/

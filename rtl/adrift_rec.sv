@@ -113,7 +113,7 @@ module adrift_rec
   // free-slot threshold after reset
   localparam logic [9:0] SLOT_THRESHOLD_RESET = 10'(30 + 6 * NPAIRS);
 
-  // clocks, resets and phase (from clock_reset)
+  // clocks, resets and phase
   logic                    clk_root_g;
   logic                    clk_mem_g;
   logic                    clk_cfg_g;
@@ -123,14 +123,44 @@ module adrift_rec
   logic [1:0]              phase;
   logic                    div_sync_error;
 
-  // inside CTRL: cfg registers (clk_cfg) to the bridge
+  // release stream and check errors
+  logic                    rel_valid;
+  logic                    rel_head;
+  logic                    rel_tail;
+  logic [FLIT_W-1:0]       rel_flit;
+  logic                    rel_credit;
+  logic [1:0]              err_valid;
+  logic [1:0]              err_write;
+  logic [1:0][5:0]         err_pair;
+  logic [1:0][5:0]         err_id;
+  logic [1:0]              err_ready;
+
+  // configuration, fences and divergence records
+  logic [15:0]             cfg_timeout;
+  logic [5:0]              cfg_pair_limit;
+  logic [9:0]              cfg_slot_threshold;
+  logic [NPAIRS-1:0]       fence_clear;
+  logic [NPAIRS-1:0]       fence_force;
+  logic [NPAIRS-1:0]       fence_state;
+  logic [9:0]              free_slots;
+  logic                    div_valid;
+  logic [5:0]              div_pair;
+  logic [5:0]              div_id;
+  logic                    div_copy;
+  logic [2:0]              div_kind;
+  logic [ADDR_W-1:0]       div_addr;
+  logic [4:0]              div_word;
+  logic [31:0]             div_value0;
+  logic [31:0]             div_value1;
+
+  // configuration registers to the bridge
   logic [15:0]             reg_timeout;
   logic [5:0]              reg_pair_limit;
   logic [9:0]              reg_slot_threshold;
   logic [NPAIRS-1:0]       reg_fence_clear;
   logic [NPAIRS-1:0]       reg_fence_force;
 
-  // inside CTRL: bridge (clk_root) to cfg_regs and the log
+  // bridge to the registers and the log
   logic [NPAIRS-1:0]       status_fence_state;
   logic [9:0]              status_free_slots;
   logic                    status_div_sync_error;
@@ -138,7 +168,7 @@ module adrift_rec
   div_record_t             record;
   logic                    record_dropped;
 
-  // inside CTRL: log (clk_cfg) and cfg_regs
+  // log and registers
   logic                    log_pop;
   logic                    log_clear;
   logic [3:0]              log_count;
@@ -258,41 +288,8 @@ module adrift_rec
     .log_push_event(log_push_event),
     .log_overflow_event(log_overflow_event)
   );
-  // ---- end of CTRL instances ----
 
-  // ---------------------------------------------------------------------------
-  // Boundary signals of the core (declare once in the top; drop any already declared)
-  // ---------------------------------------------------------------------------
-  logic                   rel_valid;
-  logic                   rel_head;
-  logic                   rel_tail;
-  logic [FLIT_W-1:0]      rel_flit;
-  logic                   rel_credit;
-  logic [1:0]             err_valid;
-  logic [1:0]             err_write;
-  logic [1:0][5:0]        err_pair;
-  logic [1:0][5:0]        err_id;
-  logic [1:0]             err_ready;
-  logic [15:0]            cfg_timeout;
-  logic [5:0]             cfg_pair_limit;
-  logic [9:0]             cfg_slot_threshold;
-  logic [NPAIRS-1:0]      fence_clear;
-  logic [NPAIRS-1:0]      fence_force;
-  logic [NPAIRS-1:0]      fence_state;
-  logic [9:0]             free_slots;
-  logic                   div_valid;
-  logic [5:0]             div_pair;
-  logic [5:0]             div_id;
-  logic                   div_copy;
-  logic [2:0]             div_kind;
-  logic [ADDR_W-1:0]      div_addr;
-  logic [4:0]             div_word;
-  logic [31:0]            div_value0;
-  logic [31:0]            div_value1;
-
-  // ---------------------------------------------------------------------------
-  // Core internal wires
-  // ---------------------------------------------------------------------------
+  // core wires
   logic [1:0]             core_pop;
   logic [1:0]             head_valid;
   logic [1:0]             head_first;
@@ -374,9 +371,7 @@ module adrift_rec
   logic                   table_busy;
   logic                   merge_busy;
 
-  // ---------------------------------------------------------------------------
-  // Core units (clk = clk_root_g, rst_n = rst_root_n_q)
-  // ---------------------------------------------------------------------------
+  // core units
   mesh_ingress #(
     .NPAIRS (NPAIRS)
   ) u_ingress0 (
@@ -638,8 +633,7 @@ module adrift_rec
     .fence_state        (fence_state)
   );
 
-  // ---- EAST: wires (paste among the top's declarations) ----
-  // gearbox <-> response_buffer
+  // gearbox to the response buffer
   logic                    read_slot_ok;
   logic [5:0]              read_slot;
   logic                    read_alloc;
@@ -657,7 +651,7 @@ module adrift_rec
   logic                    read_staged;
   logic                    write_staged;
 
-  // gearbox (root) -> axi_port (mem)
+  // gearbox to the AXI port
   logic                    stage_ar_valid;
   logic [5:0]              stage_ar_id;
   logic [33:0]             stage_ar_line;
@@ -674,7 +668,7 @@ module adrift_rec
   logic [63:0]             stage_w_strb;
   logic                    drop_request;
 
-  // axi_port (mem) -> gearbox, response_buffer (root)
+  // AXI port to the gearbox and the response buffer
   logic                    took_ar;
   logic                    took_w;
   logic [63:0]             read_outstanding;
@@ -687,14 +681,14 @@ module adrift_rec
   logic [5:0]              b_event_id;
   logic                    b_event_error;
 
-  // response_buffer <-> response_link
+  // response buffer to the links
   logic [1:0]              rsp_credit;
   logic [1:0]              rsp_send_valid;
   logic [1:0]              rsp_send_head;
   logic [1:0]              rsp_send_tail;
   logic [1:0][FLIT_W-1:0]  rsp_send_flit;
 
-  // ---- EAST: instances ----
+  // east units
   gearbox u_gearbox (
     .clk             (clk_root_g),
     .rst_n           (rst_root_n_q),

@@ -525,6 +525,7 @@ module adrift_rec
   payload_buffer u_payload_buffer (
     .clk         (clk_root_g),
     .rst_n       (rst_root_n_q),
+    .scan_en     (scan_en),
     .head_flit   (head_flit),
     .d2_flit     (d2_flit),
     .p2_write    (p2_write),
@@ -554,6 +555,7 @@ module adrift_rec
   compare_merge u_compare_merge (
     .clk            (clk_root_g),
     .rst_n          (rst_root_n_q),
+    .scan_en        (scan_en),
     .d2_flit        (d2_flit),
     .bank_rdata     (bank_rdata),
     .p3_valid       (p3_valid),

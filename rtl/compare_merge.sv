@@ -14,6 +14,7 @@ module compare_merge
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // flit data
   input  logic [1:0][FLIT_W-1:0] d2_flit,
@@ -163,11 +164,18 @@ module compare_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (trail[c] && p3_first[c]) begin
-        lane_addr[c] <= p3_flit[c][ADDR_LSB +: ADDR_W];
-      end
+  for (genvar c = 0; c < 2; c++) begin : g_lane_addr
+    logic addr_clk;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (trail[c] && p3_first[c]),
+      .test_en(scan_en),
+      .gclk   (addr_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
+      lane_addr[c] <= p3_flit[c][ADDR_LSB +: ADDR_W];
     end
   end
 
@@ -283,13 +291,38 @@ module compare_merge
     end
   end
 
+  // The write enable depends on the twin compare and the release pick, which settle too late
+  // for a gate. Each entry is gated on a trailing flit at the write pointer instead, and the
+  // enable stays on the register.
   for (genvar c = 0; c < 2; c++) begin : g_lane
     logic [FLIT_W+1:0] lane_store [LANE_DEPTH];
 
-    always_ff @(posedge clk) begin
-      if (lane_write[c]) begin
-        lane_store[write_ptr[c][PTR_W-1:0]] <= {p3_first[c], p3_tail[c], p3_flit[c]};
+    for (genvar i = 0; i < LANE_DEPTH; i++) begin : g_entry
+      logic              entry_open;
+      logic              entry_load;
+      logic              entry_clk;
+      logic [FLIT_W+1:0] entry_value;
+
+      assign entry_open = trail[c] && write_ptr[c][PTR_W-1:0] == PTR_W'(i);
+      assign entry_load = lane_write[c] && write_ptr[c][PTR_W-1:0] == PTR_W'(i);
+
+      clock_gate u_gate (
+        .clk    (clk),
+        .en     (entry_open),
+        .test_en(scan_en),
+        .gclk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (entry_load) begin
+          entry_value <= {p3_first[c], p3_tail[c], p3_flit[c]};
+        end
       end
+
+      assign lane_store[i] = entry_value;
+
+      entry_open_covers_load : assert property (@(posedge clk) disable iff (!rst_n)
+        entry_load |-> entry_open);
     end
 
     assign lane_head[c] = lane_store[read_ptr[c][PTR_W-1:0]];
@@ -393,6 +426,7 @@ module compare_merge
     ) u_error_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .push       (err_push[c]),
       .push_data  (err_entry[c]),
       .pop        (err_take[c]),
@@ -411,10 +445,17 @@ module compare_merge
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (err_take[c]) begin
-        {err_write[c], err_pair[c], err_id[c]} <= err_head[c];
-      end
+    logic err_clk;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (err_take[c]),
+      .test_en(scan_en),
+      .gclk   (err_clk)
+    );
+
+    always_ff @(posedge err_clk) begin
+      {err_write[c], err_pair[c], err_id[c]} <= err_head[c];
     end
   end
 
@@ -430,6 +471,7 @@ module compare_merge
   ) u_divergence_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (div_push),
     .push_data  (div_entry),
     .pop        (1'b1),

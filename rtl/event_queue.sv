@@ -6,6 +6,7 @@ module event_queue #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [PORTS-1:0]            push,
   input  logic [PORTS-1:0][WIDTH-1:0] push_data,
   input  logic                        pop,
@@ -46,12 +47,36 @@ module event_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < PORTS; k++) begin
-      if (push[k]) begin
-        store[slot[k]] <= push_data[k];
+  // one clock gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_data;
+    logic [WIDTH-1:0] entry_value;
+
+    always_comb begin
+      entry_load = 1'b0;
+      entry_data = push_data[0];
+      for (int k = 0; k < PORTS; k++) begin
+        if (push[k] && slot[k] == PTR_W'(i)) begin
+          entry_load = 1'b1;
+          entry_data = push_data[k];
+        end
       end
     end
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (entry_load),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= entry_data;
+    end
+
+    assign store[i] = entry_value;
   end
 
   assign head_valid = count != '0;

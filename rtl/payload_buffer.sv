@@ -8,6 +8,7 @@ module payload_buffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // queue heads, loaded into the payload write registers every cycle
   input  logic [1:0][FLIT_W-1:0] head_flit,
@@ -151,6 +152,7 @@ module payload_buffer
   ) u_free_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (free_push),
     .push_data  (free_data),
     .pop        (1'b1),

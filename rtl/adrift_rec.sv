@@ -377,6 +377,7 @@ module adrift_rec
   ) u_ingress0 (
     .clk            (clk_root_g),
     .rst_n          (rst_root_n_q),
+    .scan_en        (scan_en),
     .req_valid      (mesh_req0_valid),
     .req_head       (mesh_req0_head),
     .req_tail       (mesh_req0_tail),
@@ -410,6 +411,7 @@ module adrift_rec
   ) u_ingress1 (
     .clk            (clk_root_g),
     .rst_n          (rst_root_n_q),
+    .scan_en        (scan_en),
     .req_valid      (mesh_req1_valid),
     .req_head       (mesh_req1_head),
     .req_tail       (mesh_req1_tail),

@@ -11,6 +11,7 @@ module mesh_ingress
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // request link
   input  logic              req_valid,
@@ -252,15 +253,33 @@ module mesh_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_push) begin
-      store[write_ptr] <= arrival;
-    end
-    for (int b = 0; b < 2; b++) begin
-      if (fill && fill_ptr == 1'(b)) begin
-        buffer[b] <= fill_entry;
+  // Storage entries keep their enable behind the gate. Without it every bit of port_flit
+  // would reach its entry with no logic in between, and the hold buffers for those paths
+  // would crowd the west edge.
+  for (genvar i = 0; i < STORE; i++) begin : g_store
+    logic   entry_load;
+    logic   entry_clk;
+    entry_t entry_value;
+
+    assign entry_load = store_push && write_ptr == 3'(i);
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (entry_load),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (store_push && write_ptr == 3'(i)) begin
+        entry_value <= arrival;
       end
     end
+
+    assign store[i] = entry_value;
+
+    entry_gate_covers_push : assert property (@(posedge clk) disable iff (!rst_n)
+      store_push && write_ptr == 3'(i) |-> entry_load);
   end
 
   // header fields of each buffer
@@ -277,15 +296,24 @@ module mesh_ingress
   assign fill_id = fill_entry.flit[ID_LSB +: 6];
   assign fill_loc = fill_entry.loc;
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (fill && fill_ptr == 1'(b)) begin
-        buffer_write[b] <= fill_entry.flit[OP_LSB +: 4] == OP_WRITE;
-        buffer_pair[b] <= fill_pair;
-        buffer_id[b] <= fill_id;
-        buffer_len[b] <= fill_entry.flit[LEN_LSB +: 2];
-        buffer_key_ok[b] <= 32'(fill_pair) < NPAIRS && 32'(fill_id) < IDS;
-      end
+  // one clock gate per head buffer
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic buffer_clk;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (fill && fill_ptr == 1'(b)),
+      .test_en(scan_en),
+      .gclk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer[b] <= fill_entry;
+      buffer_write[b] <= fill_entry.flit[OP_LSB +: 4] == OP_WRITE;
+      buffer_pair[b] <= fill_pair;
+      buffer_id[b] <= fill_id;
+      buffer_len[b] <= fill_entry.flit[LEN_LSB +: 2];
+      buffer_key_ok[b] <= 32'(fill_pair) < NPAIRS && 32'(fill_id) < IDS;
     end
   end
 

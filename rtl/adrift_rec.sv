@@ -448,6 +448,7 @@ module adrift_rec
   ) u_match_table (
     .clk            (clk_root_g),
     .rst_n          (rst_root_n_q),
+    .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_first     (head_first),
     .head_tail      (head_tail),

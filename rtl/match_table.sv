@@ -12,6 +12,7 @@ module match_table
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // queue heads
   input  logic [1:0]             head_valid,
@@ -1034,12 +1035,31 @@ module match_table
     if (sweep_state == SWEEP_IDLE) begin
       sweep_loc <= sweep_loc_next;
     end
-    if (sweep_state == SWEEP_READ) begin
-      sweep_entry <= way_rdata[sweep_way];
-    end
-    if (sweep_state == SWEEP_ADDR_WAIT) begin
-      sweep_addr <= bank_header_addr[sweep_entry[E_SLOT + 8]];
-    end
+  end
+
+  logic sweep_entry_clk;
+  logic sweep_addr_clk;
+
+  clock_gate u_sweep_entry_gate (
+    .clk    (clk),
+    .en     (sweep_state == SWEEP_READ),
+    .test_en(scan_en),
+    .gclk   (sweep_entry_clk)
+  );
+
+  clock_gate u_sweep_addr_gate (
+    .clk    (clk),
+    .en     (sweep_state == SWEEP_ADDR_WAIT),
+    .test_en(scan_en),
+    .gclk   (sweep_addr_clk)
+  );
+
+  always_ff @(posedge sweep_entry_clk) begin
+    sweep_entry <= way_rdata[sweep_way];
+  end
+
+  always_ff @(posedge sweep_addr_clk) begin
+    sweep_addr <= bank_header_addr[sweep_entry[E_SLOT + 8]];
   end
 
   // open entry events
@@ -1145,18 +1165,43 @@ module match_table
 
   // The fields of a free or completing entry follow the header at the queue head,
   // whether it leaves or not, so that only the flags depend on the grant.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (hdr[c] && (!oe_active[c] || oe_tail_popped[c])) begin
-        oe_loc[c] <= head_loc[c];
-        oe_pair[c] <= head_pair[c];
-        oe_id[c] <= head_id[c];
-        oe_write[c] <= head_write[c];
-        oe_len[c] <= head_write[c] ? head_len[c] : 2'd0;
-        oe_addr[c] <= head_addr[c];
-        oe_stamp[c] <= tick;
+  for (genvar c = 0; c < 2; c++) begin : g_open
+    logic field_clk;
+    logic slot_clk;
+
+    clock_gate u_field_gate (
+      .clk    (clk),
+      .en     (hdr[c] && (!oe_active[c] || oe_tail_popped[c])),
+      .test_en(scan_en),
+      .gclk   (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      oe_loc[c] <= head_loc[c];
+      oe_pair[c] <= head_pair[c];
+      oe_id[c] <= head_id[c];
+      oe_write[c] <= head_write[c];
+      oe_len[c] <= head_write[c] ? head_len[c] : 2'd0;
+      oe_addr[c] <= head_addr[c];
+      oe_stamp[c] <= tick;
+    end
+
+    // Slots change only with a payload write, whose allocation settles too late for the gate.
+    clock_gate u_slot_gate (
+      .clk    (clk),
+      .en     (p2_write[c]),
+      .test_en(scan_en),
+      .gclk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (!(pop[c] && hdr[c] && hdr_class[c] == HDR_FIRST)) begin
+        oe_slot[c] <= oe_slot_now[c];
       end
     end
+
+    slot_gate_covers_change : assert property (@(posedge clk) disable iff (!rst_n)
+      !open_valid[c] && oe_slot_now[c] !== oe_slot[c] |-> p2_write[c]);
   end
 
   always_ff @(posedge clk) begin
@@ -1170,7 +1215,6 @@ module match_table
           oe_link_seq[c] <= link_seq_now[c];
         end
         oe_popped[c] <= oe_popped_now[c];
-        oe_slot[c] <= oe_slot_now[c];
         oe_present[c] <= oe_present_now[c];
       end
     end
@@ -1225,8 +1269,22 @@ module match_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
+  // The push and the shift depend on the allocation and the way arbiter, so the gate of
+  // each link's entries opens on a payload write or a valid oldest entry.
+  for (genvar c = 0; c < 2; c++) begin : g_waiting
+    logic wait_open;
+    logic wait_clk;
+
+    assign wait_open = p2_write[c] || ew_valid[c][0];
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (wait_open),
+      .test_en(scan_en),
+      .gclk   (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
       for (int k = 0; k < EW_DEPTH; k++) begin
         if (ew_push[c] && ew_push_at[c] == 2'(k)) begin
           ew_loc[c][k] <= oe_loc[c];
@@ -1237,6 +1295,9 @@ module match_table
         end
       end
     end
+
+    wait_gate_covers_load : assert property (@(posedge clk) disable iff (!rst_n)
+      ew_push[c] || ew_shift[c] |-> wait_open);
   end
 
   // aborted open entries
@@ -1254,8 +1315,22 @@ module match_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
+  // Every reason for a load needs an active entry and a payload write, a malformed flit or
+  // an age flag, all of them registers. The load itself waits for the allocation.
+  for (genvar c = 0; c < 2; c++) begin : g_close
+    logic close_open;
+    logic close_clk;
+
+    assign close_open = oe_active[c] && ((p2_valid[c] && p2_store[c]) || malformed_seen[c] || oe_aged[c]);
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (close_open),
+      .test_en(scan_en),
+      .gclk   (close_clk)
+    );
+
+    always_ff @(posedge close_clk) begin
       if (cl_load[c]) begin
         cl_loc[c] <= oe_loc[c];
         cl_pair[c] <= oe_pair[c];
@@ -1267,6 +1342,9 @@ module match_table
         cl_present[c] <= oe_present_now[c];
       end
     end
+
+    close_gate_covers_load : assert property (@(posedge clk) disable iff (!rst_n)
+      cl_load[c] |-> close_open);
   end
 
   // trailing packet registers
@@ -1632,7 +1710,25 @@ module match_table
 
   always_ff @(posedge clk) begin
     owner_flag <= owner_next;
-    bank_flag <= bank_next;
+  end
+
+  // Each way's bank flags change only with a registered waiting-write update.
+  for (genvar w = 0; w < 2; w++) begin : g_bank_flag
+    logic bank_clk;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (update_ew[w]),
+      .test_en(scan_en),
+      .gclk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_flag[w] <= bank_next[w];
+    end
+
+    bank_gate_covers_change : assert property (@(posedge clk) disable iff (!rst_n)
+      bank_next[w] !== bank_flag[w] |-> update_ew[w]);
   end
 
   // pacing events

@@ -810,6 +810,7 @@ module adrift_rec
   response_buffer u_response_buffer (
     .clk               (clk_root_g),
     .rst_n             (rst_root_n_q),
+    .scan_en           (scan_en),
     .phase_odd         (phase[0]),
     .mem_rst_n         (rst_mem_n_q),
     .read_slot_ok      (read_slot_ok),

@@ -9,6 +9,7 @@ module response_buffer
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    phase_odd,
   input  logic                    mem_rst_n,
 
@@ -440,12 +441,34 @@ module response_buffer
         read_error[k] <= 1'b1;
       end
     end
-    if (read_alloc_valid) begin
-      read_pair[read_alloc_slot] <= read_alloc_pair_q;
-      read_id[read_alloc_slot] <= read_alloc_id_q;
-      read_len[read_alloc_slot] <= read_alloc_len_q;
-      read_half[read_alloc_slot] <= read_alloc_half_q;
+  end
+
+  // one clock gate per response slot
+  for (genvar slot = 0; slot < 64; slot++) begin : g_read_slot
+    logic       slot_clk;
+    logic [5:0] slot_pair;
+    logic [5:0] slot_id;
+    logic [1:0] slot_len;
+    logic       slot_half;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (read_alloc_valid && read_alloc_slot == 6'(slot)),
+      .test_en(scan_en),
+      .gclk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_pair <= read_alloc_pair_q;
+      slot_id <= read_alloc_id_q;
+      slot_len <= read_alloc_len_q;
+      slot_half <= read_alloc_half_q;
     end
+
+    assign read_pair[slot] = slot_pair;
+    assign read_id[slot] = slot_id;
+    assign read_len[slot] = slot_len;
+    assign read_half[slot] = slot_half;
   end
 
   always_ff @(posedge clk) begin
@@ -458,15 +481,22 @@ module response_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pick_load) begin
-      read_pick_slot <= read_next_pick;
-      read_pick_pair <= read_pair[read_next_pick];
-      read_pick_id <= read_id[read_next_pick];
-      read_pick_len <= read_len[read_next_pick];
-      read_pick_half <= read_half[read_next_pick];
-      read_pick_error <= read_error[read_next_pick];
-    end
+  logic read_pick_clk;
+
+  clock_gate u_read_pick_gate (
+    .clk    (clk),
+    .en     (read_pick_load),
+    .test_en(scan_en),
+    .gclk   (read_pick_clk)
+  );
+
+  always_ff @(posedge read_pick_clk) begin
+    read_pick_slot <= read_next_pick;
+    read_pick_pair <= read_pair[read_next_pick];
+    read_pick_id <= read_id[read_next_pick];
+    read_pick_len <= read_len[read_next_pick];
+    read_pick_half <= read_half[read_next_pick];
+    read_pick_error <= read_error[read_next_pick];
   end
 
   // write entry updates
@@ -542,10 +572,28 @@ module response_buffer
         write_error[k] <= 1'b1;
       end
     end
-    if (write_alloc_valid) begin
-      write_pair[write_alloc_entry] <= write_alloc_pair_q;
-      write_id[write_alloc_entry] <= write_alloc_id_q;
+  end
+
+  // one clock gate per write entry
+  for (genvar entry = 0; entry < 64; entry++) begin : g_write_entry
+    logic       entry_clk;
+    logic [5:0] entry_pair;
+    logic [5:0] entry_id;
+
+    clock_gate u_gate (
+      .clk    (clk),
+      .en     (write_alloc_valid && write_alloc_entry == 6'(entry)),
+      .test_en(scan_en),
+      .gclk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_pair <= write_alloc_pair_q;
+      entry_id <= write_alloc_id_q;
     end
+
+    assign write_pair[entry] = entry_pair;
+    assign write_id[entry] = entry_id;
   end
 
   always_ff @(posedge clk) begin
@@ -558,13 +606,20 @@ module response_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_pick_load) begin
-      write_pick_entry <= write_next_pick;
-      write_pick_pair <= write_pair[write_next_pick];
-      write_pick_id <= write_id[write_next_pick];
-      write_pick_error <= write_error[write_next_pick];
-    end
+  logic write_pick_clk;
+
+  clock_gate u_write_pick_gate (
+    .clk    (clk),
+    .en     (write_pick_load),
+    .test_en(scan_en),
+    .gclk   (write_pick_clk)
+  );
+
+  always_ff @(posedge write_pick_clk) begin
+    write_pick_entry <= write_next_pick;
+    write_pick_pair <= write_pair[write_next_pick];
+    write_pick_id <= write_id[write_next_pick];
+    write_pick_error <= write_error[write_next_pick];
   end
 
   // check error queues
@@ -596,11 +651,24 @@ module response_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (err_valid[c] && err_ready[c]) begin
-        error_entry[c][error_write_pointer[c]] <= {err_write[c], err_pair[c], err_id[c]};
+  // one clock gate per error entry
+  for (genvar c = 0; c < 2; c++) begin : g_error
+    for (genvar i = 0; i < ERROR_DEPTH; i++) begin : g_entry
+      logic        entry_clk;
+      logic [12:0] entry_value;
+
+      clock_gate u_gate (
+        .clk    (clk),
+        .en     (err_valid[c] && err_ready[c] && error_write_pointer[c] == 2'(i)),
+        .test_en(scan_en),
+        .gclk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_value <= {err_write[c], err_pair[c], err_id[c]};
       end
+
+      assign error_entry[c][i] = entry_value;
     end
   end
 

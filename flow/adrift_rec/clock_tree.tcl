@@ -46,8 +46,9 @@ foreach inst $root_instances {
 }
 
 # clock gates
-# Synthesis maps the inferred gates to RVT. Every gate is swapped to its SLVT
-# twin of the same footprint, as the insertion budget assumes.
+# Every gate is SLVT, as the insertion budget assumes. The wrappers name the
+# SLVT cells already, and any gate that synthesis maps to another flavour is
+# swapped to its SLVT twin of the same footprint.
 set gates_swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -84,21 +85,25 @@ set trunk_nets [list clk_root [[[$root_mux findITerm Y] getNet] getName]]
 # The tree builder hangs every clock gate about 80 ps above its registers, so a
 # gate whose enable is launched from another clock sees that launch up to 90 ps
 # late at SS, beyond the 80 ps crossing budget. Once the tree stands, a clock
-# buffer in front of such a gate moves it and its registers later, which the
-# insertion and skew limits leave room for. The budget keeps 10 ps of the
-# limit for routing.
-set crossing_gate_budget 70.0
+# buffer in front of such a gate moves it and its registers later. The budget
+# is set by the gate's own clock. A divided clock has 70 ps of insertion to
+# spare, so its gates keep 25 ps of the crossing limit, for the change from
+# placement to routed wires (up to 6 ps seen) and as margin at sign-off. A
+# delayed clk_root gate makes its registers the latest root sinks, so its
+# gates keep only 10 ps, which still left 16 ps after routing in run 07.
+set crossing_gate_budget {clk_root 70.0 clk_mem 55.0 clk_cfg 55.0}
 set crossing_gate_buffer BUFx4_ASAP7_75t_SL
 
-proc crossing_gate_lags {budget} {
+proc crossing_gate_lags {budgets} {
     set lags {}
     foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
         set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
         set enable_pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
         set gate_clocks [lmap clock [get_property $clock_pin clocks] {get_name $clock}]
-        if {[llength $gate_clocks] != 1} {
+        if {[llength $gate_clocks] != 1 || ![dict exists $budgets [lindex $gate_clocks 0]]} {
             continue
         }
+        set budget [dict get $budgets [lindex $gate_clocks 0]]
         set gate_arrival [get_property $clock_pin arrival_max_rise]
         set latest ""
         foreach start [get_fanin -to $enable_pin -startpoints_only -flat] {
@@ -118,10 +123,10 @@ proc crossing_gate_lags {budget} {
     return $lags
 }
 
-proc balance_crossing_gates {budget buffer} {
+proc balance_crossing_gates {budgets buffer} {
     set inserted 0
     for {set round 0} {$round < 4} {incr round} {
-        set lags [crossing_gate_lags $budget]
+        set lags [crossing_gate_lags $budgets]
         if {[llength $lags] == 0} {
             break
         }
@@ -135,8 +140,8 @@ proc balance_crossing_gates {budget buffer} {
         detailed_placement
         estimate_parasitics -placement
     }
-    set left [crossing_gate_lags $budget]
-    puts "clock tree: $inserted buffers in front of crossing clock gates, [llength $left] gates still over $budget ps"
+    set left [crossing_gate_lags $budgets]
+    puts "clock tree: $inserted buffers in front of crossing clock gates, [llength $left] gates still over budget"
     foreach lag $left {
         puts [format "  %s %.1f ps over" [get_full_name [lindex $lag 0]] [lindex $lag 1]]
     }

@@ -7,7 +7,7 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.gds
-views: $(BUILD)/views/$(TOP).lef
+views: $(BUILD)/views/manifest.txt
 image: $(BUILD)/reports/final.png
 
 # Every stage runs on the Makefile's THREADS. A thread count set for some
@@ -82,22 +82,72 @@ $(BUILD)/reports/final.png $(BUILD)/reports/final_clock.png &: $(BUILD)/6_final.
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$< IMAGE=$(BUILD)/reports/final_clock.png IMAGE_WIDTH=480 \
 	    IMAGE_SIGNALS=0 openroad -exit -no_splash $(FLOW_LIB)/image.tcl > $(BUILD)/logs/final_clock_image.log 2>&1
 
-# hand-off views, one corner a session, and the pin order
-# The timing models are written from the functional constraints without the
-# driving cell of the ports.
+# hand-off views
+# Every timing view comes from a session of its own with one corner loaded.
+# The timing models are written from the constraints without the driving
+# cell of the ports, and the hand-off constraints from the committed ones,
+# with plain port delays.
 VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := SS TT FF
-export VIEWS_DIR
+VIEWS_WORK := $(BUILD)/views_work
+VIEW_MODES := func:$(SDC_FUNC) shift:$(SDC_SHIFT)
+VIEW_CORNERS := SS FF
+export VIEWS_DIR VIEWS_WORK
 
-$(VIEWS_DIR)/$(TOP).lef: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_LIB)/views.tcl
-	@mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS_DIR)/$(TOP)_model.sdc
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/6_final.v $(VIEWS_DIR)/
-	for corner in $(VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/$(TOP)_model.sdc \
-	        $(LAYOUT) -log $(BUILD)/logs/views_$$corner.log $(FLOW_LIB)/views.tcl > /dev/null \
-	        || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+VIEW_NAMES := $(TOP).gds $(TOP).lef $(TOP).pins $(TOP).v \
+    $(foreach corner,ss ff,$(TOP).$(corner).spef \
+        $(foreach mode,func shift,$(TOP)_$(mode)_$(corner).lib $(TOP)_$(mode)_$(corner).sdc)) \
+    manifest.txt
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(VIEW_NAMES))
+
+VIEWS_INPUTS = $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) \
+    $(BLOCK_DIR)/setup.tcl $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/views.tcl $(FLOW_LIB)/handoff_sdc.tcl
+
+$(BUILD)/sums/views.sum: $(BUILD)/6_final.odb $(BUILD)/6_final.v $(BUILD)/6_final.gds FORCE
+	$(call stage_sum,$(VIEWS_INPUTS),$(LAYOUT) $(VIEW_MODES) $(VIEW_CORNERS) $(LIB_CELLS) $(LIB_MACROS))
+
+$(VIEW_FILES) &: $(BUILD)/sums/views.sum
+	@rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) $(BUILD)/logs
+	$(LAYOUT) -log $(BUILD)/logs/views_abstract.log $(FLOW_LIB)/abstract.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/views_abstract.log; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	    for pair in $(VIEW_MODES); do \
+	        mode=$${pair%%:*}; sdc=$${pair#*:}; log=$(BUILD)/logs/views_$${mode}_$$corner; \
+	        grep -v '^set_driving_cell' $$sdc > $(VIEWS_WORK)/$(TOP)_$${mode}_model.sdc; \
+	        echo "views: $$mode at $$corner"; \
+	        VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_WORK)/$(TOP)_$${mode}_model.sdc \
+	            $(LAYOUT) -log $$log.log $(FLOW_LIB)/views.tcl > /dev/null \
+	            || { tail -20 $$log.log; exit 1; }; \
+	        VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$$sdc \
+	            $(LAYOUT) -log $${log}_sdc.log $(FLOW_LIB)/handoff_sdc.tcl > /dev/null \
+	            || { tail -20 $${log}_sdc.log; exit 1; }; \
+	    done; \
 	done
+	cp $(BUILD)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(BUILD)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	$(call views_manifest,$(VIEWS_DIR)/manifest.txt)
+
+# The manifest names the commit of the checkout, and says so where the
+# inputs of the views differ from it.
+define views_manifest
+	@{ echo "$(TOP) hand-off views"; \
+	  echo "commit  $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git status --porcelain -- $(filter-out $(BUILD)/%,$(VIEWS_INPUTS)) 2>/dev/null | grep -q . && echo ' with local changes to the view inputs')"; \
+	  echo "layout  $(BUILD)/6_final.odb"; \
+	  echo "session $(LAYOUT)"; \
+	  echo ""; \
+	  printf '%-26s %-28s %s\n' file content "written by"; \
+	  printf '%-26s %-28s %s\n' $(TOP).gds "layout with cell layouts" "$(FLOW_LIB)/merge_gds.py (make finish), copied"; \
+	  printf '%-26s %-28s %s\n' $(TOP).v "final netlist" "$(FLOW_LIB)/finish.tcl (make finish), copied"; \
+	  printf '%-26s %-28s %s\n' $(TOP).lef "abstract" "$(FLOW_LIB)/abstract.tcl"; \
+	  printf '%-26s %-28s %s\n' $(TOP).pins "pin order" "$(FLOW_LIB)/abstract.tcl"; \
+	  for corner in ss ff; do \
+	      printf '%-26s %-28s %s\n' $(TOP).$$corner.spef "parasitics" "$(FLOW_LIB)/views.tcl"; \
+	      for mode in func shift; do \
+	          printf '%-26s %-28s %s\n' $(TOP)_$${mode}_$$corner.lib "timing model" "$(FLOW_LIB)/views.tcl"; \
+	          printf '%-26s %-28s %s\n' $(TOP)_$${mode}_$$corner.sdc "constraints" "$(FLOW_LIB)/handoff_sdc.tcl"; \
+	      done; \
+	  done; } > $(1)
+endef
 
 # sign-off of the final layout, then our own checks on it
 # Every step runs even after a failure, and the target fails if any did.

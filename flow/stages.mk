@@ -151,7 +151,7 @@ endef
 
 # sign-off of the final layout, then our own checks on it
 # Every step runs even after a failure, and the target fails if any did.
-SIGNOFF_CHECKS := check-clocks check-slvt check-startup scan-shift check-floorplan
+SIGNOFF_CHECKS := check-clocks check-views check-slvt check-startup scan-shift check-floorplan
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 

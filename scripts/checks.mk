@@ -1,4 +1,5 @@
-# Block checks beyond sign-off: clock tree, SLVT share and four-state start-up
+# Block checks beyond sign-off: clock tree, hand-off views, SLVT share and
+# four-state start-up
 # Included by the top Makefile after tools/tools.mk.
 
 CHECK_WORK := $(BUILD)/checks
@@ -17,8 +18,10 @@ CLOCK_BAD_CASE := tests/cases/clock_divider_far.def.sed
 SLVT_BAD_CASE := tests/cases/slvt_rvt_swapped.def.sed
 STARTUP_BAD_CASE := tests/cases/startup_irq_undriven.cfg_regs.sv.sed
 STARTUP_BAD_FILE := rtl/cfg_regs.sv
+VIEWS_BAD_CASE := tests/cases/views_div_sync_arcs.lib.sed
 
-.PHONY: check-clocks check-clocks-bad check-slvt check-slvt-bad check-startup check-startup-bad
+.PHONY: check-clocks check-clocks-bad check-views check-views-bad
+.PHONY: check-slvt check-slvt-bad check-startup check-startup-bad
 
 # clock tree at both corners
 # A corner passes only on its own closing line, so a crash or a missing
@@ -44,6 +47,32 @@ check-clocks-bad:
 	    $(TIMER) scripts/clock_report.tcl > $(CHECK_WORK)/clock_bad/clocks_SS.log 2>&1; \
 	    test $$? -eq 1
 	grep '^FAIL insertion_clk_mem_SS' $(CHECK_WORK)/clock_bad/clocks_SS.log
+
+# hand-off views against the routed block
+# Each mode and corner passes only on its own closing line.
+VIEW_CHECKS := func:SS func:FF shift:SS shift:FF
+
+check-views: $(VIEW_FILES)
+	@mkdir -p $(CHECK_WORK)/views
+	@status=0; \
+	for pair in $(VIEW_CHECKS); do \
+	    mode=$${pair%%:*}; corner=$${pair#*:}; tag=$${mode}_$$(echo $$corner | tr A-Z a-z); \
+	    log=$(CHECK_WORK)/views/check_$$tag.log; \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner $(TIMER) scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	    sed -n '/^check /,$$p' $$log | grep . || tail -5 $$log; \
+	    grep -q "^PASS views_$$tag:" $$log || status=1; \
+	done; \
+	exit $$status
+
+check-views-bad: $(VIEW_FILES)
+	@mkdir -p $(CHECK_WORK)/views_bad
+	sed -f $(VIEWS_BAD_CASE) $(VIEWS_DIR)/$(TOP)_func_ss.lib > $(CHECK_WORK)/views_bad/$(TOP)_func_ss.lib
+	! cmp -s $(VIEWS_DIR)/$(TOP)_func_ss.lib $(CHECK_WORK)/views_bad/$(TOP)_func_ss.lib
+	CHECK_MODE=func CHECK_CORNER=SS CHECK_LIB=$(CHECK_WORK)/views_bad/$(TOP)_func_ss.lib \
+	    CHECK_WORK=$(CHECK_WORK)/views_bad $(TIMER) scripts/check_views.tcl \
+	    > $(CHECK_WORK)/views_bad/check.log 2>&1; test $$? -eq 1
+	grep '^  div_sync setup: block .*, model INF' $(CHECK_WORK)/views_bad/check.log
+	grep '^FAIL views_func_ss:' $(CHECK_WORK)/views_bad/check.log
 
 # SLVT share
 check-slvt:

@@ -1,5 +1,5 @@
-# Block checks beyond sign-off: clock tree, hand-off views, SLVT share and
-# four-state start-up
+# Block checks beyond sign-off: clock tree, crossings, hand-off views, SLVT share
+# and four-state start-up
 # Included by the top Makefile after tools/tools.mk.
 
 CHECK_WORK := $(BUILD)/checks
@@ -20,7 +20,7 @@ STARTUP_BAD_CASE := tests/cases/startup_irq_undriven.cfg_regs.sv.sed
 STARTUP_BAD_FILE := rtl/cfg_regs.sv
 VIEWS_BAD_CASE := tests/cases/views_div_sync_arcs.lib.sed
 
-.PHONY: check-clocks check-clocks-bad check-views check-views-bad
+.PHONY: check-clocks check-clocks-bad crossings check-views check-views-bad
 .PHONY: check-slvt check-slvt-bad check-startup check-startup-bad
 
 # clock tree at both corners
@@ -47,6 +47,25 @@ check-clocks-bad:
 	    $(TIMER) scripts/clock_report.tcl > $(CHECK_WORK)/clock_bad/clocks_SS.log 2>&1; \
 	    test $$? -eq 1
 	grep '^FAIL insertion_clk_mem_SS' $(CHECK_WORK)/clock_bad/clocks_SS.log
+
+# crossing report
+# The clock report writes each corner's crossing table as data, and the
+# document is made from both corners. It is written even where a crossing
+# misses its limit, which check-clocks fails.
+CROSSING_DOC ?= $(REPORTS_DIR)/crossings.rst
+
+crossings:
+	@mkdir -p $(REPORTS_DIR)
+	@for corner in SS FF; do \
+	    data=$(REPORTS_DIR)/crossings_$$corner.data; log=$(REPORTS_DIR)/crossings_$$corner.log; \
+	    rm -f $$data; \
+	    CHECK_CORNER=$$corner CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) \
+	        $(TIMER) scripts/clock_report.tcl > $$log 2>&1; \
+	    test -s $$data || { tail -5 $$log; exit 1; }; \
+	done
+	tclsh scripts/crossing_doc.tcl $(CROSSING_DOC) \
+	    "$$(git rev-parse HEAD)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')" \
+	    $(REPORTS_DIR)/crossings_SS.data $(REPORTS_DIR)/crossings_FF.data
 
 # hand-off views against the routed block
 # Each mode and corner passes only on its own closing line.

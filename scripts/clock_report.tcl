@@ -4,9 +4,7 @@
 set skew_limit 80.0
 set crossing_limit 80.0
 set insertion_limit {clk_root 350.0 clk_mem 420.0 clk_cfg 420.0}
-set domains {clk_root clk_mem clk_cfg}
 set expected_groups {{clk_root clk_mem} {clk_mem clk_root} {clk_root clk_cfg} {clk_cfg clk_root}}
-set other_groups {{clk_mem clk_cfg} {clk_cfg clk_mem}}
 
 set ::failed 0
 
@@ -90,6 +88,25 @@ if {[catch {
   give_up "reading constraints or parasitics: $message"
 }
 puts "clock report at $corner on $::env(CHECK_DEF), parasitics $parasitics"
+
+# clock domains and crossing groups
+# Every clock of the functional constraints that reaches registers is a
+# domain, and every ordered pair of domains is a crossing group. The groups
+# between clk_root and the divided clocks must have register pairs.
+set domains {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_virtual]} {
+    lappend domains [get_name $clock]
+  }
+}
+set other_groups {}
+foreach from $domains {
+  foreach to $domains {
+    if {$from ne $to && [list $from $to] ni $expected_groups} {
+      lappend other_groups [list $from $to]
+    }
+  }
+}
 
 # clock nets missing from the SPEF
 # A net that the SPEF leaves out is timed without wire, so every driver in the
@@ -213,6 +230,10 @@ foreach domain $domains {
   set high [tcl::mathfunc::max {*}$all]
   set skew [expr {$high - $low}]
   result skew_${domain}_$corner [expr {$skew <= $skew_limit}] "[ps $skew] ps (limit [ps $skew_limit])"
+  if {![dict exists $insertion_limit $domain]} {
+    result insertion_${domain}_$corner 0 "no insertion limit for $domain"
+    continue
+  }
   set limit [dict get $insertion_limit $domain]
   result insertion_${domain}_$corner [expr {$high <= $limit}] "[ps $high] ps (limit [ps $limit])"
 }
@@ -352,6 +373,47 @@ foreach group [concat $expected_groups $other_groups] {
 }
 close $table
 puts "crossing table written to $table_file"
+
+# the same table as data for the crossing document
+# Each group gives its pair count, least and most difference and worst
+# pair, then the worst pair of each capture instance.
+set data_file $reports/crossings_$corner.data
+set data [open $data_file w]
+puts $data [list corner $corner]
+puts $data [list database $::env(CHECK_DEF)]
+puts $data [list parasitics $parasitics]
+puts $data [list limit $crossing_limit]
+foreach group [concat $expected_groups $other_groups] {
+  lassign $group from to
+  if {![dict exists $rows $group]} {
+    puts $data [list group $from $to 0 - - - [expr {$group in $expected_groups ? "FAIL" : "none"}] {}]
+    continue
+  }
+  set group_rows [dict get $rows $group]
+  set differences [lmap row $group_rows {lindex $row 1}]
+  set worst [lindex $group_rows 0 1]
+  set kinds [dict create]
+  foreach row $group_rows {
+    dict incr kinds [dict get $kind_of [lindex $row 4]]
+  }
+  puts $data [list group $from $to [llength $group_rows] [ps [tcl::mathfunc::min {*}$differences]] \
+    [ps [tcl::mathfunc::max {*}$differences]] [ps $worst] \
+    [expr {abs($worst) <= $crossing_limit ? "PASS" : "FAIL"}] $kinds]
+  set seen [dict create]
+  foreach row $group_rows {
+    lassign $row magnitude difference launch launch_arrival capture capture_arrival
+    if {[dict exists $seen $capture]} {
+      continue
+    }
+    dict set seen $capture 1
+    puts $data [list pair $from $to [ps $launch_arrival] [ps $capture_arrival] [ps $difference] \
+      $launch $capture [dict get $kind_of $capture]]
+    if {[dict size $seen] >= $shown_pairs} {
+      break
+    }
+  }
+}
+close $data
 
 puts "clock report at $corner: [expr {$::failed == 0 ? "passed" : "$::failed failed"}]"
 exit [expr {$::failed == 0 ? 0 : 1}]

@@ -23,23 +23,15 @@ read_spef $views/$top.$corner.spef
 set raw_file $work/${top}_${mode}_$corner.raw.sdc
 write_sdc -digits 4 $raw_file
 
-# clock arrival at each reference register
-# The committed port delays count from the clock arrival at one register of
-# each clock. Input delays take its late arrival for -max and its early one
-# for -min, output delays the other way round, as the timer does. The credit
-# for the clock path that the register shares with a launching register is
-# left out, so the plain numbers are a few picoseconds tighter on outputs.
-proc reference_arrival {pin clock} {
-    if {![dict exists $::arrivals $pin]} {
-        with_output_to_variable text {
-            report_arrival -digits 4 [get_pins $pin]
-        }
-        if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
-            error "handoff_sdc: no rising $clock arrival at $pin"
-        }
-        dict set ::arrivals $pin [list $clock $early $late]
+# clock arrival at a register or clock pin, early and late
+proc clock_arrival {pin clock} {
+    with_output_to_variable text {
+        report_arrival -digits 4 [get_pins $pin]
     }
-    return [dict get $::arrivals $pin]
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        error "handoff_sdc: no rising $clock arrival at $pin"
+    }
+    return [list $early $late]
 }
 
 # virtual twins of the divided clocks
@@ -54,6 +46,7 @@ proc clock_edge {waveform period edge} {
 }
 
 set waveforms {}
+set spreads {}
 set twins {}
 set twin_lines {}
 set raw [open $raw_file]
@@ -63,8 +56,10 @@ while {[gets $raw line] >= 0} {
             set waveform [list 0 [expr {$period / 2.0}]]
         }
         dict set waveforms $clock [list $period $waveform]
-    } elseif {[regexp {^create_generated_clock -name (\S+) .*-master_clock \[get_clocks \{(\S+)\}\] -edges \{([0-9 ]+)\}} \
-            $line -> clock master edges]} {
+    } elseif {[regexp {^create_generated_clock -name (\S+) .*-master_clock \[get_clocks \{(\S+)\}\] -edges \{([0-9 ]+)\} \[get_pins \{(.+)\}\]$} \
+            $line -> clock master edges source_pin]} {
+        lassign [clock_arrival $source_pin $clock] early late
+        dict set spreads $clock [expr {$late - $early}]
         lassign [dict get $waveforms $master] period waveform
         lassign $edges first second third
         set rise [clock_edge $waveform $period $first]
@@ -83,6 +78,12 @@ while {[gets $raw line] >= 0} {
 close $raw
 
 # plain port delays
+# The timer takes the reference register's late arrival for input maxima
+# and its early arrival for input minima. It credits an input on a divided
+# clock with the spread of the divider's own latency, which its registers
+# share with the reference register, and an output with the whole spread of
+# the reference register's latency. The plain numbers carry the same
+# arrivals and credits, so the ports time as at sign-off.
 set arrivals {}
 set delay_pattern {^(set_(input|output)_delay) (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] (.*)-reference_pin \[get_pins \{(.+)\}\] (\[get_ports \{.+\}\])$}
 set commands {}
@@ -96,7 +97,11 @@ while {[gets $raw line] >= 0} {
             lappend commands {*}$twin_lines
             set twin_lines {}
         }
-        lassign [reference_arrival $pin $clock] - early late
+        if {![dict exists $arrivals $pin]} {
+            dict set arrivals $pin [list $clock {*}[clock_arrival $pin $clock]]
+        }
+        lassign [dict get $arrivals $pin] - early late
+        set spread [expr {[dict exists $spreads $clock] ? [dict get $spreads $clock] : 0.0}]
         set sides {}
         foreach side {-min -max} {
             if {[string first $side $options] >= 0} {
@@ -111,8 +116,11 @@ while {[gets $raw line] >= 0} {
             set clock [dict get $twins $clock]
         }
         foreach side $sides {
-            set shift [expr {($side eq "-max") == ($direction eq "input") ? $late : $early}]
-            set plain [expr {$direction eq "input" ? $value + $shift : $value - $shift}]
+            if {$direction eq "input"} {
+                set plain [expr {$side eq "-max" ? $value + $late - $spread : $value + $early + $spread}]
+            } else {
+                set plain [expr {$side eq "-max" ? $value - $late : $value - $early}]
+            }
             set side_options [regsub -- {-m(in|ax) } $options "$side "]
             lappend commands [format "%s %.2f -clock %s %s%s" $command $plain $clock $side_options $ports]
         }
@@ -170,7 +178,8 @@ set clocks {}
 dict for {pin entry} $arrivals {
     lassign $entry clock early late
     set mean [expr {[info commands mean_clock_arrival] ne "" ? [format %.2f [mean_clock_arrival $clock]] : "-"}]
-    lappend clocks [format "#   %-10s %9.2f %9.2f %9.2f  %s" $clock $early $late $mean $pin]
+    set spread [expr {[dict exists $spreads $clock] ? [format %.2f [dict get $spreads $clock]] : "-"}]
+    lappend clocks [format "#   %-10s %8.2f %8.2f %8.2f %8s  %s" $clock $early $late $mean $spread $pin]
 }
 set sdc [open $views/${top}_${mode}_$corner.sdc w]
 puts $sdc "# $top, $mode mode at [string toupper $corner] (ps, fF)"
@@ -178,15 +187,16 @@ puts $sdc "# Written by flow/lib/handoff_sdc.tcl from [file tail $::env(VIEW_SDC
 puts $sdc "#"
 puts $sdc "# Port delays count from the clock edge at the block's own clock port. The"
 puts $sdc "# committed constraints count them from the clock arrival at one register of"
-puts $sdc "# each clock, near the mean of its registers. The numbers here add that"
-puts $sdc "# register's late arrival to input maxima and its early arrival to input"
-puts $sdc "# minima, and take its early arrival off output maxima and its late arrival"
-puts $sdc "# off output minima. Ports of a divided clock are timed against its virtual"
-puts $sdc "# twin (NAME_io), whose edges lie at the clock port, because a delay against"
-puts $sdc "# a generated clock would count from the divider output. These are the"
-puts $sdc "# latencies assumed at this corner, from the clock port:"
+puts $sdc "# each clock, near the mean of its registers, and the numbers here time every"
+puts $sdc "# port as those do at sign-off. Input maxima add the register's late arrival"
+puts $sdc "# and input minima its early one, each moved toward the other by the spread"
+puts $sdc "# of the divider's latency on a divided clock. Output maxima take off the late"
+puts $sdc "# arrival and output minima the early one. Ports of a divided clock are timed"
+puts $sdc "# against its virtual twin (NAME_io), whose edges lie at the clock port,"
+puts $sdc "# because a delay against a generated clock would count from the divider"
+puts $sdc "# output. These are the latencies assumed at this corner, from the clock port:"
 puts $sdc "#"
-puts $sdc [format "#   %-10s %9s %9s %9s  %s" clock early late mean "reference register"]
+puts $sdc [format "#   %-10s %8s %8s %8s %8s  %s" clock early late mean divider "reference register"]
 foreach line $clocks {
     puts $sdc $line
 }

@@ -12,7 +12,8 @@ The state column gives the result of the latest bench runs on the frozen RTL,
 all twelve of which pass, and of the clock report and the whole sign-off run
 recorded in ``runs/``. Model results are given in the specification. Rows A1
 and A2 record architecture changes made after the first layouts, with the case
-that called for each.
+that called for each. Rows G1 to G8 come from the review of the plan to gate
+the matching core's registers, made before that RTL was written.
 
 ========== === ================================== ==================================== ============================ ======================
 #          Sev Failing case                       Fix or reason                        Covered by                   State
@@ -123,6 +124,42 @@ A2         S   Clock gates hang 80 to 110 ps      Queue entries load from their 
                launches misses the 80 ps crossing copy; a clock buffer goes in front
                limit by up to 30 ps at SS         of each remaining crossing gate
                                                   after the tree is built
+G1         S   Dropping the enable multiplexers   Ingress queue entries keep their     floorplan check in CI        passes, 51.7% at
+               of the planned exact groups takes  multiplexer behind the gate; the                                  100,466 cells (run 07)
+               synthesized utilization to about   outline stays frozen, so the check
+               51.6%, below the 52% floor of the  holds the sizing setting and reports
+               floorplan check, at the frozen     the figure beside the freeze
+               outline                            netlist's 53.9%
+G2         S   Shift hold at FF is repaired by no A first ECO round repairs shift hold sign-off slack, shift at FF  see the runs table
+               stage, since every repair times    at the fast corner with the shift                                 (run 08)
+               the functional constraints; a      constraints loaded alone
+               chain hop from a free to a gated
+               register, or an input into a
+               register below a divider gate,
+               goes negative
+G3         M   5,100 registers, not 3,336, lose   Ingress entries keep their           sign-off slack at FF;        see the runs table
+               all logic in front of their input, multiplexer (G1); hold repair and    crossing report              (run 08)
+               1,832 of them in the east band     the crossing report cover the rest
+               beside the crossing groups
+G4         M   The plan's insertion and skew      Clock-tree run on the gated netlist  clock report at SS and FF    met: clk_root
+               estimates are not derived, and a   before landing; crossing-gate                                     insertion 323.8 ps,
+               west ingress sink later than 330   budgets by clock                                                  skew 38.6 ps at SS
+               ps would end above 350 ps                                                                            (run 07)
+G5         M   Gating the pick registers by a     Only the slot or entry, pair, ID,    ``test=workload``,           passes
+               wildcard would take the reset      length, half and error fields are    ``test=random``
+               valid bits too, and the same       gated
+               response would repeat
+G6         M   Small gates hang about 200 ps, not No change: every enable settles      sign-off slack (gate setup   see the runs table
+               40 ps, above their registers, and  within about 250 ps of a 740 ps      checks)                      (run 08)
+               the enable setup is 35 to 47 ps    window
+G7         M   The check that the crossing-gate   No new gate may appear in its list,  clock tree log; crossing     met: 23 buffers, worst
+               step inserts as many buffers as    and the crossing report must hold at report                       61.7 ps at SS (run 07)
+               before tests nothing, since no     SS and FF
+               root-domain gate can enter its
+               list
+G8         M   The block already had 64 gates,    No change: the tree builder buffers  clock report                 met (run 07)
+               and the wrapper fixes the gate     below each gate
+               size
 ========== === ================================== ==================================== ============================ ======================
 
 Model counterexamples

@@ -65,7 +65,7 @@ Unit                Clock        Contents
 
 SRAMs, clock gates and the divider cells are used only through their wrappers
 (``sram_256x64``, ``sram_64x256``, ``clock_gate``, ``clock_divider``). The
-sizing parameter ``NPAIRS`` (32 planned, 16 to 48 accepted) sets the pacing
+sizing parameter ``NPAIRS`` (16 to 48 accepted, 16 chosen) sets the pacing
 state, the stall outputs and the key width. It does not touch the datapath, so
 throughput does not depend on it. Each copy of a pair has ``IDS`` IDs, which is
 512 / ``NPAIRS`` rounded down to a power of two (32, 16 and 8 at 16, 32 and 48
@@ -78,11 +78,13 @@ Trial synthesis at ``NPAIRS`` = 32 gave 98,422 cells, of which 30,169 are
 registers. At 16 and 48 pairs it gave 94,746 and 102,154 cells, so the
 parameter moves the size by about 4% each way. Most registers sit in the
 256-bit queues: the two 8-flit ingress queues, the 16-flit release queue, the
-merged-packet store in ``compare_merge`` and the AXI staging. No value of
-``NPAIRS`` comes near the 50,000 cells first estimated, so ``NPAIRS`` stays at
-32 and the planned size is about 100,000 cells. The frozen RTL, with the
-gearbox's read queue, synthesizes to 112,395 cells, of which 31,254 are
-registers.
+merged-packet store in ``compare_merge`` and the AXI staging. The value within
+16 to 48 whose count comes nearest the first estimate of 50,000 cells is 16, so
+``NPAIRS`` is 16 and ``IDS`` is 32. The RTL with the gearbox's read queue and
+the clock gates of the matching core synthesizes at 16 pairs to 100,466 cells,
+of which 30,872 are registers, and that count is the planned size. Without the
+core's clock gates it was 105,176 cells, since a gated register loses the
+multiplexer that held its value.
 
 Throughput
 ----------
@@ -391,14 +393,18 @@ a pulse that disagrees with the counter is ignored and sets
 reset alone never stops the divided clocks.
 
 The insertion budget at SS is below. A register with an enable hangs below one
-more clock gate, and a divided sink also below its divider gate.
+more clock gate, and a divided sink also below its divider gate. A register
+behind a gate that the flow delays for a crossing (see below) has one more
+clock buffer of 15 to 25 ps, which the budget leaves out. The tree as built is
+shorter than budgeted, and the last column gives the arrivals measured in run
+07.
 
-================ ======== ======== =============== ========== ============ =====
-Clock            Test mux Tree     Divider gate    Clock gate Total        Limit
-================ ======== ======== =============== ========== ============ =====
-clk_root         45 ps    260 ps   none            40 ps      345 ps       350
-clk_mem, clk_cfg 45 ps    260 ps   45 to 75 ps     40 ps      390 to 420   420
-================ ======== ======== =============== ========== ============ =====
+================ ======== ======== ============ ========== ============ ===== ================
+Clock            Test mux Tree     Divider gate Clock gate Total        Limit Run 07, SS
+================ ======== ======== ============ ========== ============ ===== ================
+clk_root         45 ps    260 ps   none         40 ps      345 ps       350   285.2 to 323.8
+clk_mem, clk_cfg 45 ps    260 ps   45 to 75 ps  40 ps      390 to 420   420   283.4 to 349.0
+================ ======== ======== ============ ========== ============ ===== ================
 
 The divided clocks have no margin at the slow end of the divider gate, so the
 divider gates sit at the trunk, close to the test mux. To meet the budget the
@@ -414,9 +420,52 @@ its crossing too, and the tree builder hangs every gate 80 to 110 ps above its
 registers at SS. The release queue and the read queue therefore load their
 entries from root-side state only, the record hand-off to the log looks at a
 root copy of the cfg reset, and the W staging and W channel registers are
-gated in four slices of 128 bits. Once the tree is built, the flow puts a clock buffer in front of each
-remaining gate whose enable arrives more than 70 ps after its clock at SS,
-which moves the gate and its registers 15 to 25 ps later.
+gated in four slices of 128 bits. Once the tree is built, the flow puts a clock
+buffer in front of each remaining gate whose enable arrives too late after its
+clock at SS, which moves the gate and its registers 15 to 25 ps later. A gate
+on a divided clock may lag by 55 ps, which leaves 25 ps of the limit for routed
+wires and margin, and a gate on clk_root by 70 ps, because a delayed root gate
+makes its registers the latest root sinks and the root insertion limit is
+tight.
+
+Clock gating
+------------
+
+Every wide register group with one enable is clocked through a ``clock_gate``
+wrapper, because ASAP7 has no enable flop and a recirculating multiplexer on
+each bit costs area and clock power at 1.066 GHz. A group is gated when it has
+at least 12 bits, and a storage array written one entry at a time gets one gate
+per entry. The block has 298 gates, 234 of them in the matching core.
+
+=================== ===== =============== =====================================
+Unit                Gates Gated registers Groups
+=================== ===== =============== =====================================
+``mesh_ingress`` x2 8     2,256           six queue entries, two head buffers
+``match_table``     12    1,453           open, waiting and closing entries,
+                                          sweep registers, bank flags
+``compare_merge``   60    5,650           lane stores, lane addresses, event
+                                          queue entries, error outputs
+``payload_buffer``  8     240             free-slot queue entries
+``response_buffer`` 138   1,873           read slots, write entries, error
+                                          entries, pick registers
+=================== ===== =============== =====================================
+
+Every gate enable comes from root registers through a decoder or a few gates,
+so it settles well before the gate's clock edge. Where the exact load
+condition is late (it passes the payload read and compare, the ingress grant or
+the way arbiter), the gate takes an earlier condition that covers it, built
+from registers only, and the register keeps its enable multiplexer. An
+assertion next to each such gate checks that the gate condition holds whenever
+the register loads. The ingress queue entries keep their multiplexer too,
+because without it every bit of the port register would reach its entry with no
+logic in between and need hold buffers in the crowded west band.
+
+Registers that capture a crossing from clk_mem (the read and write completion
+bits and the outstanding masks in ``response_buffer``) stay ungated, as the
+review's row A2 requires. No gated group has a reset, since each is read only
+under a valid bit, pointer or count that is reset and ungated. Every gate's
+test enable is ``scan_en``, so scan shift clocks every register, and in capture
+each gate follows its functional enable.
 
 Resets
 ------

@@ -27,7 +27,7 @@ module adrift_rec_tb;
   // A new fence walks its pair's IDs one per cycle and spends a few cycles on each stored entry. We
   // allow IDS cycles for the walk and 8 for each of the four waiting entries of the drain check, plus
   // 20 from the divergence's own answer, whose location differs.
-  localparam int DRAIN_PAIR = 18;
+  localparam int DRAIN_PAIR = NPAIRS / 2 + 2;
   localparam int DRAIN_CYCLES = IDS + 4 * 8 + 20;
 
   // A header taken at the port on edge e leaves its queue in cycle e+1, which moves the pending count on
@@ -37,10 +37,28 @@ module adrift_rec_tb;
   localparam int SLOT_STALL_DELAY = 5;
   localparam int RESET_AXI_GRACE = 6;
 
+  // Copy 0 runs ahead by up to fourteen reads, one per ID. The pair limit leaves room for the headers
+  // sent before the stall shows and the K after it, with one read still held back.
+  localparam int HELD_READS = IDS < 14 ? IDS : 14;
+  localparam int HELD_ROOM = HELD_READS - LIMIT_STALL_DELAY - STALL_K - 1;
+  localparam int HELD_LIMIT = HELD_ROOM < 4 ? HELD_ROOM : 4;
+
   // A request whose later copy arrives this close to the end of a mem reset may wait behind both
   // ingress queues and the pipeline, and so be released after the reset and issued normally.
   localparam int MEM_RESET_BACKLOG = 2 * REQ_CREDITS + LATENCY_BOUND;
   localparam int READS_WAITING_MIN = 16;
+
+  // A run of 32 reads arriving one a cycle fills the 16-entry read queue, so the burst before the second
+  // mem reset has at least that many, two per pair at 16 pairs.
+  localparam int READ_RUN = NPAIRS > 32 ? NPAIRS : 32;
+
+  // pairs active at once in the random test
+  localparam int RANDOM_PAIRS = 16;
+
+  // sustained workload: link cycles of stimulus, and the measuring window after the start-up
+  localparam int STREAM_CYCLES = 4096;
+  localparam int WINDOW_DELAY = 1000;
+  localparam int WINDOW_CYCLES = 2000;
 
   localparam logic [39:0] BASE_ADDRESS = 40'h10_0000_0000;
 
@@ -1684,6 +1702,32 @@ module adrift_rec_tb;
     end
   endtask
 
+  // Fence registers hold pairs 0 to 31 in the LO word and 32 to 47 in the HI word.
+  function automatic logic [63:0] pair_set(int first, int count);
+    logic [63:0] pairs;
+    pairs = '0;
+    for (int index = 0; index < count; index++) begin
+      pairs[(first + index) % NPAIRS] = 1'b1;
+    end
+    return pairs;
+  endfunction
+
+  task automatic fence_write(logic [11:0] low_address, logic [63:0] pairs);
+    if (pairs[31:0] != 0) begin
+      ahb_write(low_address, pairs[31:0]);
+    end
+    if (pairs[63:32] != 0) begin
+      ahb_write(low_address + 12'h4, pairs[63:32]);
+    end
+  endtask
+
+  task automatic fence_expect(logic [63:0] pairs);
+    ahb_expect(REG_FENCE_LO, pairs[31:0]);
+    if (NPAIRS > 32) begin
+      ahb_expect(REG_FENCE_HI, pairs[63:32]);
+    end
+  endtask
+
   function automatic bit settled();
     foreach (all_transactions[index]) begin
       transaction t;
@@ -1819,19 +1863,23 @@ module adrift_rec_tb;
 
   // Staggered lockstep on all pairs: 64-byte writes and reads alternate, copy 1 trails copy 0.
   task automatic run_throughput(bit mixed, string figure);
-    int per_pair;
+    int rounds;
     longint start;
     longint window_flits;
     int round_length;
-    per_pair = 64;
     memory_latency = 20;
+
+    // A round is a write and a read from every pair, four cycles of each link per pair. Enough rounds
+    // for about 4096 link cycles keep the links busy well past the window at any NPAIRS.
+    round_length = NPAIRS * 4;
+    rounds = (STREAM_CYCLES + round_length - 1) / round_length;
 
     // a twin timeout well below the run's length, which no twin may reach
     ahb_write(REG_TIMEOUT, 32'h10);
     for (int pair = 0; pair < NPAIRS; pair++) begin
       int lead;
       lead = mixed ? pick(2) : 0;
-      for (int index = 0; index < per_pair; index++) begin
+      for (int index = 0; index < 2 * rounds; index++) begin
         transaction t;
         t = make_transaction(pair, index % 2 == 0, 2, lead, 4);
         if (mixed && pick(8) == 0) begin
@@ -1842,11 +1890,13 @@ module adrift_rec_tb;
     end
     start = cycle;
 
-    // The window spans whole rounds of the stimulus (every pair sends a write and a read, four link cycles),
-    // because the burst and idle phases within a round would otherwise make the count depend on where it starts.
-    round_length = NPAIRS * 4;
-    window_start = start + 1000;
-    window_end = window_start + round_length * ((2000 + round_length - 1) / round_length);
+    // The window spans whole rounds, because the burst and idle phases within a round would otherwise
+    // make the count depend on where it starts.
+    window_start = start + WINDOW_DELAY;
+    window_end = window_start + round_length * ((WINDOW_CYCLES + round_length - 1) / round_length);
+    if (window_end + round_length > start + rounds * round_length) begin
+      fail($sformatf("bench: %0d rounds of %0d cycles end before the measuring window", rounds, round_length));
+    end
     drain(8000);
     if (cycle < window_end) begin
       fail($sformatf("traffic ended at cycle %0d, before the end of the measuring window", cycle));
@@ -1990,12 +2040,12 @@ module adrift_rec_tb;
       end
     end
 
-    // A run of reads, one per pair at full rate, piles up behind a held AR with writes behind it when
-    // the next mem reset starts. Each is answered once, alike on both links.
+    // A run of reads, the pairs in turn at full rate, piles up behind a held AR with writes behind it
+    // when the next mem reset starts. Each is answered once, alike on both links.
     ar_hold = 1;
-    for (int pair = 0; pair < NPAIRS; pair++) begin
+    for (int index = 0; index < READ_RUN; index++) begin
       transaction t;
-      t = make_transaction(pair, 0, 2, 0, 2);
+      t = make_transaction(index % NPAIRS, 0, 2, 0, 2);
       submit(t);
       burst.push_back(t);
     end
@@ -2013,7 +2063,7 @@ module adrift_rec_tb;
       while (queued_reads && cycle < limit) begin
         tick();
         queued_reads = 0;
-        for (int index = 0; index < NPAIRS; index++) begin
+        for (int index = 0; index < READ_RUN; index++) begin
           queued_reads |= !burst[index].dequeued[0] || !burst[index].dequeued[1];
         end
       end
@@ -2185,8 +2235,8 @@ module adrift_rec_tb;
       fail($sformatf("first AHB read after cfg reset: %h error %0d", rdata, error));
     end
     drain(6000);
-    ahb_write(REG_FENCE_FORCE_LO, 32'hc000_0000);
-    ahb_expect(REG_FENCE_LO, 32'h0);
+    fence_write(REG_FENCE_FORCE_LO, pair_set(NPAIRS - 2, 2));
+    fence_expect('0);
   endtask
 
   task automatic test_divergence();
@@ -2200,6 +2250,9 @@ module adrift_rec_tb;
     transaction bad_opcode;
     transaction twin_of_bad;
     memory_latency = 10;
+
+    // background traffic on the pairs that the cases leave free
+    stream(0, 48, 0, 4, cycle, 1);
     for (int pair = 16; pair < NPAIRS; pair++) begin
       stream(pair, 48, 0, 4, cycle, 1);
     end
@@ -2321,7 +2374,7 @@ module adrift_rec_tb;
       fail("cfg_irq low with records in the log");
     end
     log_check();
-    ahb_expect(REG_FENCE_LO, 32'h0000_027e);
+    fence_expect(64'h0000_027e);
 
     // more malformed packets: bad length, misaligned address, tail early, tail late, ID and pair out of range
     for (int variant = 0; variant < 6; variant++) begin
@@ -2349,7 +2402,7 @@ module adrift_rec_tb;
       model.note(t.pair, t.id, 0, DIV_MALFORMED, t.packet[0][0][ADDR_LSB +: ADDR_W]);
     end
     log_check();
-    ahb_expect(REG_FENCE_LO, 32'h0000_7e7e);
+    fence_expect(64'h0000_7e7e);
 
     // More ID reuse on copy 0, with nothing else on the link. The first request of pair 7 is one flit
     // and that of pair 8 two, so the two second requests sit in different halves of the queue head.
@@ -2375,7 +2428,7 @@ module adrift_rec_tb;
       model.note(7 + round, first.id, 0, DIV_ID_REUSE, second.address);
     end
     log_check();
-    ahb_expect(REG_FENCE_LO, 32'h0000_7ffe);
+    fence_expect(64'h0000_7ffe);
     ahb_write(REG_IRQ_STATUS, 32'h7);
     tick(8);
     if (cfg_irq !== 1'b0) begin
@@ -2389,10 +2442,10 @@ module adrift_rec_tb;
     transaction held [$];
     memory_latency = 10;
 
-    // pending limit: copy 0 of pair 0 runs ahead by fourteen reads
-    ahb_write(REG_PAIR_LIMIT, 32'h4);
+    // pending limit: copy 0 of pair 0 runs ahead
+    ahb_write(REG_PAIR_LIMIT, 32'(HELD_LIMIT));
     pair = 0;
-    for (int index = 0; index < 14; index++) begin
+    for (int index = 0; index < HELD_READS; index++) begin
       transaction t;
       t = make_transaction(pair, 0, 2, 0, -1);
       t.not_before[1] = cycle + 400;
@@ -2401,10 +2454,11 @@ module adrift_rec_tb;
     end
     tick(200);
     if (stall_rises[0][pair] == 0) begin
-      fail("mesh_stall0[0] never rose with four requests waiting");
+      fail($sformatf("mesh_stall0[0] never rose with %0d requests waiting", HELD_LIMIT));
     end else begin
-      limit_edge = held[3].header_edge[0];
-      $display("stall rose %0d cycles after the edge that took the fourth header", stall_rise[0][pair] - limit_edge);
+      limit_edge = held[HELD_LIMIT - 1].header_edge[0];
+      $display("stall rose %0d cycles after the edge that took header %0d", stall_rise[0][pair] - limit_edge,
+               HELD_LIMIT);
       if (stall_rise[0][pair] - limit_edge != LIMIT_STALL_DELAY) begin
         fail($sformatf("mesh_stall0[0] rose %0d cycles after the limit's header, expected %0d",
                        stall_rise[0][pair] - limit_edge, LIMIT_STALL_DELAY));
@@ -2504,7 +2558,7 @@ module adrift_rec_tb;
         fail("the buffer overrun left no NO_SLOT record");
       end
     end
-    ahb_write(REG_FENCE_FORCE_LO, 32'hffff_ffff);
+    fence_write(REG_FENCE_FORCE_LO, pair_set(0, NPAIRS));
     ahb_write(REG_LOG_CLEAR, 32'h1);
     ahb_write(REG_SLOT_THRESHOLD, DEFAULT_SLOT_THRESHOLD);
     for (pair = 0; pair < NPAIRS; pair++) begin
@@ -2526,7 +2580,7 @@ module adrift_rec_tb;
     opener.packet[1][0][QOS_LSB] = ~opener.packet[1][0][QOS_LSB];
     submit(opener);
     drain(400);
-    ahb_expect(REG_FENCE_LO, 32'h40);
+    fence_expect(64'h40);
 
     // requests of a fenced pair are answered with errors on their own link
     for (int index = 0; index < 6; index++) begin
@@ -2535,7 +2589,7 @@ module adrift_rec_tb;
       submit(t);
     end
     drain(600);
-    ahb_expect(REG_FENCE_LO, 32'h40);
+    fence_expect(64'h40);
 
     // a requested clear under traffic takes effect once both copies are answered alike, then pairs merge
     begin
@@ -2553,9 +2607,9 @@ module adrift_rec_tb;
       end
     end
     tick(130);
-    ahb_write(REG_FENCE_CLEAR_LO, 32'h40);
+    fence_write(REG_FENCE_CLEAR_LO, 64'h40);
     drain(3000);
-    ahb_expect(REG_FENCE_LO, 32'h0);
+    fence_expect(64'h0);
     if (traffic[traffic.size() - 1].seen[0] != OUTCOME_MERGED) begin
       fail("requests after the fence clear were not merged");
     end
@@ -2595,9 +2649,9 @@ module adrift_rec_tb;
       submit(other);
       drain(400);
     end
-    ahb_write(REG_FENCE_CLEAR_LO, 32'h80);
+    fence_write(REG_FENCE_CLEAR_LO, 64'h80);
     tick(200);
-    ahb_expect(REG_FENCE_LO, 32'h280);
+    fence_expect(64'h280);
 
     // Check errors of the fenced pair 9 pile up while copy 0's response link has no credit, and each
     // is still answered once.
@@ -2618,9 +2672,9 @@ module adrift_rec_tb;
     end
     response_credit_delay = 0;
     drain(1000);
-    ahb_write(REG_FENCE_FORCE_LO, 32'h280);
+    fence_write(REG_FENCE_FORCE_LO, 64'h280);
     tick(20);
-    ahb_expect(REG_FENCE_LO, 32'h0);
+    fence_expect(64'h0);
     model.fenced[7] = 0;
     model.fenced[9] = 0;
     model.fenced[6] = 0;
@@ -2634,7 +2688,7 @@ module adrift_rec_tb;
       transaction twin [2];
       for (int copy = 0; copy < 2; copy++) begin
         first[copy] = one_copy(8, next_id[8], copy);
-        next_id[8]++;
+        next_id[8] = (next_id[8] + 1) % IDS;
         submit(first[copy]);
       end
       tick(40);
@@ -2644,16 +2698,16 @@ module adrift_rec_tb;
       await(opener, 400);
       await(first[0], SWEEP_CYCLES);
       await(first[1], SWEEP_CYCLES);
-      ahb_write(REG_FENCE_CLEAR_LO, 32'h100);
+      fence_write(REG_FENCE_CLEAR_LO, 64'h100);
       tick(100);
-      ahb_expect(REG_FENCE_LO, 32'h100);
+      fence_expect(64'h100);
       for (int copy = 0; copy < 2; copy++) begin
         twin[copy] = one_copy(8, first[1 - copy].id, copy);
         submit(twin[copy]);
         await(twin[copy], 400);
       end
       tick(20);
-      ahb_expect(REG_FENCE_LO, 32'h0);
+      fence_expect(64'h0);
       model.fenced[8] = 0;
     end
 
@@ -2701,14 +2755,14 @@ module adrift_rec_tb;
                          DRAIN_CYCLES));
         end
       end
-      ahb_write(REG_FENCE_FORCE_LO, 32'(1) << DRAIN_PAIR);
+      fence_write(REG_FENCE_FORCE_LO, pair_set(DRAIN_PAIR, 1));
       model.fenced[DRAIN_PAIR] = 0;
     end
 
     // a forced clear of a pair without a fence changes nothing
     stream(8, 16, 0, 3, cycle, 1);
     tick(30);
-    ahb_write(REG_FENCE_FORCE_LO, 32'h100);
+    fence_write(REG_FENCE_FORCE_LO, 64'h100);
     drain(1000);
 
     // Check errors of pair 9 pile up in the same way on copy 1's response link.
@@ -2733,10 +2787,10 @@ module adrift_rec_tb;
     end
     response_credit_delay = 0;
     drain(1000);
-    ahb_write(REG_FENCE_FORCE_LO, 32'h200);
+    fence_write(REG_FENCE_FORCE_LO, 64'h200);
     model.fenced[9] = 0;
     tick(20);
-    ahb_expect(REG_FENCE_LO, 32'h0);
+    fence_expect(64'h0);
     log_check();
   endtask
 
@@ -2788,7 +2842,7 @@ module adrift_rec_tb;
     end
     tick(50);
     ahb_expect(REG_STATUS, 32'd512, 32'h3ff);
-    ahb_write(REG_FENCE_FORCE_LO, 32'h0c00);
+    fence_write(REG_FENCE_FORCE_LO, 64'h0c00);
     log_check();
     ahb_expect(REG_STATUS, 32'd512, 32'h3ff);
   endtask
@@ -2802,65 +2856,70 @@ module adrift_rec_tb;
     stray_percent = 3;
     response_credit_spread = 3;
     random_pair_order = 1;
-    for (int pair = 0; pair < NPAIRS; pair++) begin
-      transaction plan [$];
-      transaction earlier_writes [$];
-      transaction pending_writes [$];
-      for (int index = 0; index < 28; index++) begin
-        transaction t;
-        int len;
-        bit write;
-        len = 1 + pick(2);
-        write = pick(2);
-        t = make_transaction(pair, write, len, 0, -1);
-        t.not_before[0] = cycle + pick(40);
-        t.not_before[1] = cycle + pick(40);
-        if (!write && earlier_writes.size() != 0 && pick(3) == 0) begin
-          // read back a write of an earlier window once it is answered
-          int choice;
-          choice = pick(earlier_writes.size());
-          t.after = earlier_writes[choice];
-          t.address = t.after.address;
-          t.len = t.after.len;
-          earlier_writes.delete(choice);
-        end
-        randomize_fields(t);
-        add_gaps(t, 0, pick(3) == 0 ? 2 : 0);
-        add_gaps(t, 1, pick(3) == 0 ? 2 : 0);
-        if (write) begin
-          pending_writes.push_back(t);
-        end
-        plan.push_back(t);
-        if (index % 8 == 7) begin
-          earlier_writes = earlier_writes.size() != 0 ? {earlier_writes, pending_writes} : pending_writes;
-          pending_writes.delete();
-        end
-      end
-      // each copy reorders within windows of distinct IDs
-      for (int copy = 0; copy < 2; copy++) begin
-        transaction order [$];
-        order = plan;
-        for (int index = 0; index < order.size(); index++) begin
-          int window;
-          int other;
-          transaction swap;
-          window = index / 8;
-          other = window * 8 + pick(8);
-          if (other < order.size() && order[other].after == null && order[index].after == null) begin
-            swap = order[index];
-            order[index] = order[other];
-            order[other] = swap;
+
+    // Both copies of a pair lead in turn here, which the slot threshold does not cover, so a batch of
+    // RANDOM_PAIRS pairs runs at a time and the load on the buffer does not grow with NPAIRS.
+    for (int first = 0; first < NPAIRS; first += RANDOM_PAIRS) begin
+      for (int pair = first; pair < first + RANDOM_PAIRS && pair < NPAIRS; pair++) begin
+        transaction plan [$];
+        transaction earlier_writes [$];
+        transaction pending_writes [$];
+        for (int index = 0; index < 28; index++) begin
+          transaction t;
+          int len;
+          bit write;
+          len = 1 + pick(2);
+          write = pick(2);
+          t = make_transaction(pair, write, len, 0, -1);
+          t.not_before[0] = cycle + pick(40);
+          t.not_before[1] = cycle + pick(40);
+          if (!write && earlier_writes.size() != 0 && pick(3) == 0) begin
+            // read back a write of an earlier window once it is answered
+            int choice;
+            choice = pick(earlier_writes.size());
+            t.after = earlier_writes[choice];
+            t.address = t.after.address;
+            t.len = t.after.len;
+            earlier_writes.delete(choice);
+          end
+          randomize_fields(t);
+          add_gaps(t, 0, pick(3) == 0 ? 2 : 0);
+          add_gaps(t, 1, pick(3) == 0 ? 2 : 0);
+          if (write) begin
+            pending_writes.push_back(t);
+          end
+          plan.push_back(t);
+          if (index % 8 == 7) begin
+            earlier_writes = earlier_writes.size() != 0 ? {earlier_writes, pending_writes} : pending_writes;
+            pending_writes.delete();
           end
         end
-        foreach (order[index]) begin
-          source[copy][pair].push_back(order[index]);
+        // each copy reorders within windows of distinct IDs
+        for (int copy = 0; copy < 2; copy++) begin
+          transaction order [$];
+          order = plan;
+          for (int index = 0; index < order.size(); index++) begin
+            int window;
+            int other;
+            transaction swap;
+            window = index / 8;
+            other = window * 8 + pick(8);
+            if (other < order.size() && order[other].after == null && order[index].after == null) begin
+              swap = order[index];
+              order[index] = order[other];
+              order[other] = swap;
+            end
+          end
+          foreach (order[index]) begin
+            source[copy][pair].push_back(order[index]);
+          end
+        end
+        foreach (plan[index]) begin
+          all_transactions.push_back(plan[index]);
         end
       end
-      foreach (plan[index]) begin
-        all_transactions.push_back(plan[index]);
-      end
+      drain(12000);
     end
-    drain(12000);
   endtask
 
   task automatic test_ahb();
@@ -2891,7 +2950,7 @@ module adrift_rec_tb;
     ahb_write(REG_ID, 32'h0);
     ahb_expect(REG_ID, 32'hadf1_0000 + NPAIRS);
     ahb_write(REG_FENCE_LO, 32'hffff_ffff);
-    ahb_expect(REG_FENCE_LO, 32'h0);
+    fence_expect(64'h0);
 
     // bad offsets and sizes
     for (int index = 0; index < 7; index++) begin
@@ -2945,10 +3004,10 @@ module adrift_rec_tb;
     ahb_write(REG_LOG_CLEAR, 32'h1);
     ahb_expect(REG_LOG_COUNT, 32'h0, 32'hf);
 
-    // nine records overflow the log of eight
-    for (int pair = 20; pair < 29; pair++) begin
+    // nine records from pairs 10 onwards, wrapping round, overflow the log of eight
+    for (int index = 0; index < 9; index++) begin
       transaction t;
-      t = make_transaction(pair, 0, 2, 0, 2);
+      t = make_transaction((10 + index) % NPAIRS, 0, 2, 0, 2);
       t.packet[1][0][PROT_LSB] = ~t.packet[1][0][PROT_LSB];
       submit(t);
       await(t, 400);
@@ -2975,8 +3034,8 @@ module adrift_rec_tb;
     ahb_expect(REG_LOG_COUNT, 32'h0, 32'hf);
     ahb_expect(REG_STATUS, 32'h0, 32'h2_0000);
     model.forget_records();
-    ahb_write(REG_FENCE_FORCE_LO, 32'h1ff0_0200);
-    ahb_expect(REG_FENCE_LO, 32'h0);
+    fence_write(REG_FENCE_FORCE_LO, pair_set(10, 9) | pair_set(9, 1));
+    fence_expect(64'h0);
     for (int pair = 0; pair < NPAIRS; pair++) begin
       model.fenced[pair] = 0;
     end

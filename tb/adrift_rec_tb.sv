@@ -29,6 +29,12 @@ module adrift_rec_tb;
   // 20 from the divergence's own answer, whose location differs.
   localparam int DRAIN_PAIR = NPAIRS / 2 + 2;
   localparam int DRAIN_CYCLES = IDS + 4 * 8 + 20;
+  localparam int DRAIN_ONE_CYCLES = IDS + 8 + 20;
+  localparam int DRAIN_PASSES = 3;
+
+  // An open first copy of a fenced pair closes when its last flit is written, and its answer waits only
+  // for the error queue and the response stage.
+  localparam int OPEN_CLOSE_CYCLES = 16;
 
   // A header taken at the port on edge e leaves its queue in cycle e+1, which moves the pending count on
   // edge e+2 and the stall register on e+3. A first-copy flit is written to a slot on edge e+3, and the
@@ -51,6 +57,10 @@ module adrift_rec_tb;
   // A run of 32 reads arriving one a cycle fills the 16-entry read queue, so the burst before the second
   // mem reset has at least that many, two per pair at 16 pairs.
   localparam int READ_RUN = NPAIRS > 32 ? NPAIRS : 32;
+
+  // fenced pairs and IDs whose balances the fence test keeps apart
+  localparam int BALANCE_PAIRS = 5;
+  localparam int BALANCE_IDS = 4;
 
   // pairs active at once in the random test
   localparam int RANDOM_PAIRS = 16;
@@ -2434,6 +2444,81 @@ module adrift_rec_tb;
     if (cfg_irq !== 1'b0) begin
       fail("cfg_irq high after the log was read and IRQ_STATUS cleared");
     end
+
+    // Each pair in turn is fenced by a malformed header while copy 0 has a first copy stored and copy 1
+    // one still open. The stored one is drained by the walk over the pair's IDs, and the open one is
+    // closed as soon as its last flit arrives. The sweep, which closes stored entries of fenced pairs
+    // too, may come by in time by chance, so each pass takes the pairs in a new random order.
+    fence_write(REG_FENCE_FORCE_LO, pair_set(0, NPAIRS));
+    for (int pair = 0; pair < NPAIRS; pair++) begin
+      model.fenced[pair] = 0;
+    end
+    for (int pass = 0; pass < DRAIN_PASSES; pass++) begin
+      int order [NPAIRS];
+      for (int index = 0; index < NPAIRS; index++) begin
+        order[index] = index;
+      end
+      for (int index = NPAIRS - 1; index > 0; index--) begin
+        int other;
+        int swap;
+        other = pick(index + 1);
+        swap = order[index];
+        order[index] = order[other];
+        order[other] = swap;
+      end
+      for (int index = 0; index < NPAIRS; index++) begin
+        drain_on_fence(order[index]);
+        if (index % 8 == 7 || index == NPAIRS - 1) begin
+          ahb_expect(REG_LOG_COUNT, 32'(model.expected_log.size()), 32'hf);
+          ahb_write(REG_LOG_CLEAR, 32'h1);
+          model.forget_records();
+        end
+      end
+    end
+  endtask
+
+  task automatic drain_on_fence(int pair);
+    transaction stored;
+    transaction open;
+    transaction bad;
+    longint limit;
+    bit answered;
+    stored = one_copy(pair, next_id[pair], 0);
+    submit(stored);
+    open = make_transaction(pair, 1, 2, 1, -1);
+    open.silent[0] = 1;
+    open.judged = 1;
+    open.outcome[1] = OUTCOME_CHECK_ERROR;
+    open.gap[1] = '{0, 0, IDS + 40};
+    submit(open);
+    while (!stored.arrived[0] || !open.started[1]) begin
+      tick();
+    end
+    tick(8);
+    bad = make_transaction(pair, 0, 2, 0, -1);
+    bad.packet[0][0][OP_LSB +: 4] = 4'h7;
+    bad.silent[1] = 1;
+    bad.judged = 1;
+    bad.outcome[0] = OUTCOME_CHECK_ERROR;
+    submit(bad);
+    model.note(pair, bad.id, 0, DIV_MALFORMED, bad.address);
+    limit = cycle + 2 * IDS + 400;
+    answered = 0;
+    while (!answered && cycle < limit) begin
+      tick();
+      answered = bad.answered[0] && stored.answered[0] && open.answered[1];
+    end
+    if (!answered) begin
+      fail($sformatf("pair %0d: the fence by a malformed header or its drain was not answered", pair));
+    end else if (stored.answer_cycle[0] - bad.answer_cycle[0] > DRAIN_ONE_CYCLES) begin
+      fail($sformatf("pair %0d: stored first copy answered %0d cycles after the malformed header, more than %0d",
+                     pair, stored.answer_cycle[0] - bad.answer_cycle[0], DRAIN_ONE_CYCLES));
+    end else if (open.answer_cycle[1] - open.arrival[1] > OPEN_CLOSE_CYCLES) begin
+      fail($sformatf("pair %0d: open first copy of a fenced pair answered %0d cycles after its last flit, more than %0d",
+                     pair, open.answer_cycle[1] - open.arrival[1], OPEN_CLOSE_CYCLES));
+    end
+    fence_write(REG_FENCE_FORCE_LO, pair_set(pair, 1));
+    model.fenced[pair] = 0;
   endtask
 
   task automatic test_pacing();
@@ -2481,6 +2566,39 @@ module adrift_rec_tb;
       fail("mesh_stall1[0] rose though copy 1 owns nothing");
     end
     drain(2000);
+
+    // A malformed header consumed just ahead of a first copy does not hold that header in its queue, so
+    // with a pair limit of one its stall rises as many edges after its port edge as without one.
+    ahb_write(REG_PAIR_LIMIT, 32'h1);
+    for (int lead = 0; lead < 2; lead++) begin
+      transaction earlier;
+      transaction bad;
+      transaction limited;
+      longint base;
+      base = cycle + 8;
+      earlier = make_transaction(2 + 2 * lead, 0, 2, lead, -1);
+      earlier.not_before[lead] = base;
+      earlier.not_before[1 - lead] = base + 60;
+      bad = malformed_header(2 + 2 * lead, lead);
+      bad.not_before[lead] = base + 1;
+      limited = make_transaction(3 + 2 * lead, 0, 2, lead, -1);
+      limited.not_before[lead] = base + 2;
+      limited.not_before[1 - lead] = base + 60;
+      submit(earlier);
+      submit(bad);
+      submit(limited);
+      tick(40);
+      if (limited.header_edge[lead] != base + 3 || stall_rises[lead][limited.pair] != 1) begin
+        fail($sformatf("mesh_stall%0d[%0d] rose %0d times for a header sent at edge %0d, expected once for edge %0d",
+                       lead, limited.pair, stall_rises[lead][limited.pair], limited.header_edge[lead], base + 3));
+      end else if (stall_rise[lead][limited.pair] - limited.header_edge[lead] != LIMIT_STALL_DELAY) begin
+        fail($sformatf("mesh_stall%0d[%0d] rose %0d cycles after its header behind a malformed one, expected %0d",
+                       lead, limited.pair, stall_rise[lead][limited.pair] - limited.header_edge[lead],
+                       LIMIT_STALL_DELAY));
+      end
+      drain(600);
+    end
+    log_check();
     ahb_write(REG_PAIR_LIMIT, 32'(IDS));
 
     // slot threshold: a high threshold stalls a copy with anything waiting
@@ -2792,7 +2910,64 @@ module adrift_rec_tb;
     tick(20);
     fence_expect(64'h0);
     log_check();
+
+    // Balances are kept per pair and ID. Pairs 0 to 4 are fenced, and copy 0 runs ahead on the same
+    // IDs of pairs 0 to 3, then of pair 4 once pair 0 has balanced, so that many IDs of different
+    // pairs are marked at once. Each pair's requested clear takes effect only when its own IDs
+    // balance, whatever the other pairs do on the same IDs.
+    for (int pair = 0; pair < BALANCE_PAIRS; pair++) begin
+      opener = make_transaction(pair, 0, 2, 0, 2);
+      opener.packet[1][0][QOS_LSB] = ~opener.packet[1][0][QOS_LSB];
+      submit(opener);
+      await(opener, 400);
+    end
+    for (int pair = 0; pair < BALANCE_PAIRS - 1; pair++) begin
+      mark_ids(pair, 0);
+    end
+    fence_write(REG_FENCE_CLEAR_LO, pair_set(0, BALANCE_PAIRS - 1));
+    tick(NPAIRS + 20);
+    fence_expect(pair_set(0, BALANCE_PAIRS));
+    mark_ids(0, 1);
+    tick(NPAIRS + 20);
+    fence_expect(pair_set(1, BALANCE_PAIRS - 1));
+    mark_ids(BALANCE_PAIRS - 1, 0);
+    fence_write(REG_FENCE_CLEAR_LO, pair_set(BALANCE_PAIRS - 1, 1));
+    for (int pair = 1; pair < BALANCE_PAIRS; pair++) begin
+      tick(NPAIRS + 20);
+      fence_expect(pair_set(pair, BALANCE_PAIRS - pair));
+      mark_ids(pair, 1);
+    end
+    tick(NPAIRS + 20);
+    fence_expect(64'h0);
+    for (int pair = 0; pair < BALANCE_PAIRS; pair++) begin
+      model.fenced[pair] = 0;
+    end
+    log_check();
   endtask
+
+  // one request of a copy on each of the balance IDs of a fenced pair, in turn
+  task automatic mark_ids(int pair, int copy);
+    for (int index = 0; index < BALANCE_IDS; index++) begin
+      transaction t;
+      t = one_copy(pair, 1 + index, copy);
+      submit(t);
+      await(t, 400);
+    end
+  endtask
+
+  // A read header of one copy whose pair field is out of range, so that it is malformed and raises no
+  // fence. The model expects its record.
+  function automatic transaction malformed_header(int pair, int copy);
+    transaction t;
+    t = make_transaction(pair, 0, 2, copy, -1);
+    t.pair = NPAIRS + 1 + copy;
+    t.packet[copy][0][PAIR_LSB +: PAIR_FIELD_W] = PAIR_FIELD_W'(t.pair);
+    t.silent[1 - copy] = 1;
+    t.judged = 1;
+    t.outcome[copy] = OUTCOME_CHECK_ERROR;
+    model.note(t.pair, t.id, copy, DIV_MALFORMED, t.address);
+    return t;
+  endfunction
 
   // a read sent by one copy only, answered with a check error
   function automatic transaction one_copy(int pair, int id, int copy);
@@ -2845,6 +3020,42 @@ module adrift_rec_tb;
     fence_write(REG_FENCE_FORCE_LO, 64'h0c00);
     log_check();
     ahb_expect(REG_STATUS, 32'd512, 32'h3ff);
+
+    // A malformed header consumed just ahead of a first copy changes nothing in the twin order. The
+    // twin on the other link reaches its queue head in the same cycle, so link 0 holds the first copy,
+    // or one cycle later, so it trails. Its header differs, and the record names the trailing copy.
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int delay = 0; delay < 2; delay++) begin
+        transaction earlier;
+        transaction bad;
+        transaction twins;
+        longint base;
+        base = cycle + 8;
+        earlier = make_transaction(12, 0, 2, lead, -1);
+        earlier.not_before[lead] = base;
+        earlier.not_before[1 - lead] = base + 24;
+        bad = malformed_header(12, lead);
+        bad.not_before[lead] = base + 1;
+        twins = make_transaction(13, 0, 2, lead, -1);
+        twins.packet[1 - lead][0][ADDR_LSB + 6] = ~twins.packet[1 - lead][0][ADDR_LSB + 6];
+        twins.order_known = 1;
+        twins.not_before[lead] = base + 2;
+        twins.not_before[1 - lead] = base + 2 + delay;
+        submit(earlier);
+        submit(bad);
+        submit(twins);
+        drain(400);
+        if (bad.arrival[lead] != base + 2 || twins.arrival[lead] != base + 3
+            || twins.arrival[1 - lead] != base + 3 + delay) begin
+          fail($sformatf("bench: malformed header and twins arrived at %0d, %0d and %0d, not %0d, %0d and %0d",
+                         bad.arrival[lead], twins.arrival[lead], twins.arrival[1 - lead], base + 2, base + 3,
+                         base + 3 + delay));
+        end
+        fence_write(REG_FENCE_FORCE_LO, pair_set(13, 1));
+        model.fenced[13] = 0;
+      end
+      log_check();
+    end
   endtask
 
   task automatic test_random();
@@ -3152,7 +3363,7 @@ module adrift_rec_tb;
         test_reset_cfg();
       end
       "divergence": begin
-        watchdog_limit = 10000;
+        watchdog_limit = 10000 + DRAIN_PASSES * NPAIRS * (IDS + 160);
         test_divergence();
       end
       "pacing": begin

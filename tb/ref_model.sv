@@ -125,6 +125,9 @@ package adrift_ref;
     bit reuse_id;
     bit timed_from_header;
 
+    // the twin order follows from the arrival cycles alone, so the record does not take it from the credits
+    bit order_known;
+
     // progress at the ports
     bit started [2];
     longint start_cycle [2];
@@ -162,6 +165,7 @@ package adrift_ref;
       after = null;
       reuse_id = 0;
       timed_from_header = 0;
+      order_known = 0;
       judged = 0;
       first_copy = -1;
       owned = 0;
@@ -390,7 +394,7 @@ package adrift_ref;
       transaction t;
       record = expected_log.pop_front();
       t = log_source.pop_front();
-      if (t != null && t.first_copy >= 0) begin
+      if (t != null && t.first_copy >= 0 && !t.order_known) begin
         record.copy = 1'(1 - t.first_copy);
         record.address = t.packet[record.copy][0][ADDR_LSB +: ADDR_W];
       end

@@ -22,11 +22,14 @@ set units {
 # Every register must have a scan twin, so the falling-edge, asynchronous,
 # Q-output and latch cells stay out. The weakest sizes crowd the pins of the
 # 7.5-track rows and are left to repair. SLVT is kept for the clock cells
-# that the RTL places.
+# that the RTL places. AO332x1 is left out because the router's timer and the
+# sign-off timer disagree on it by about 19 ps at SS, which put the block's
+# timing models that far from its own port timing.
 set dont_use_cells {
     DFFHQx4_* DFFLQ* DFFASR* DHLx* DLLx* SDF*
     *x1p*_ASAP7* *xp*_ASAP7*
     *_ASAP7_75t_SL
+    AO332x1_*
 }
 
 # floorplan

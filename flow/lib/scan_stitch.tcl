@@ -101,11 +101,30 @@ proc end_rank {inst clock domain_of} {
   if {$source ne "" && [dict get $domain_of [$source getName]] ne $clock} {
     return 2
   }
-  if {[reaches_port [[$inst findITerm QN] getNet] 0]} {
+  if {[reaches_port [[$inst findITerm QN] getNet] 0] || [behind_gate $inst]} {
     return 1
   }
   return 0
 }
+
+# Whether a register is clocked through a clock gate
+# A chain's first and last registers become port registers, which sign-off
+# holds to 5% of the period around the mean clock arrival, and a gated
+# register can sit 40 to 80 ps late once the flow delays its gate for a
+# crossing.
+proc behind_gate {inst} {
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 
 # The stitch runs inside a proc, so that its variables stay out of the flow's.
 proc stitch_scan_chains {} {
@@ -260,6 +279,7 @@ proc stitch_scan_chains {} {
   # synchronizer's first stage would be, nor on one that drives a port. The last
   # register is swapped for the nearest better one.
   set moved_ends 0
+  set moved_starts 0
   set crossing_ends 0
   set stitched {}
   foreach chain $chains {
@@ -279,6 +299,15 @@ proc stitch_scan_chains {} {
     }
     if {$best == 2} {
       incr crossing_ends
+    }
+    if {[behind_gate [lindex $order 0]]} {
+      for {set index 1} {$index < [llength $order] - 1} {incr index} {
+        if {![behind_gate [lindex $order $index]]} {
+          set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
+          incr moved_starts
+          break
+        }
+      }
     }
     lappend stitched [list $clock $order]
   }
@@ -354,7 +383,7 @@ proc stitch_scan_chains {} {
   foreach clock $domains {
     puts "scan stitch: $clock [llength [dict get $members $clock]] flops in [dict get $chain_count $clock] chains"
   }
-  puts "scan stitch: [llength $flops] flops in $chain_index chains, $moved_ends chain ends moved, $crossing_ends chains end on a register fed from another domain"
+  puts "scan stitch: [llength $flops] flops in $chain_index chains, $moved_ends chain ends and $moved_starts starts moved, $crossing_ends chains end on a register fed from another domain"
   puts "scan stitch: chain list in $chain_list"
 }
 

@@ -90,9 +90,68 @@ set trunk_nets [list clk_root [[[$root_mux findITerm Y] getNet] getName]]
 # spare, so its gates keep 25 ps of the crossing limit, for the change from
 # placement to routed wires (up to 6 ps seen) and as margin at sign-off. A
 # delayed clk_root gate makes its registers the latest root sinks, so its
-# gates keep only 10 ps, which still left 16 ps after routing in run 07.
-set crossing_gate_budget {clk_root 70.0 clk_mem 55.0 clk_cfg 55.0}
+# gates keep only 10 ps, which still left 16 ps after routing in run 07. A gate
+# whose registers drive output ports keeps 10 ps too, because sign-off holds
+# port registers to 5% of the period around the mean arrival, and the delay
+# took the AXI data registers 81 ps past it.
+set crossing_gate_budget {clk_root 70.0 clk_mem 55.0 clk_cfg 55.0 port 70.0}
 set crossing_gate_buffer BUFx4_ASAP7_75t_SL
+
+# Whether a gate clocks a register whose output reaches a port, through
+# clock buffers below the gate and buffers after the register
+proc buffer_output {inst} {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+        return "NULL"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+proc net_reaches_port {net depth} {
+    if {$net eq "NULL" || $depth > 3} {
+        return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [net_reaches_port [buffer_output [$iterm getInst]] [expr {$depth + 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc drives_port_registers {gate} {
+    set gate_inst [[ord::get_db_block] findInst [get_full_name $gate]]
+    set nets [list [[$gate_inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set below [buffer_output $inst]
+            if {$below ne "NULL"} {
+                lappend nets $below
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [net_reaches_port [$output getNet] 0]} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
 
 proc crossing_gate_lags {budgets} {
     set lags {}
@@ -104,6 +163,9 @@ proc crossing_gate_lags {budgets} {
             continue
         }
         set budget [dict get $budgets [lindex $gate_clocks 0]]
+        if {[drives_port_registers $gate]} {
+            set budget [dict get $budgets port]
+        }
         set gate_arrival [get_property $clock_pin arrival_max_rise]
         set latest ""
         foreach start [get_fanin -to $enable_pin -startpoints_only -flat] {

@@ -8,7 +8,7 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.gds
 views: $(BUILD)/views/manifest.txt
-image: $(BUILD)/reports/final.png
+image: $(BUILD)/reports/final.png $(BUILD)/reports/floorplan.png
 
 # Every stage runs on the Makefile's THREADS. A thread count set for some
 # targets only would pass on to their prerequisites, whose stage sums then
@@ -74,6 +74,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(FLOW_LIB)/merge_gds.py
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS) \
 	    --cells $(GDS_CELLS) --allow-empty 'fakeram.*' $@ > $(BUILD)/logs/6_final_gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/6_final_gds.log; exit 1; }
+
+# picture of the floorplan: macros, placed cells coloured by unit, and pins
+$(BUILD)/reports/floorplan.png: $(BUILD)/3_place.def $(FLOW_LIB)/floorplan_image.py
+	$(PYTHON) $(FLOW_LIB)/floorplan_image.py --def $< --width 600 \
+	    --lef $(LEF_CELLS) $(LEF_MACROS) -- $@ > $(BUILD)/logs/floorplan_image.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/floorplan_image.log; exit 1; }
 
 # pictures of the final layout: every wire, and the clock nets over the macros
 $(BUILD)/reports/final.png $(BUILD)/reports/final_clock.png &: $(BUILD)/6_final.def $(FLOW_LIB)/image.tcl
@@ -151,14 +157,19 @@ endef
 
 # sign-off of the final layout, then our own checks on it
 # Every step runs even after a failure, and the target fails if any did.
-SIGNOFF_CHECKS := check-clocks check-views check-slvt check-startup scan-shift check-floorplan
+SIGNOFF_CHECKS := check-clocks check-views crossings check-slvt check-startup scan-shift check-floorplan
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
+# The sign-off command runs up to 12 checks side by side, most of them on one
+# core each, which leaves the rest of the machine's 15 cores to the few that
+# take more.
+SIGNOFF_JOBS := 12
+
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(BUILD)/6_final.v \
-    $(VIEWS_DIR)/$(TOP).lef $(BUILD)/reports/final.png
+    $(VIEWS_DIR)/$(TOP).lef $(BUILD)/reports/final.png $(BUILD)/reports/floorplan.png
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check STARTUP_NETLIST=$(BUILD)/6_final.v \

@@ -4,7 +4,7 @@ ADRIFT-REC interface
 This document specifies what ADRIFT-REC shows at its ports and registers:
 the mesh request and response links on the west edge, the AXI4 manager port on
 the east edge, the AHB-Lite registers and the clock, reset and test pins. A
-testbench can be written from it alone. ``NPAIRS`` is the top parameter (32 by
+testbench can be written from it alone. ``NPAIRS`` is the top parameter (16 by
 default, 16 to 48 legal) and ``IDS`` is 512 / ``NPAIRS`` rounded down to a power
 of two (32, 16 and 8 at 16, 32 and 48 pairs).
 

@@ -66,8 +66,8 @@ Unit                Clock        Contents
 SRAMs, clock gates and the divider cells are used only through their wrappers
 (``sram_256x64``, ``sram_64x256``, ``clock_gate``, ``clock_divider``). The
 sizing parameter ``NPAIRS`` (16 to 48 accepted, 16 chosen) sets the pacing
-state, the stall outputs and the key width. It does not touch the datapath, so
-throughput does not depend on it. Each copy of a pair has ``IDS`` IDs, which is
+state, the stall outputs and the key width. It does not touch the datapath, and
+throughput does not depend on it up to 32 pairs (see Throughput). Each copy of a pair has ``IDS`` IDs, which is
 512 / ``NPAIRS`` rounded down to a power of two (32, 16 and 8 at 16, 32 and 48
 pairs).
 
@@ -110,8 +110,11 @@ read from every pair and then a run of writes. With reads held at the head of
 the release queue, such runs give five cycles for every four data flits, 800
 per 1000 cycles. The gearbox therefore moves each read into a 16-entry read
 queue as soon as it reaches the head, and the writes behind it go on. The
-queue drains at one read per clk_mem cycle, so a run of 32 reads arriving one a
-cycle needs 16 entries. Reads keep their order, and a later write can reach AXI
+queue drains at one read per clk_mem cycle, so a run of one read from each of
+up to 32 pairs, arriving one a cycle, needs 16 entries. At more than 32 pairs
+a run needs ``NPAIRS`` / 2 entries, and with the 16 entries kept the workload
+measured 949 flits per 1000 cycles at 40 pairs and 916 at 48, so the goal of
+1000 holds only up to 32 pairs. Reads keep their order, and a later write can reach AXI
 ahead of an earlier read, which the port contract leaves free.
 
 When the leading copy differs from pair to pair, both links can carry trailing
@@ -120,9 +123,9 @@ of the time. That happens in about 1/8 of the cycles, and at full load the lost
 bank cycle is never made up. One of the two operations per cycle is lost in an
 eighth of the cycles, which costs 1/16 of the bandwidth, about 6%.
 
-The mixed-lead bench run measures 852 flits per 1000 cycles, well below the
-940 that bank conflicts alone would leave. Counted by a probe over 2,000 cycles of
-the same traffic, the request links lost 281 cycles to bank conflicts, 89 to a full free-slot
+The mixed-lead bench run measures 878 flits per 1000 cycles at 16 pairs (852
+at 32), well below the 940 that bank conflicts alone would leave. Counted by a
+probe over 2,000 cycles of the same traffic at 32 pairs, the request links lost 281 cycles to bank conflicts, 89 to a full free-slot
 list, which holds both links at once, and 82 to match-way conflicts. The
 estimate had left the last two out. Mixed leads are the unusual case, because
 the tile pairs run in staggered lockstep, so the loss is stated and not
@@ -235,7 +238,11 @@ copies that copy owns. ``mesh_stall{c}[p]`` is a register fed from copy c's own
 count and the registered free-slot count. It is high when the count has
 reached ``PAIR_LIMIT``, or when the count is not zero and the free slots are
 fewer than ``SLOT_THRESHOLD``. A copy is never stalled for twins that it owes,
-so the two copies of a pair can never wait on each other.
+so in staggered lockstep the two copies of a pair never wait on each other.
+When mesh reordering makes both copies of a pair lead on different IDs, each
+can reach its pair limit with first copies whose twins the other copy holds
+back, and both stay stalled until the twin timeout fences the pair. This case
+is not covered (see the slot reserve below).
 
 The mesh keeps a promise counted at our port: after the first cycle in which
 ``mesh_stall{c}[p]`` is high at our output, at most K = 2 more packets of pair
@@ -330,6 +337,12 @@ unbalanced. A header classified in that cycle still sees the fence. A clear
 asked for while the pair is balanced takes effect at once. Because the balance
 is kept per ID, the next request of each copy on every ID is the twin of the
 other copy's, and a late request cannot fence the pair again.
+
+The balances of all fenced pairs share one table of 16 entries in ``pacing``,
+one entry for each marked pair and ID. A mark that finds the table full marks
+its pair unbalanced, so a pair with more than 16 marked IDs, or a fence that
+meets the marks of other fenced pairs in a full table, can only be cleared by
+force.
 
 The requested clear is meant for a pair whose tiles software has stopped at the
 same point of their program. A pair whose leading copy has reused an ID under

@@ -150,37 +150,28 @@ module axi_port
   end
 
   // channel data
-  logic ar_clk;
-  logic w_clk;
-
-  clock_gate u_ar_gate (
-    .clk    (clk),
-    .en     (take_ar),
-    .test_en(scan_en),
-    .gclk   (ar_clk)
-  );
-
-  clock_gate u_w_gate (
-    .clk    (clk),
-    .en     (take_w),
-    .test_en(scan_en),
-    .gclk   (w_clk)
-  );
-
-  always_ff @(posedge ar_clk) begin
-    axi_arid <= stage_ar_id;
-    ar_line <= stage_ar_line;
-    axi_arcache <= stage_ar_cache;
-    axi_arprot <= stage_ar_prot;
-    axi_arqos <= stage_ar_qos;
+  // The AR and AW registers capture the root-side staging and drive the AXI
+  // pins, so they keep their enables instead of a clock gate. A gate whose
+  // enable comes from clk_root hangs far enough above these registers that
+  // it missed either the crossing limit or the port window of sign-off.
+  always_ff @(posedge clk) begin
+    if (take_ar) begin
+      axi_arid <= stage_ar_id;
+      ar_line <= stage_ar_line;
+      axi_arcache <= stage_ar_cache;
+      axi_arprot <= stage_ar_prot;
+      axi_arqos <= stage_ar_qos;
+    end
   end
 
-  always_ff @(posedge w_clk) begin
-    axi_awid <= stage_aw_id;
-    aw_line <= stage_aw_line;
-    axi_awcache <= stage_aw_cache;
-    axi_awprot <= stage_aw_prot;
-    axi_awqos <= stage_aw_qos;
+  always_ff @(posedge clk) begin
+    if (take_w) begin
+      axi_awid <= stage_aw_id;
+      aw_line <= stage_aw_line;
+      axi_awcache <= stage_aw_cache;
+      axi_awprot <= stage_aw_prot;
+      axi_awqos <= stage_aw_qos;
+    end
   end
 
   // W data and strobes in four gated slices, so that each gate sits close enough to its registers

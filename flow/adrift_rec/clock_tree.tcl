@@ -92,8 +92,8 @@ set trunk_nets [list clk_root [[[$root_mux findITerm Y] getNet] getName]]
 # delayed clk_root gate makes its registers the latest root sinks, so its
 # gates keep only 10 ps, which still left 16 ps after routing in run 07. A gate
 # whose registers drive output ports keeps 10 ps too, because sign-off holds
-# port registers to 5% of the period around the mean arrival, and the delay
-# took the AXI data registers 81 ps past it.
+# port registers to 5% of the period around the mean arrival, and a budget of
+# 55 ps took the AXI data registers 81 ps past it.
 set crossing_gate_budget {clk_root 70.0 clk_mem 55.0 clk_cfg 55.0 port 70.0}
 set crossing_gate_buffer BUFx4_ASAP7_75t_SL
 

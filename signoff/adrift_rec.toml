@@ -47,3 +47,11 @@ reason = "every access is one 64-byte beat on a 512-bit bus: line-aligned addres
 what = "unread_input"
 names = ["cfg_htrans[0]"]
 reason = "a subordinate treats IDLE and BUSY alike, so only HTRANS[1] tells it that a transfer starts"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_hwdata[16]", "cfg_hwdata[17]", "cfg_hwdata[18]", "cfg_hwdata[19]",
+         "cfg_hwdata[20]", "cfg_hwdata[21]", "cfg_hwdata[22]", "cfg_hwdata[23]",
+         "cfg_hwdata[24]", "cfg_hwdata[25]", "cfg_hwdata[26]", "cfg_hwdata[27]",
+         "cfg_hwdata[28]", "cfg_hwdata[29]", "cfg_hwdata[30]", "cfg_hwdata[31]"]
+reason = "at 16 pairs no writable register field lies above bit 15 (the fence registers hold one bit per pair), so the upper half of the AHB write data is unread"

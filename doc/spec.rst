@@ -81,7 +81,7 @@ parameter moves the size by about 4% each way. Most registers sit in the
 merged-packet store in ``compare_merge`` and the AXI staging. The value within
 16 to 48 whose count comes nearest the first estimate of 50,000 cells is 16, so
 ``NPAIRS`` is 16 and ``IDS`` is 32. The RTL with the gearbox's read queue and
-the clock gates of the matching core synthesizes at 16 pairs to 100,466 cells,
+the clock gates of the matching core synthesizes at 16 pairs to 102,793 cells,
 of which 30,872 are registers, and that count is the planned size. Without the
 core's clock gates it was 105,176 cells, since a gated register loses the
 multiplexer that held its value.
@@ -448,7 +448,7 @@ Every wide register group with one enable is clocked through a ``clock_gate``
 wrapper, because ASAP7 has no enable flop and a recirculating multiplexer on
 each bit costs area and clock power at 1.066 GHz. A group is gated when it has
 at least 12 bits, and a storage array written one entry at a time gets one gate
-per entry. The block has 298 gates, 234 of them in the matching core.
+per entry. The block has 296 gates, 234 of them in the matching core.
 
 =================== ===== =============== =====================================
 Unit                Gates Gated registers Groups
@@ -473,9 +473,11 @@ the register loads. The ingress queue entries keep their multiplexer too,
 because without it every bit of the port register would reach its entry with no
 logic in between and need hold buffers in the crowded west band.
 
-Registers that capture a crossing from clk_mem (the read and write completion
-bits and the outstanding masks in ``response_buffer``) stay ungated, as the
-review's row A2 requires. No gated group has a reset, since each is read only
+Registers that capture a crossing stay ungated, as the review's row A2
+requires: the read and write completion bits and the outstanding masks in
+``response_buffer``, and the AXI AR and AW registers, which capture the
+root-side staging. The AXI W data registers are the exception, gated in four
+slices, and the flow keeps their gates within the crossing limit. No gated group has a reset, since each is read only
 under a valid bit, pointer or count that is reset and ungated. Every gate's
 test enable is ``scan_en``, so scan shift clocks every register, and in capture
 each gate follows its functional enable.

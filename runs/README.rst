@@ -24,21 +24,34 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 04-F  c8e05ed    buffers in front of crossing gates      GDS        +21.8  0      +9.1  0        0     31,521
 05    cf9a8ac    sweep read at its registered location   placement  -10.1  -18.5  n/a   n/a      n/a   n/a
 06    33b62a7    whole sign-off run                      sign-off   +26.8  0      +0.9  0        0     31,693
+07-A  9065ad1    16 pairs, functional ECO round only     GDS        +12.4  0      +10.5 n/a      n/a   n/a
+07-B  9065ad1+   shift hold round after, delay cells     GDS        -18.0  -30.1  +13.6 n/a      n/a   n/a
+07-C  9065ad1+   shift hold round after, plain buffers   GDS        -1.9   -1.9   +11.4 n/a      n/a   n/a
+07-D  5e30e38    shift hold round first                  GDS        +6.9   0      +11.4 n/a      0     31,178
+07-E  e6423d2    matching core gated                     GDS        +20.2  0      +10.3 n/a      0     31,105
+07-F  e6423d2+   crossing-gate budget 60 ps              GDS        +20.4  0      +10.1 n/a      0     31,207
+07-G  1604bfd    crossing-gate budgets by clock          GDS        +18.9  0      +10.0 n/a      0     31,143
+08    33b62a7    constraint audit alone on run 06        sign-off   n/a    n/a    n/a   n/a      n/a   n/a
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
-1e7c8ba and c8e05ed, and are marked ``1e7c8ba-``.
+1e7c8ba and c8e05ed, and are marked ``1e7c8ba-``. Layouts 07-B, 07-C and 07-F
+were built from the working tree on top of the named commit, marked ``+``. From
+run 07 on, hold is the flow's functional hold at FF; shift hold is in the
+records.
 
-================================= ======================================================
-Record                            Runs
-================================= ======================================================
-``01-trial-synthesis.rst``        01
-``02-first-routes.rst``           02
-``03-grid-and-read-queue.rst``    03-A, 03-B, 03-C
-``04-crossing-gates.rst``         04-D, 04-E, 04-F
-``05-sweep-read.rst``             05
-``06-whole-signoff.rst``          06
-================================= ======================================================
+======================================== ==============================
+Record                                   Runs
+======================================== ==============================
+``01-trial-synthesis.rst``               01
+``02-first-routes.rst``                  02
+``03-grid-and-read-queue.rst``           03-A, 03-B, 03-C
+``04-crossing-gates.rst``                04-D, 04-E, 04-F
+``05-sweep-read.rst``                    05
+``06-whole-signoff.rst``                 06
+``07-core-gating-and-shift-hold.rst``    07-A to 07-G
+``08-constraint-audit.rst``              08
+======================================== ==============================
 
 ``signoff.csv`` holds the main figures of run 06, written by the sign-off
 command under ``make signoff SIGNOFF_FLAGS=--record``. Later whole runs are

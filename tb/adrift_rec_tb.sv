@@ -2652,13 +2652,14 @@ module adrift_rec_tb;
     ahb_expect(REG_STATUS, 32'd512, 32'h3ff);
 
     // With the slot stall off the burst overruns the buffer. Every first copy that finds no slot fences
-    // its pair, and each request is still answered once, the same way on both copies.
+    // its pair, and each request is still answered once, the same way on both copies. Every other request
+    // of the pairs that copy 1 leads is a read, so that copy 1 also gets reads answered as NO_SLOT closes.
     ahb_write(REG_SLOT_THRESHOLD, 32'h0);
     ahb_write(REG_LOG_CLEAR, 32'h1);
     for (pair = 0; pair < NPAIRS; pair++) begin
       for (int index = 0; index < IDS; index++) begin
         transaction t;
-        t = make_transaction(pair, 1, 2, pair % 2, 800);
+        t = make_transaction(pair, pair % 2 == 0 || index % 2 == 1, 2, pair % 2, 800);
         t.judged = 1;
         t.outcome[0] = OUTCOME_EITHER;
         t.outcome[1] = OUTCOME_EITHER;

@@ -104,3 +104,7 @@ Unit                Gates Gated registers
 
 Every clock limit keeps at least 10 ps at SS in 07-G: clk_root insertion
 26.2 ps, clk_mem skew 14.3 ps and the worst crossing 18.3 ps are the closest.
+
+Workload power at TT, measured by sign-off's power check on the ungated
+netlist at 16 pairs (commit e6a7f7e with the bench of commit 6ffddf9), was
+147.0 mW. The gated design of release 1.0 gives 126.7 mW (run 09), 14% less.

@@ -32,6 +32,7 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 07-F  e6423d2+   crossing-gate budget 60 ps              GDS        +20.4  0      +10.1 n/a      0     31,207
 07-G  1604bfd    crossing-gate budgets by clock          GDS        +18.9  0      +10.0 n/a      0     31,143
 08    33b62a7    constraint audit alone on run 06        sign-off   n/a    n/a    n/a   n/a      n/a   n/a
+09    fbf511c    whole sign-off, release 1.0             sign-off   +32.0  0      +2.5  0        0     30,948
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
@@ -51,8 +52,9 @@ Record                                   Runs
 ``06-whole-signoff.rst``                 06
 ``07-core-gating-and-shift-hold.rst``    07-A to 07-G
 ``08-constraint-audit.rst``              08
+``09-release-signoff.rst``               09
 ======================================== ==============================
 
-``signoff.csv`` holds the main figures of run 06, written by the sign-off
+``signoff.csv`` holds the main figures of run 09, written by the sign-off
 command under ``make signoff SIGNOFF_FLAGS=--record``. Later whole runs are
 compared with it, and a change that moves the figures renews it the same way.

@@ -39,9 +39,11 @@ O4, L2, B4 S   The slot reserve left out flits    Every accepted flit counts as 
                on both links the queue heads find copy without a slot fences its pair
                no slot while their twins wait     and is consumed
                behind them, a deadlock
-O5         S   Mixed leads put two compare reads  No change, the buffer bandwidth is   ``test=mixed_lead`` at about passes at 852; the
-               in one bank in about 1/8 of        fixed; staggered lockstep is the     940 flits per 1000 cycles    specification gives the
-               cycles, about 6% of throughput     normal case and the loss is stated                                two causes left out
+O5         S   Mixed leads put two compare reads  No change, the buffer bandwidth is   ``test=mixed_lead`` at about passes at 878 (852 at
+               in one bank in about 1/8 of        fixed; staggered lockstep is the     940 flits per 1000 cycles    32 pairs); the
+               cycles, about 6% of throughput     normal case and the loss is stated                                specification gives
+                                                                                                                    the two causes left
+                                                                                                                    out
 L1         S   A root reset alone leaves credits  The router's link ends are reset     ``test=reset_root``          passes
                and partial packets in the router, with ``rst_root_n``; both ends
                so credits are lost or doubled and restart with full credits
@@ -70,26 +72,29 @@ L7         S   A per-pair twin timer fires while  Timestamp in each entry and a 
                a lagging pair keeps matching, or  in idle way cycles                   timeout of 1,024 cycles;
                misses one dropped twin                                                 ``test=divergence`` with a
                                                                                        dropped twin
-B1         S   clk_root insertion comes to about  Budget 45 + 260 + 40 ps; SLVT mux,   clock-tree trial on the      met: clk_root insertion
-               400 ps against 350                 buffers and gates; own trunk         first netlist, insertion at  341.7 ps at SS, 226.8 at
-                                                                                       SS and FF                    FF (run 06)
-B2         S   A divider register near the root   Division by clock gates after the    the same trial, skew and     met: skew 70.1, 43.6 and
-               breaks the skew, and moved late it single test mux                      crossing report              35.6 ps on clk_root,
-               puts clk_mem insertion at about                                                                      clk_mem and clk_cfg at
-               640 ps                                                                                               SS; clk_mem insertion
-                                                                                                                    317.0 ps (run 06)
+B1         S   clk_root insertion comes to about  Budget 45 + 260 + 40 ps; SLVT mux,   clock-tree trial on the      met: clk_root
+               400 ps against 350                 buffers and gates; own trunk         first netlist, insertion at  insertion 328.9 ps at
+                                                                                       SS and FF                    SS, 212.2 at FF (run
+                                                                                                                    09)
+B2         S   A divider register near the root   Division by clock gates after the    the same trial, skew and     met: skew 45.3, 38.9
+               breaks the skew, and moved late it single test mux                      crossing report              and 56.0 ps on
+               puts clk_mem insertion at about                                                                      clk_root, clk_mem and
+               640 ps                                                                                               clk_cfg at SS; clk_mem
+                                                                                                                    insertion 316.8 ps
+                                                                                                                    (run 09)
 B3         S   The crossing budget is spent twice Compact crossing groups, with        crossing report at SS and FF met: worst crossing
-               and root and cfg sinks sit 100 ps  configuration passed through root                                 difference 69.2 ps at
-               apart                              registers beside ``cfg_regs``                                     SS, 45.4 at FF (run 06)
+               and root and cfg sinks sit 100 ps  configuration passed through root                                 difference 55.2 ps at
+               apart                              registers beside ``cfg_regs``                                     SS, 32.8 at FF (run
+                                                                                                                    09)
 B5         M   The AXI register one root cycle    The AXI register is the gearbox's    ``test=latency`` in both     passes, worst 11
                after the gearbox's clk_mem stage  clk_mem stage                        clk_mem phases               cycles
                costs the latency margin
-B6         M   4 mW per SRAM on top of the        No change: the limit adds 4 mW per   IR report with the SRAM rows met: 0.96% on VDD and
-               Liberty power counts the SRAMs     macro, which only overstates the                                  0.74% on VSS (run 06)
+B6         M   4 mW per SRAM on top of the        No change: the limit adds 4 mW per   IR report with the SRAM rows met: 1.06% on VDD and
+               Liberty power counts the SRAMs     macro, which only overstates the                                  0.74% on VSS (run 09)
                twice                              drop
-B7         M   5 um keep-outs leave the west band Keep-outs sized by pins and hold     floorplan check in CI,       met: density 59.6% after
-               short of room and about 70% dense  buffers; placeable density at most   density after global         placement, keep-outs
-               after scan and buffering           65%; ingress may spill east          placement                    closed (run 06)
+B7         M   5 um keep-outs leave the west band Keep-outs sized by pins and hold     floorplan check in CI,       met: density 56.5%   
+               short of room and about 70% dense  buffers; placeable density at most   density after global         after placement, keep-
+               after scan and buffering           65%; ingress may spill east          placement                    outs closed (run 09)
 R1         S   The sweep reads a stale SRAM entry The sweep selects and acts only on   pipeline model (C5);         passes
                at the location of an open first   stored entries and rechecks the      ``test=divergence``
                copy and times it out              flags; open entries are timed from
@@ -118,46 +123,46 @@ A1         S   A run of reads, one from each      A 16-entry read queue takes ea
                one read per clk_mem cycle, and    reach AXI before an earlier read,
                holds the writes behind it: 813    which the contract leaves free
                flits per 1000 cycles
-A2         S   Clock gates hang 80 to 110 ps      Queue entries load from their own    clock report at SS and FF    met after run 04: 69.2
-               above their registers, so a gate   clock's state; the cfg reset reaches (runs 04 and 06)             ps worst at SS in run 06
+A2         S   Clock gates hang 80 to 110 ps      Queue entries load from their own    clock report at SS and FF    met: 55.2 ps worst at
+               above their registers, so a gate   clock's state; the cfg reset reaches (runs 04 and 06)             SS in run 09
                whose enable another clock         the record hand-off through a root
                launches misses the 80 ps crossing copy; a clock buffer goes in front
                limit by up to 30 ps at SS         of each remaining crossing gate
                                                   after the tree is built
-G1         S   Dropping the enable multiplexers   Ingress queue entries keep their     floorplan check in CI        passes, 51.7% at
-               of the planned exact groups takes  multiplexer behind the gate; the                                  100,466 cells (run 07)
+G1         S   Dropping the enable multiplexers   Ingress queue entries keep their     floorplan check in CI        passes, 52.0% at
+               of the planned exact groups takes  multiplexer behind the gate; the                                  102,781 cells (run 09)
                synthesized utilization to about   outline stays frozen, so the check
                51.6%, below the 52% floor of the  holds the sizing setting and reports
                floorplan check, at the frozen     the figure beside the freeze
                outline                            netlist's 53.9%
-G2         S   Shift hold at FF is repaired by no A first ECO round repairs shift hold sign-off slack, shift at FF  see the runs table
-               stage, since every repair times    at the fast corner with the shift                                 (run 08)
+G2         S   Shift hold at FF is repaired by no A first ECO round repairs shift hold sign-off slack, shift at FF  met: shift hold +2.5
+               stage, since every repair times    at the fast corner with the shift                                 ps at FF (run 09)
                the functional constraints; a      constraints loaded alone
                chain hop from a free to a gated
                register, or an input into a
                register below a divider gate,
                goes negative
-G3         M   5,100 registers, not 3,336, lose   Ingress entries keep their           sign-off slack at FF;        see the runs table
-               all logic in front of their input, multiplexer (G1); hold repair and    crossing report              (run 08)
-               1,832 of them in the east band     the crossing report cover the rest
-               beside the crossing groups
+G3         M   5,100 registers, not 3,336, lose   Ingress entries keep their           sign-off slack at FF;        met: hold +8.5 ps
+               all logic in front of their input, multiplexer (G1); hold repair and    crossing report              func, +2.5 ps shift at
+               1,832 of them in the east band     the crossing report cover the rest                                FF; crossing 55.2 ps
+               beside the crossing groups                                                                           (run 09)
 G4         M   The plan's insertion and skew      Clock-tree run on the gated netlist  clock report at SS and FF    met: clk_root
-               estimates are not derived, and a   before landing; crossing-gate                                     insertion 323.8 ps,
-               west ingress sink later than 330   budgets by clock                                                  skew 38.6 ps at SS
-               ps would end above 350 ps                                                                            (run 07)
+               estimates are not derived, and a   before landing; crossing-gate                                     insertion 328.9 ps,
+               west ingress sink later than 330   budgets by clock                                                  skew 45.3 ps at SS
+               ps would end above 350 ps                                                                            (run 09)
 G5         M   Gating the pick registers by a     Only the slot or entry, pair, ID,    ``test=workload``,           passes
                wildcard would take the reset      length, half and error fields are    ``test=random``
                valid bits too, and the same       gated
                response would repeat
-G6         M   Small gates hang about 200 ps, not No change: every enable settles      sign-off slack (gate setup   see the runs table
-               40 ps, above their registers, and  within about 250 ps of a 740 ps      checks)                      (run 08)
+G6         M   Small gates hang about 200 ps, not No change: every enable settles      sign-off slack (gate setup   met: setup +32.0 ps at
+               40 ps, above their registers, and  within about 250 ps of a 740 ps      checks)                      SS (run 09)
                the enable setup is 35 to 47 ps    window
-G7         M   The check that the crossing-gate   No new gate may appear in its list,  clock tree log; crossing     met: 23 buffers, worst
-               step inserts as many buffers as    and the crossing report must hold at report                       61.7 ps at SS (run 07)
-               before tests nothing, since no     SS and FF
+G7         M   The check that the crossing-gate   No new gate may appear in its list,  clock tree log; crossing     met: worst 55.2 ps at
+               step inserts as many buffers as    and the crossing report must hold at report                       SS, 32.8 at FF (run
+               before tests nothing, since no     SS and FF                                                         09)
                root-domain gate can enter its
                list
-G8         M   The block already had 64 gates,    No change: the tree builder buffers  clock report                 met (run 07)
+G8         M   The block already had 64 gates,    No change: the tree builder buffers  clock report                 met (run 09)
                and the wrapper fixes the gate     below each gate
                size
 ========== === ================================== ==================================== ============================ ======================

@@ -553,9 +553,12 @@ density over placeable area, after   65% or less
 global placement
 ==================================== =============================
 
-The outline was fixed at RTL freeze (the RTL of commit cf9a8ac) and is set in
-the block's flow settings,
-so a later netlist change moves utilization, not the outline.
+The outline was fixed at the first RTL freeze (the RTL of commit cf9a8ac) and
+is set in the block's flow settings, so a later netlist change moves
+utilization, not the outline. The RTL was frozen again at commit 71d75ce, after
+``NPAIRS`` went to 16 and the matching core was gated, and its netlist fills
+52.0% of the same core. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 .. code-block:: text
 

@@ -1,0 +1,164 @@
+ADRIFT-REC integration notes
+============================
+
+ADRIFT-REC is placed in the row between the mesh edge and the LPDDR5X
+controller of its channel, with its west edge facing the mesh router and its
+east edge facing the controller. These notes give what the chip needs to place,
+clock, time and power the block. The ports and their behaviour are specified in
+``doc/interface.rst``, and every figure here comes from run 09, the whole
+sign-off run of release 1.0 (commit fbf511c), unless another source is named.
+
+Views
+-----
+
+``make views`` writes the hand-off set from the final routed database into
+``build/adrift_rec/views``, with a ``manifest.txt`` that names each file, the
+script that wrote it and the commit.
+
+======================================= =====================================================
+File                                    Content
+======================================= =====================================================
+``adrift_rec.gds``                      layout, standard cells merged from the kit
+``adrift_rec.lef``                      abstract: outline, pins with layers, obstructions on
+                                        M1 to M8, supply pins on M9
+``adrift_rec_{func,shift}_{ss,ff}.lib`` timing models, each written with one corner loaded
+``adrift_rec.v``                        final netlist
+``adrift_rec.{ss,ff}.spef``             parasitics
+``adrift_rec_{func,shift}_{ss,ff}.sdc`` constraints with plain numbers, readable without
+                                        this repository
+``adrift_rec.pins``                     pin order: edge, pin, centre and layer
+======================================= =====================================================
+
+The SRAM macros have no layout in the kit, so the GDS holds them as empty
+cells. The kit has one set of extraction rules, so the two SPEF files are the
+same.
+
+Each timing model was checked by ``make check-views``, which reads the abstract
+and the model with a one-instance top and compares every port's setup, hold
+and clock-to-output with the routed block's own timing under the same
+constraints. The tolerance is 10 ps either way. Clock uncertainty is left out
+on both sides, because the model cannot carry the capturing clock's. In run 09
+all four models were within the tolerance on all 5,046 port checks each. The
+models are at most 1.5 ps optimistic anywhere, and at most 9.7 ps pessimistic
+at SS, on the hold of ``axi_bvalid`` and the setup of ``cfg_haddr[8]``. The models relate
+every check to ``clk_root``, so a top that reads them defines ``clk_mem`` and
+``clk_cfg`` on the clock port with ``-add``. Note that OpenROAD passes no clock
+through a clock gate whose test enable is held at 1, so a top that reads the
+shift constraints in OpenROAD leaves the registers behind the gates untimed.
+
+Outline and pins
+----------------
+
+The die is 267.894 x 191.970 um (core 265.734 x 189.810 um), 1.4:1, with west
+and east as the short edges. Signals use M1 to M7. M8 carries the block's own
+grid straps and is blocked in the abstract, so a top strap must not run over
+the block on M8. The supplies ``VDD`` and ``VSS`` are pins on M9, 25 straps of
+each across the block, and the top joins them from M9.
+
+===== ======================================================= ======
+Edge  Pins                                                    Count
+===== ======================================================= ======
+west  mesh request and response links of both copies, stalls  1,072
+east  AXI4 manager port                                       1,256
+north ``clk_root`` at mid-edge, AHB-Lite port, ``div_sync``,  92
+      resets, interrupt
+south scan: ``scan_clk``, ``test_mode``, ``scan_en``, 80      163
+      chain inputs and outputs
+===== ======================================================= ======
+
+The pin order file gives every pin's position. Each data input's first buffer
+stands beside its pin, so every input pin carries a few femtofarads.
+
+Clocks
+------
+
+``clk_root`` enters at mid-north. One test mux selects ``clk_root`` or
+``scan_clk`` and feeds one tree, and the divided clocks are made on it by two
+clock gates under the mux, which a two-bit phase counter enables. Insertion
+delays from the ``clk_root`` pin to the registers, from our clock report on
+the run 09 layout:
+
+============ ============================ ============================ ======
+Clock        SS (ps)                      FF (ps)                      Limit
+============ ============================ ============================ ======
+clk_root     328.9 (skew 45.3)            212.2 (skew 32.1)            350
+clk_mem      316.8 (skew 38.9)            203.3 (skew 26.0)            420
+clk_cfg      340.0 (skew 56.0)            216.3 (skew 37.9)            420
+============ ============================ ============================ ======
+
+The clock-arrival difference at the launch and capture registers of every
+crossing group, at SS and FF, is in ``doc/crossings.rst``. The controller's
+port timing assumes the limits, and the hand-off constraints state the
+latencies that their port numbers assume (the early, late and mean
+arrival of each clock at each corner, in the file's header).
+
+``clk_mem`` and ``clk_cfg`` are aligned to the chip's own divided clocks by
+``div_sync``, a one-cycle pulse every fourth ``clk_root`` cycle from the chip
+clock controller. While ``rst_mem_n`` and ``rst_cfg_n`` are both asserted the
+block loads its phase from it, and the ``clk_root`` edge that samples a pulse
+is a rising edge of both divided clocks. The memory controller and the
+AHB-Lite fabric must therefore run their ``clk_mem`` and ``clk_cfg`` from the
+same ``clk_root`` and ``div_sync``, so that the rising edges agree at the
+boundary. ``div_sync`` must pulse at least twice under both resets at power-up,
+and a later pulse that disagrees is ignored and flagged in ``STATUS``.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers, and
+the hand-off constraints carry the same budgets as plain numbers from the clock
+port.
+
+============ ========== =============================== ================== ========
+Interface    Clock      Input valid after / output      Driver             Load
+                        required before the edge
+============ ========== =============================== ================== ========
+mesh links   clk_root   375 ps / 375 ps                 BUFx4 (RVT)        4 fF
+AXI4         clk_mem    845 ps / 845 ps                 BUFx4 (RVT)        6 fF
+AHB-Lite     clk_cfg    2.06 ns / 2.06 ns               BUFx4 (RVT)        10 fF
+div_sync     clk_root   470 ps                          BUFx4 (RVT)        .
+other ports  own clock  40% of the period               BUFx4 (RVT)        4 fF
+scan shift   scan_clk   3 ns / 3 ns                     BUFx4 (RVT)        4 fF
+============ ========== =============================== ================== ========
+
+Resets
+------
+
+Each domain has its own active-low reset, synchronous to its clock, and the
+block takes each through an entry register. ``doc/interface.rst`` gives what
+each reset does, alone and in mid-traffic, and the first access after it. The
+root reset carries a contract with the chip: ``rst_root_n`` stays asserted, and
+the tiles send nothing new to this channel, until the mesh has drained and
+discarded every earlier request and response of the channel, and the router's
+ends of the four links are reset with it.
+
+Scan
+----
+
+Every register is a scan flop on one of 80 chains of at most 400 registers,
+each chain in one clock domain, with ``scan_in[i]`` and ``scan_out[i]`` on the
+south edge. In shift, ``test_mode`` is 1, which selects ``scan_clk`` (10 ns) at
+the test mux for every register, clock gate and SRAM, and ``scan_en`` is 1,
+which holds every scan flop on its scan input and opens every clock gate. The
+scan flops have an inverted output only, so a chain may invert. The flow
+writes each chain's domain, length, first and last register and polarity to
+``build/adrift_rec/reports/scan_chains.txt``, and ``make scan-shift`` shifts a
+pattern through every chain of the final netlist.
+
+Power
+-----
+
+The workload run at TT gives 126.7 mW for the block: 84.6 mW in the SRAMs,
+18.7 in the registers, 14.7 in the logic and 8.7 in the clock network, with
+1.7 mW of leakage. The static IR drop
+with the supplies fed at the 25 M9 pins of each rail is 1.06% on VDD and
+0.74% on VSS. The chip's
+IR-drop budget of 2.5% per rail is shared between the levels, since their drops
+add, so the top's own grid and bumps may drop at most the rest.
+
+Estimates
+---------
+
+The SRAM macros have typical timing views only. The slack of every path through
+an SRAM, the power and the IR drop are therefore estimates. The IR analysis
+counts 4 mW for each active SRAM on top of the Liberty figure.

@@ -152,27 +152,42 @@ Pacing
 ------
 
 ``mesh_stall{c}[p]`` asks the mesh to hold back new packets of pair p on copy c.
-It is high when copy c owns ``PAIR_LIMIT`` or more waiting first copies of pair
-p, or when it owns at least one and the free payload slots are fewer than
-``SLOT_THRESHOLD``. It is a register that follows the pending count in one
-cycle.
+Copy c wants to stall when it owns ``PAIR_LIMIT`` or more waiting first copies
+of pair p, or when it owns at least one and the free payload slots are fewer
+than ``SLOT_THRESHOLD``. The stall is high when copy c wants to stall, unless
+the other copy wants to stall too and copy c owns fewer waiting first copies
+than the other, or as many and is copy 0. So the two stalls of a pair are
+never high together. The stall is a register that follows both pending counts
+in one cycle. Release 1.0 lacks the exception, so both copies of a pair that
+lead can stall together until the twin timeout.
 
 Copy c owns a waiting first copy from the cycle its header leaves the ingress
 queue ahead of its twin's. When the flits do not wait in the queue, the stall
 bit is high after the third root edge from the edge that loads into the port
 register the header that brings the count to ``PAIR_LIMIT``. For the slot
 threshold it is high after the fifth root edge from the edge that loads the
-first-copy flit whose slot takes the free count below ``SLOT_THRESHOLD``. A
-flit that waits in its queue delays the stall by as many cycles.
+first-copy flit whose slot takes the free count below ``SLOT_THRESHOLD``.
+When a header changes either count (a first copy that opens, or a twin that
+matches), both stalls of the pair follow after the third root edge from the
+edge that loads that header into its port register. A flit that waits in its
+queue delays the stall by as many cycles.
+
+With the other copy wanting no stall, a copy's count can pass the limit in
+force by the headers that arrive during the stall latency (two) and the K
+packets after it, and by more where ``PAIR_LIMIT`` is written below a count
+that is already higher.
 
 The mesh must keep this promise, counted at our port: after the first
 cycle in which ``mesh_stall{c}[p]`` is high at our output, at most K = 2 more
 packet headers of pair p on copy c arrive while it stays high. Packets already
-under way finish. A copy is never stalled for twins that it owes.
+under way finish.
 
-If the mesh breaks the promise and a first copy finds no slot, its pair is
-fenced and the packet is answered with ``CHECK_ERROR``, so the request links
-never stop for lack of a slot.
+If a first copy finds no slot, its pair is fenced and the packet is answered
+with ``CHECK_ERROR``, so the request links never stop for lack of a slot. The
+slot threshold keeps a slot for every first copy while the mesh keeps its
+promise and each pair has one leading copy. A pair whose copies both lead is
+not covered, and it can fill the buffer so that another pair's first copy
+finds no slot (see the specification's Pacing section).
 
 Memory port
 -----------
@@ -297,7 +312,7 @@ entry write.
 
 A ``FENCE_CLEAR`` bit is held until every ID of the pair balances between the
 copies, and never takes effect while the pair is unbalanced because one copy
-ran two requests ahead on an ID under the fence. The pairs are checked in turn,
+ran four requests ahead on an ID under the fence. The pairs are checked in turn,
 one per root cycle, so the clear takes effect within ``NPAIRS`` root cycles of
 the first cycle in which the pair balances, at the end of a cycle in which it
 still balances.

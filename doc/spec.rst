@@ -50,7 +50,7 @@ Unit                Clock        Contents
                                  list per bank
 ``compare_merge``   root         flit compare, merged packet, divergence records
 ``pacing``          root         pending counts per pair and copy, fences, balance
-                                 marks, stall registers
+                                 table, stall registers
 ``gearbox``         root and mem 2:1 packing, release queue, 16-entry read queue,
                                  AW, AR and W staging, write tracking, R and B
                                  return
@@ -234,15 +234,48 @@ Pacing
 ------
 
 Pacing keeps a pending count for each pair and copy, the number of waiting first
-copies that copy owns. ``mesh_stall{c}[p]`` is a register fed from copy c's own
-count and the registered free-slot count. It is high when the count has
-reached ``PAIR_LIMIT``, or when the count is not zero and the free slots are
-fewer than ``SLOT_THRESHOLD``. A copy is never stalled for twins that it owes,
-so in staggered lockstep the two copies of a pair never wait on each other.
-When mesh reordering makes both copies of a pair lead on different IDs, each
-can reach its pair limit with first copies whose twins the other copy holds
-back, and both stay stalled until the twin timeout fences the pair. This case
-is not covered (see the slot reserve below).
+copies that copy owns. A copy wants to stall when its count has reached
+``PAIR_LIMIT``, or is not zero while the free slots are fewer than
+``SLOT_THRESHOLD``. ``mesh_stall{c}[p]`` is a register fed from both counts of
+pair p and the registered free-slot count. It is high when copy c wants to
+stall, unless the other copy wants to stall too and copy c owns fewer first
+copies than the other, or as many and is copy 0. In staggered lockstep the
+trailing copy owns no first copy and never wants to stall, so the leading copy
+is stalled on its own count as in release 1.0.
+
+Both copies of a pair lead when mesh reordering makes each of them deliver
+first copies of IDs whose twins the other still holds. Then exactly one copy
+goes on, and it is the one that owns fewer first copies, since it holds the
+twins of more of the other's. For example, with ``PAIR_LIMIT`` at 4, copy 0
+may deliver IDs 0 to 3 while copy 1 delivers IDs 4 to 7. Both counts reach 4
+and both copies want to stall. Copy 0 goes on with IDs 4 to 7, which match
+copy 1's first copies. Once copy 1's count falls below the limit, copy 1 no
+longer wants to stall, so copy 0 is stalled again and copy 1 goes on with IDs
+0 to 3. Every request matches.
+
+Both copies are never stalled together, and that keeps every pair moving. A
+tile waits only for responses, and both copies of a pair get each response
+in the same cycle. So when one copy has delivered all that its tile can issue
+and waits, the other copy's tile has issued nothing more, every first copy of
+the other copy has met its twin, and its count is zero, so it is not stalled.
+A copy that goes on therefore always has packets to deliver. Each one either
+matches a first copy of the other copy or adds one of its own, and a key has
+at most one waiting first copy, so the two counts of a pair add up to at most
+``IDS``. Additions stop at that bound at the latest, and from then on every
+delivered packet is a twin.
+
+The copy that goes on stalls again once it owns more first copies than the
+other (as many, for copy 1), after the stall latency and its K packets. The
+two copies can take turns in this way while the mesh keeps delivering new
+first copies on both, so a pair whose copies both lead can own up to
+``IDS`` first copies in all. In staggered lockstep with one reordered packet,
+the trailing copy owns one first copy and the leading copy owns more, so the
+trailing copy goes on and the leading copy stays stalled.
+
+Release 1.0 stalls a copy whenever it wants to stall. There, both copies of a
+pair that lead can stay stalled until the twin timeout fences the pair and
+logs ``TIMEOUT``, although nothing diverged. Release 1.1 changes only this
+rule, as a functional ECO (see Release 1.1 below).
 
 The mesh keeps a promise counted at our port: after the first cycle in which
 ``mesh_stall{c}[p]`` is high at our output, at most K = 2 more packets of pair
@@ -270,10 +303,18 @@ pair limit is counted too, because its K packets may still be in the mesh.
 
 The count rests on these assumptions. Each pair has one leading copy when the
 threshold is crossed, as in staggered lockstep. The mesh keeps its K promise at
-our port. A packet has at most three flits. Mesh reordering can make both copies
-of one pair lead at the same time, and that case is not covered. If the buffer
-then runs out, the first copy that finds no slot fences its pair and is consumed
-with an error, so the ingress never blocks on the buffer.
+our port. A packet has at most three flits.
+
+A pair whose copies both lead is not covered. Its first copies take at most
+3 x ``IDS`` slots at any time, of which the reserve counts 6, so it can need up
+to 3 x ``IDS`` - 6 more (90 at 16 pairs, 18 at 48 pairs). With a few pairs
+affected, software can raise ``SLOT_THRESHOLD`` by that amount for each, at the
+cost of lag, but 512 slots cannot hold it for every pair. If the buffer runs
+out, the first copy that finds no slot fences its pair and is consumed with an
+error, so the ingress never blocks on the buffer. That pair need not be the
+one whose copies both led. A reserve kept at slot allocation for pairs that
+lead on both copies would close this gap, but it lies outside pacing and is
+not part of release 1.1.
 
 The largest copy lag that the buffer holds at full rate follows from the slot
 lifetime. In staggered lockstep the leading link brings one first-copy flit per
@@ -320,34 +361,38 @@ pair, ID, copy, kind, address and the first differing 32-bit word, and the pair
 is fenced.
 
 A fenced pair's waiting entries drain. Each is answered with an error on its
-own copy's link and its slots are freed, but its flags stay behind as a balance
-mark, which says that the owner has been answered once more than the other copy
-on that ID. New requests of a fenced pair are answered with ``CHECK_ERROR``
-without matching, and each one updates the balance of its ID. A request on an
-ID marked by the other copy removes the mark, and a request on an unmarked ID
-marks it for its own copy. A request on an ID that its own copy already marks
-would put that copy two ahead, which the flags cannot count, so the pair is
-marked unbalanced instead. The pending counts count the marks, so a copy that
-runs ahead under the fence is stalled at its pair limit like any other.
+own copy's link, its slots are freed and its owner's pending count falls. New
+requests of a fenced pair open no entry and are answered with ``CHECK_ERROR``
+without matching. So a fenced pair owns no waiting first copy once the drain
+has passed, and pacing does not stall it. The mesh and the tiles are expected
+to stop the pair's traffic while software handles the fence.
+
+Pacing keeps the balance of the answers given under the fence, that is for
+each ID how many more answers one copy has had than the other. The drained
+entries count, and so does every new request. An ID balances again when the
+other copy catches up. A copy that gets four answers more than the other on
+one ID marks the pair unbalanced, because the balance holds at most three.
 
 Software asks for a fence clear through ``FENCE_CLEAR``. The clear takes effect
 at the end of the first cycle in which every ID of the pair balances between the
-copies, that is when the pair owns no mark on either copy and is not
+copies, that is when no ID of the pair holds a balance and the pair is not
 unbalanced. A header classified in that cycle still sees the fence. A clear
 asked for while the pair is balanced takes effect at once. Because the balance
 is kept per ID, the next request of each copy on every ID is the twin of the
 other copy's, and a late request cannot fence the pair again.
 
 The balances of all fenced pairs share one table of 16 entries in ``pacing``,
-one entry for each marked pair and ID. A mark that finds the table full marks
-its pair unbalanced, so a pair with more than 16 marked IDs, or a fence that
-meets the marks of other fenced pairs in a full table, can only be cleared by
-force.
+one entry for each pair and ID that does not balance. An answer that finds the
+table full marks its pair unbalanced, so a pair with more than 16 such IDs, or
+a fence that meets the entries of other fenced pairs in a full table, can only
+be cleared by force.
 
 The requested clear is meant for a pair whose tiles software has stopped at the
-same point of their program. A pair whose leading copy has reused an ID under
-the fence is unbalanced and can only be cleared by force. ``FENCE_FORCE`` clears
-the fence, the marks, the pending counts and the unbalanced mark at once. It is
+same point of their program. A pair whose leading copy has run four requests
+ahead on an ID under the fence is unbalanced and can only be cleared by force.
+``FENCE_FORCE`` clears the fence, the pair's balance entries and the unbalanced
+mark at once. The pending counts need no clear, since the drain has emptied
+them. It is
 for software after both tiles of the pair have been reset and the mesh holds
 no request of the pair. A request that arrives after a forced clear is simply a
 new first copy.
@@ -603,6 +648,39 @@ grid, at twice these pitches above M4, dropped 3.3% on VDD, so every pitch
 was halved. The IR drop limit of 2.5% per rail is checked at the workload's
 power with 4 mW added for every SRAM, which overstates the SRAMs a little.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the pacing rule of the Pacing section, made as
+a functional ECO on the routed database of release 1.0. The RTL, constraints
+and flow of release 1.0 stay as they are, so ``make`` still builds release
+1.0. The change to the RTL and the bench is one patch,
+``eco/pacing_both_lead.patch``, which ``make eco-1.1`` applies to a copy of
+the sources in ``build/adrift_rec_eco/source``. That copy is synthesized as
+the reference for equivalence, and its bench is the one that sign-off runs.
+
+In the netlist the change is 17 gates for each pair, 272 in all, placed beside
+the pair's two stall registers. They are a compare of the two 6-bit pending
+counts (count 0 greater than count 1, as the carry of a chain of majority gates
+from the registers' inverted outputs) and a NAND and an AND in front of each
+stall register:
+
+=================== ======================================================
+Stall register      Next state
+=================== ======================================================
+``mesh_stall0[p]``  wish0 AND NOT (wish1 AND NOT (count0 > count1))
+``mesh_stall1[p]``  wish1 AND NOT (wish0 AND (count0 > count1))
+=================== ======================================================
+
+Here wish0 and wish1 are the next states of release 1.0, which stay in the
+netlist unchanged. No register is added, so the clock tree and the scan chains
+are those of release 1.0. The ECO script (``flow/lib/eco_release.tcl`` with the
+block's edits in ``flow/adrift_rec/eco_both_lead.tcl``) adds the gates,
+takes fill out only where a new gate lands, legalizes the new gates with every
+other cell locked, routes the touched nets again and fills the gaps. Its
+sign-off configuration, ``signoff/adrift_rec_eco.toml``, holds the ports, pins,
+outline, clock tree and placement of release 1.0 frozen.
+
 Protocol model results
 ----------------------
 
@@ -614,28 +692,52 @@ built at -O2 -mcx16). Both models are sized to finish within five minutes.
 Model                       Checks                                  Result
 =========================== ======================================= ================
 protocol (message level)    deadlock, loss, duplication, answer     no error,
-                            order, slot and credit overflow,        9,972,434 states
-                            exactly-once answers, pending counts,   in 101 s
-                            no false divergence, fence clear at
-                            the end
+                            order, slot and credit overflow,        12,628,178 states
+                            exactly-once answers, pending counts    in 141 s
+                            and their sum per pair, both copies of
+                            a pair never stalled together, no false
+                            divergence, fence clear at the end
+protocol with the release   the same except the stall check,        deadlock (C6) after
+1.0 rule (run by ``make``   expected to deadlock                    263,835 states in
+``model-release-1.0``)                                              2 s
 pipeline (cycle by cycle)   one access per bank and way per cycle,  no error,
                             twin order, open entries, length        1,740,552 states
-                            mismatch, slot leaks and double frees,  in 125 s
+                            mismatch, slot leaks and double frees,  in 119 s
                             sweep on stale entries, exactly-once
                             answers, drain within 12 cycles
 =========================== ======================================= ================
 
-The protocol model has two pairs with two IDs each, both copies, a mesh that
-reorders each copy's packets, request credits, response links, a slot pool of
-three (smaller than the demand), the per-copy stalls with K counted at our port
-and packets already in the mesh when a stall rises. One fault per run is
-injected: a corrupted copy, an ID reused while waiting, or a twin timeout.
-Software may ask for a clear at any time, and may force one once the pair has
-nothing outstanding. To fit the time it leaves out the resets, memory errors,
-AXI IDs and malformed packets. Pair 1 is background traffic of reads on one ID
-without faults, each ID carries two requests per copy, K is 1, a request link
-holds two flits, and the threshold is two of three slots rather than the
-derived value, so that ``NO_SLOT`` is reached.
+The protocol model has two pairs, both copies, a mesh that reorders each
+copy's packets, request credits, response links, a slot pool of four (smaller
+than the demand) and the stalls with K counted at our port. Both tiles of a
+pair run the same program in order and reuse an ID only after its answer. Pair
+0 has three IDs and a pair limit of 1, so each copy can lead on its own IDs
+(copy 0 on ID 0 while copy 1 leads on ID 1). The mesh holds two packets per pair
+and copy, and a stalled copy's packets stay in it once K have arrived. The
+constant ``FEWER_GOES_ON_RULE`` selects the stall rule of release 1.1 (true,
+used by ``make model``) or release 1.0 (false). A run has either no fault or one
+injected fault: a corrupted copy, an ID reused while waiting, or a twin timeout.
+Without a fault there is no timeout, so a pair that is stuck shows as a
+deadlock. Software may ask for a clear at any time, and may force one once the
+pair has nothing outstanding.
+
+As in the hardware, the pending counts hold only waiting first copies. Under a
+fence a waiting entry leaves its owner's count when it drains, and the
+balances of the fenced pair are kept apart from the counts. The model keeps a
+balance of one answer per ID and marks the pair unbalanced when a copy gets two
+answers ahead, where the hardware allows three ahead. A forced clear finds the
+counts at zero, and the model checks that no entry is still waiting then.
+
+To fit the time the model leaves out the resets, memory errors, AXI IDs and
+malformed packets. Pair 0 issues four requests per copy (IDs 0, 1, 2 and then 0
+again), so only ID 0 is reused. With both rounds on all three IDs the release
+1.1 run passed 28 million states without an error but did not finish within
+five minutes. Pair 1 is background traffic of two reads per copy on one ID
+without faults, K is 1, a request link holds two flits, and the threshold is
+two of four slots rather than the derived value, so that ``NO_SLOT`` is
+reached. The stall follows the counts in the same step rather than one cycle
+later, which K at our port covers. In a run without faults the ``TIMEOUT``
+fence of release 1.0 is not modelled, and its deadlock is reported instead.
 
 The pipeline model has both links, the queue, match, payload and compare
 stages, the flags, open-entry registers, match SRAM, two payload banks of two
@@ -647,9 +749,12 @@ at most two flits, and way ties go to link 0 rather than to the older header.
 
 The models settled these decisions, which the sections above state:
 
-- The fence keeps a balance per ID in the match flags, and a copy that runs two
-  ahead on an ID marks the pair unbalanced, which then needs a forced clear.
+- The fence keeps a balance of answers per ID apart from the pending counts,
+  and a copy that runs too far ahead on an ID marks the pair unbalanced, which
+  then needs a forced clear.
 - A first copy with no slot is consumed with an error and fences its pair.
+- Of two copies of a pair that both want to stall, one goes on (release 1.1),
+  since release 1.0's stall on the own count alone deadlocks (C6).
 - The sweep selects and acts only on stored entries and rechecks the flags.
 - A compare read waits one cycle when the write's other bank is full.
 - With rule 5, a trailing flit reaches the payload stage at least one cycle
@@ -681,4 +786,11 @@ C4  pipeline  Write that finds no slot when the read's bank    ``test=pacing``
 C5  pipeline  Sweep that selects by the valid flag alone:      ``test=divergence``
               it reads the location of an open entry and
               times it out on stale SRAM contents.
+C6  protocol  Stall on the own count alone (release 1.0):      ``test=pacing``
+              copy 0 leads on ID 0 and copy 1 on ID 1, each
+              is stalled at the pair limit of 1 and spends
+              its K packet on ID 2, which matches. Each then
+              holds the twin that the other waits for, and
+              no rule can fire.                                (both-lead cases,
+                                                               release 1.1)
 === ========= ================================================ ==================

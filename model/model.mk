@@ -25,3 +25,21 @@ $(MODEL_BUILD_DIR)/%.log: $(MODEL_BUILD_DIR)/%
 	timeout $(MODEL_TIME_LIMIT) $< > $@.partial 2>&1 || (tail -n 40 $@.partial; exit 1)
 	mv $@.partial $@
 	@grep -E "No error found|states, .* rules fired" $@
+
+# the protocol model under the release 1.0 stall rule must end in a deadlock
+.PHONY: model-release-1.0
+model-release-1.0: $(MODEL_BUILD_DIR)/protocol_release_1_0.log
+
+$(MODEL_BUILD_DIR)/protocol_release_1_0.m: $(MODEL_SOURCE_DIR)/protocol.m
+	@mkdir -p $(MODEL_BUILD_DIR)
+	sed 's/^\( *FEWER_GOES_ON_RULE:\) true;/\1 false;/' $< > $@
+	grep -q "FEWER_GOES_ON_RULE: false;" $@
+
+$(MODEL_BUILD_DIR)/protocol_release_1_0.c: $(MODEL_BUILD_DIR)/protocol_release_1_0.m
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+
+$(MODEL_BUILD_DIR)/protocol_release_1_0.log: $(MODEL_BUILD_DIR)/protocol_release_1_0
+	timeout $(MODEL_TIME_LIMIT) $< > $@.partial 2>&1; test $$? -eq 1 || (tail -n 40 $@.partial; exit 1)
+	grep -A 2 "error trace for the error" $@.partial | grep -q deadlock || (tail -n 40 $@.partial; exit 1)
+	mv $@.partial $@
+	@grep -E "deadlock|states, .* rules fired" $@

@@ -2,16 +2,19 @@
 
 const
   NPAIRS: 2;
-  NIDS: 2;
+  NIDS: 3;
   CREDITS: 2;          -- request link credits, in flits
-  MESH_CAP: 2;         -- packets in the mesh per copy
+  MESH_CAP: 2;         -- packets in the mesh per pair and copy
   RSP_CAP: 1;          -- answers in the mesh per copy
   MEM_CAP: 1;          -- merged requests at the memory
-  SLOTS: 3;            -- payload slots, fewer than the demand
+  SLOTS: 4;            -- payload slots, fewer than the demand
   K: 1;                -- packets that may still arrive after a stall rises
-  PAIR_LIMIT: 2;
+  PAIR_LIMIT: 1;       -- below NIDS so that both copies of a pair can lead
+  FEWER_GOES_ON_RULE: true;  -- release 1.1 stall rule, false for release 1.0
   THRESHOLD: 2;        -- below the derived value so that NO_SLOT is reached
-  ROUNDS: 2;           -- requests per ID and copy
+  STEPS: 4;            -- requests per copy of pair 0, ID 0 is used twice
+  BACKGROUND_STEPS: 2; -- reads per copy of pair 1
+  MESH_SIZE: NPAIRS * MESH_CAP;
 
 type
   pair_t: 0..NPAIRS-1;
@@ -19,7 +22,7 @@ type
   copy_t: 0..1;
   round_t: 0..1;
   slot_count_t: 0..SLOTS;
-  mesh_index_t: 0..MESH_CAP-1;
+  mesh_index_t: 0..MESH_SIZE-1;
   queue_index_t: 0..CREDITS-1;
   rsp_index_t: 0..RSP_CAP-1;
   mem_index_t: 0..MEM_CAP-1;
@@ -42,8 +45,8 @@ type
   end;
 
   -- WAIT: first copy stored, owner not answered
-  -- MARK: owner answered under a fence, its twin still owed
-  -- DRAIN: twin answered under a fence, owner not yet answered
+  -- MARK: fenced, the owner has had one answer more than its twin
+  -- DRAIN: fenced, twin answered and the owner's entry not yet drained
   key_state_t: enum { FREE, WAIT, MARK, DRAIN };
 
   key_t: record
@@ -55,14 +58,14 @@ type
 
 var
   -- tiles
-  issued: array [pair_t] of array [copy_t] of array [id_t] of 0..ROUNDS;
+  step: array [pair_t] of array [copy_t] of 0..STEPS;
   outstanding: array [pair_t] of array [copy_t] of array [id_t] of 0..2;
   faults: 0..1;
   faulted: array [pair_t] of boolean;
 
   -- request mesh, any order within a copy
   mesh: array [copy_t] of array [mesh_index_t] of request_t;
-  mesh_count: array [copy_t] of 0..MESH_CAP;
+  mesh_count: array [copy_t] of 0..MESH_SIZE;
 
   -- ingress queues
   queue: array [copy_t] of array [queue_index_t] of request_t;
@@ -91,32 +94,43 @@ begin
   if request.write then return 2; else return 1; end;
 end;
 
--- both copies run the same program; pair 1 is background traffic of reads on one
--- ID, and its rounds are not told apart
+-- both copies run the same program in order. Pair 0 walks its IDs in turn, and
+-- pair 1 is background traffic of reads on ID 0 whose rounds are not told apart
+function program_length(pair: pair_t): 0..STEPS;
+begin
+  if pair = 0 then return STEPS; else return BACKGROUND_STEPS; end;
+end;
+
+function step_id(pair: pair_t; position: 0..STEPS): id_t;
+begin
+  if pair = 0 then return position % NIDS; else return 0; end;
+end;
+
+function step_round(pair: pair_t; position: 0..STEPS): round_t;
+begin
+  if pair = 0 then return (position / NIDS) % 2; else return 0; end;
+end;
+
 function program_write(pair: pair_t; id: id_t; round: round_t): boolean;
 begin
   return pair = 0 & (id + round) % 2 = 1;
 end;
 
-function in_program(pair: pair_t; id: id_t): boolean;
-begin
-  return pair = 0 | id = 0;
-end;
-
+-- round of the latest request issued on an ID that has one outstanding
 function last_round(pair: pair_t; copy: copy_t; id: id_t): round_t;
 begin
   if pair = 0 then
-    return (issued[pair][copy][id] + 1) % 2;
+    return ((step[pair][copy] - 1 - id) / NIDS) % 2;
   end;
   return 0;
 end;
 
 function finished(): boolean;
 begin
-  return forall pair: pair_t do forall copy: copy_t do forall id: id_t do
-           outstanding[pair][copy][id] = 0
-           & (issued[pair][copy][id] = ROUNDS | !in_program(pair, id))
-         end end end;
+  return forall pair: pair_t do forall copy: copy_t do
+           step[pair][copy] = program_length(pair)
+           & forall id: id_t do outstanding[pair][copy][id] = 0 end
+         end end;
 end;
 
 function other(copy: copy_t): copy_t;
@@ -129,23 +143,37 @@ begin
   return answer_count[copy] < RSP_CAP;
 end;
 
-function request_rank(request: request_t): 0..31;
+function request_rank(request: request_t): 0..NPAIRS * NIDS * 8 - 1;
 begin
-  return request.pair * 16 + request.id * 8 + request.round * 4
+  return ((request.pair * NIDS + request.id) * 2 + request.round) * 4
          + (request.write ? 2 : 0) + (request.bad ? 1 : 0);
 end;
 
-function answer_rank(answer: answer_t): 0..15;
+function answer_rank(answer: answer_t): 0..NPAIRS * NIDS * 4 - 1;
 begin
-  return answer.pair * 8 + answer.id * 4 + answer.round * 2
+  return ((answer.pair * NIDS + answer.id) * 2 + answer.round) * 2
          + (answer.status = OKAY ? 0 : 1);
+end;
+
+function in_mesh(pair: pair_t; copy: copy_t): 0..MESH_SIZE;
+var total: 0..MESH_SIZE;
+begin
+  total := 0;
+  for index: mesh_index_t do
+    if index < mesh_count[copy] then
+      if mesh[copy][index].pair = pair then
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total;
 end;
 
 -- the bags are kept sorted, so the order of arrival adds no states
 procedure add_to_mesh(copy: copy_t; request: request_t);
-var position: 0..MESH_CAP;
+var position: 0..MESH_SIZE;
 begin
-  assert mesh_count[copy] < MESH_CAP "mesh overflow";
+  assert mesh_count[copy] < MESH_SIZE "mesh overflow";
   position := mesh_count[copy];
   while position > 0 & request_rank(mesh[copy][position - 1]) > request_rank(request) do
     mesh[copy][position] := mesh[copy][position - 1];
@@ -186,19 +214,47 @@ begin
   answer_count[copy] := answer_count[copy] + 1;
 end;
 
+function wants_stall(pair: pair_t; copy: copy_t): boolean;
+begin
+  return pending[pair][copy] >= PAIR_LIMIT
+         | (pending[pair][copy] > 0 & free_slots < THRESHOLD);
+end;
+
+-- the copy with fewer first copies goes on, copy 0 on a tie
+function goes_on(pair: pair_t; copy: copy_t): boolean;
+begin
+  return pending[pair][copy] < pending[pair][other(copy)]
+         | (pending[pair][copy] = pending[pair][other(copy)] & copy = 0);
+end;
+
 procedure update_stall();
 var raised: boolean;
 begin
   for pair: pair_t do
     for copy: copy_t do
-      raised := pending[pair][copy] >= PAIR_LIMIT
-                | (pending[pair][copy] > 0 & free_slots < THRESHOLD);
+      raised := wants_stall(pair, copy);
+      if FEWER_GOES_ON_RULE & wants_stall(pair, other(copy)) & goes_on(pair, copy) then
+        raised := false;
+      end;
       if !raised then
         since_stall[pair][copy] := 0;
       end;
       stall[pair][copy] := raised;
     end;
   end;
+end;
+
+procedure issue_next(pair: pair_t; copy: copy_t; bad: boolean);
+var request: request_t;
+begin
+  request.pair := pair;
+  request.id := step_id(pair, step[pair][copy]);
+  request.round := step_round(pair, step[pair][copy]);
+  request.write := program_write(pair, request.id, request.round);
+  request.bad := bad;
+  add_to_mesh(copy, request);
+  outstanding[pair][copy][request.id] := outstanding[pair][copy][request.id] + 1;
+  step[pair][copy] := step[pair][copy] + 1;
 end;
 
 procedure free_key(pair: pair_t; id: id_t);
@@ -256,29 +312,31 @@ begin
   id := head.id;
 
   if fence[pair] then
-    -- fenced: answer at once and keep the balance of the ID
+    -- fenced: answer at once and keep the balance of the ID. The hardware lets a
+    -- copy run three answers ahead on an ID, and the model only one.
     send_answer(copy, head, CHECK_ERROR);
     switch keys[pair][id].state
       case FREE:
         keys[pair][id].state := MARK;
         keys[pair][id].owner := copy;
-        pending[pair][copy] := pending[pair][copy] + 1;
       case MARK:
         if keys[pair][id].owner = copy then
           unbalanced[pair] := true;
         else
-          pending[pair][other(copy)] := pending[pair][other(copy)] - 1;
           free_key(pair, id);
         end;
       case WAIT:
         if keys[pair][id].owner = copy then
           unbalanced[pair] := true;
         else
-          pending[pair][other(copy)] := pending[pair][other(copy)] - 1;
           keys[pair][id].state := DRAIN;
         end;
       case DRAIN:
-        unbalanced[pair] := true;
+        if keys[pair][id].owner = copy then
+          keys[pair][id].state := WAIT;
+        else
+          unbalanced[pair] := true;
+        end;
     end;
 
   else
@@ -296,7 +354,6 @@ begin
           send_answer(copy, head, CHECK_ERROR);
           keys[pair][id].state := MARK;
           keys[pair][id].owner := copy;
-          pending[pair][copy] := pending[pair][copy] + 1;
           fence[pair] := true;
         end;
 
@@ -333,6 +390,9 @@ begin
   update_stall();
 end;
 
+-- a run without faults has no twin timeout, so a stuck pair shows as a deadlock
+-- there instead of ending in a fence
+ruleset budget: 0..1 do
 startstate
 begin
   for pair: pair_t do
@@ -340,11 +400,11 @@ begin
     fence[pair] := false;
     unbalanced[pair] := false;
     for copy: copy_t do
+      step[pair][copy] := 0;
       pending[pair][copy] := 0;
       stall[pair][copy] := false;
       since_stall[pair][copy] := 0;
       for id: id_t do
-        issued[pair][copy][id] := 0;
         outstanding[pair][copy][id] := 0;
       end;
     end;
@@ -355,7 +415,7 @@ begin
       undefine keys[pair][id].request;
     end;
   end;
-  faults := 1;
+  faults := budget;
   free_slots := SLOTS;
   undefine mesh;
   undefine queue;
@@ -369,57 +429,37 @@ begin
     answer_count[copy] := 0;
   end;
 end;
+end;
 
 -- tile issues the next request of its program
-ruleset pair: pair_t; copy: copy_t; id: id_t do
+ruleset pair: pair_t; copy: copy_t do
   rule "issue"
-    in_program(pair, id) & issued[pair][copy][id] < ROUNDS
-    & outstanding[pair][copy][id] = 0 & mesh_count[copy] < MESH_CAP
+    step[pair][copy] < program_length(pair)
+    & outstanding[pair][copy][step_id(pair, step[pair][copy])] = 0
+    & in_mesh(pair, copy) < MESH_CAP
   ==>
-  var request: request_t;
   begin
-    request.pair := pair;
-    request.id := id;
-    request.round := (pair = 0) ? issued[pair][copy][id] % 2 : 0;
-    request.write := program_write(pair, id, request.round);
-    request.bad := false;
-    add_to_mesh(copy, request);
-    outstanding[pair][copy][id] := 1;
-    issued[pair][copy][id] := issued[pair][copy][id] + 1;
+    issue_next(pair, copy, false);
   end;
 
   rule "issue corrupted"
-    pair = 0 & faults > 0 & issued[pair][copy][id] < ROUNDS
-    & outstanding[pair][copy][id] = 0 & mesh_count[copy] < MESH_CAP
+    pair = 0 & faults > 0 & step[pair][copy] < program_length(pair)
+    & outstanding[pair][copy][step_id(pair, step[pair][copy])] = 0
+    & in_mesh(pair, copy) < MESH_CAP
   ==>
-  var request: request_t;
   begin
-    request.pair := pair;
-    request.id := id;
-    request.round := (pair = 0) ? issued[pair][copy][id] % 2 : 0;
-    request.write := program_write(pair, id, request.round);
-    request.bad := true;
-    add_to_mesh(copy, request);
-    outstanding[pair][copy][id] := 1;
-    issued[pair][copy][id] := issued[pair][copy][id] + 1;
+    issue_next(pair, copy, true);
     faults := 0;
     faulted[pair] := true;
   end;
 
   rule "issue on a waiting ID"
-    pair = 0 & faults > 0 & issued[pair][copy][id] < ROUNDS
-    & outstanding[pair][copy][id] = 1 & mesh_count[copy] < MESH_CAP
+    pair = 0 & faults > 0 & step[pair][copy] < program_length(pair)
+    & outstanding[pair][copy][step_id(pair, step[pair][copy])] = 1
+    & in_mesh(pair, copy) < MESH_CAP
   ==>
-  var request: request_t;
   begin
-    request.pair := pair;
-    request.id := id;
-    request.round := (pair = 0) ? issued[pair][copy][id] % 2 : 0;
-    request.write := program_write(pair, id, request.round);
-    request.bad := false;
-    add_to_mesh(copy, request);
-    outstanding[pair][copy][id] := 2;
-    issued[pair][copy][id] := issued[pair][copy][id] + 1;
+    issue_next(pair, copy, false);
     faults := 0;
     faulted[pair] := true;
   end;
@@ -471,6 +511,7 @@ ruleset pair: pair_t; id: id_t do
   begin
     faults := 0;
     send_answer(keys[pair][id].owner, keys[pair][id].request, CHECK_ERROR);
+    pending[pair][keys[pair][id].owner] := pending[pair][keys[pair][id].owner] - 1;
     free_slots := free_slots + keys[pair][id].slots;
     keys[pair][id].slots := 0;
     keys[pair][id].state := MARK;
@@ -486,6 +527,7 @@ ruleset pair: pair_t; id: id_t do
   ==>
   begin
     send_answer(keys[pair][id].owner, keys[pair][id].request, CHECK_ERROR);
+    pending[pair][keys[pair][id].owner] := pending[pair][keys[pair][id].owner] - 1;
     if keys[pair][id].state = DRAIN then
       free_key(pair, id);
     else
@@ -509,24 +551,23 @@ ruleset pair: pair_t do
   end;
 
   -- software resets both tiles of the pair once nothing of it is in flight, and
-  -- they resume together at the later copy's place in the program
+  -- they resume together at the later copy's place in the program. The forced
+  -- clear leaves the pending counts alone, because the drain has emptied them.
   rule "forced clear"
     fence[pair]
     & forall copy: copy_t do forall id: id_t do outstanding[pair][copy][id] = 0 end end
   ==>
   begin
     for id: id_t do
+      if keys[pair][id].state = WAIT | keys[pair][id].state = DRAIN then
+        error "forced clear with an entry that has not drained";
+      end;
       free_key(pair, id);
     end;
-    for copy: copy_t do
-      pending[pair][copy] := 0;
-    end;
-    for id: id_t do
-      if issued[pair][0][id] > issued[pair][1][id] then
-        issued[pair][1][id] := issued[pair][0][id];
-      else
-        issued[pair][0][id] := issued[pair][1][id];
-      end;
+    if step[pair][0] > step[pair][1] then
+      step[pair][1] := step[pair][0];
+    else
+      step[pair][0] := step[pair][1];
     end;
     fence[pair] := false;
     unbalanced[pair] := false;
@@ -603,7 +644,7 @@ var total: 0..NIDS;
 begin
   total := 0;
   for id: id_t do
-    if (keys[pair][id].state = WAIT | keys[pair][id].state = MARK)
+    if (keys[pair][id].state = WAIT | keys[pair][id].state = DRAIN)
        & keys[pair][id].owner = copy then
       total := total + 1;
     end;
@@ -618,6 +659,13 @@ invariant "pending counts match the keys"
   forall pair: pair_t do forall copy: copy_t do
     pending[pair][copy] = owned_keys(pair, copy)
   end end;
+
+invariant "a pair owns at most one first copy per ID"
+  forall pair: pair_t do pending[pair][0] + pending[pair][1] <= NIDS end;
+
+invariant "the two copies of a pair are never stalled together"
+  FEWER_GOES_ON_RULE
+  -> forall pair: pair_t do !(stall[pair][0] & stall[pair][1]) end;
 
 invariant "balance marks only under a fence"
   forall pair: pair_t do forall id: id_t do

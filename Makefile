@@ -103,6 +103,9 @@ include flow/stages.mk
 include scripts/checks.mk
 include scripts/scan.mk
 
+# release 1.1, a functional ECO of release 1.0
+include flow/eco.mk
+
 .PHONY: ci
 
 # landing checks

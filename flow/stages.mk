@@ -1,7 +1,7 @@
 # Clock tree, routing, ECO, finishing, hand-off views and sign-off
 # Included by the top Makefile after tools/tools.mk.
 
-.PHONY: cts route eco finish views image signoff
+.PHONY: cts route eco finish views image signoff-block
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
@@ -54,6 +54,10 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/sums/eco.sum
 	    || { tail -20 $(BUILD)/logs/5_eco.log; exit 1; }
 
 # fill, final database, netlist and parasitics
+# A functional ECO's build takes its final database from its own stage on the
+# routed database of the release instead (ECO_START, see flow/eco.mk).
+ifeq ($(ECO_START),)
+# fill, final database, netlist and parasitics
 FINISH_INPUTS = $(BUILD)/5_eco.odb $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl \
     $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/report.tcl $(FLOW_LIB)/finish.tcl
 
@@ -63,6 +67,9 @@ $(BUILD)/sums/finish.sum: $(BUILD)/5_eco.odb FORCE
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/sums/finish.sum
 	$(LAYOUT) -log $(BUILD)/logs/6_final.log $(FLOW_LIB)/finish.tcl > /dev/null \
 	    || { tail -20 $(BUILD)/logs/6_final.log; exit 1; }
+else
+include flow/eco_stage.mk
+endif
 
 # GDS: the DEF streamed with the platform's layer map, cells kept as instances
 # and filled from the kit's layouts. The SRAM macros have no layout in the kit.
@@ -166,10 +173,13 @@ SIGNOFF_FLAGS ?=
 # take more.
 SIGNOFF_JOBS := 12
 
-signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(BUILD)/6_final.v \
-    $(VIEWS_DIR)/$(TOP).lef $(BUILD)/reports/final.png $(BUILD)/reports/floorplan.png
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_PICTURES ?= $(BUILD)/reports/final.png $(BUILD)/reports/floorplan.png
+
+signoff-block: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(BUILD)/6_final.v \
+    $(VIEWS_DIR)/$(TOP).lef $(SIGNOFF_PICTURES)
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check STARTUP_NETLIST=$(BUILD)/6_final.v \

@@ -1,12 +1,15 @@
 # Floorplan, keep-out, pin, layer and scan-chain targets of the placed block,
 # and the scan shift simulation through every chain
 
-FLOORPLAN_CHECK = CHECK_NETLIST=$(BUILD)/1_synth.v CHECK_CHAINS=$(BUILD)/reports/scan_chains.txt $(LAYOUT)
+# An ECO's build checks its final layout against the release's chains.
+FLOORPLAN_DEF ?= $(BUILD)/3_place.def
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+FLOORPLAN_CHECK = CHECK_NETLIST=$(BUILD)/1_synth.v CHECK_CHAINS=$(SCAN_CHAINS) $(LAYOUT)
 
 .PHONY: check-floorplan check-floorplan-cases scan-shift scan-shift-cut
 
-check-floorplan: $(BUILD)/3_place.def
-	CHECK_DEF=$(BUILD)/3_place.def $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl
+check-floorplan: $(FLOORPLAN_DEF)
+	CHECK_DEF=$(FLOORPLAN_DEF) $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl
 
 # Every bad case must make its own check fail; the check's name is the second
 # word of the case's name.
@@ -32,7 +35,7 @@ SCAN_MODELS = models/fakeram_256x64.sv models/fakeram7_64x256.sv
 SCAN_NETLIST ?= $(BUILD)/3_place.v
 
 scan-shift: $(SCAN_NETLIST)
-	tclsh scripts/scan_shift_sim.tcl $(SCAN_NETLIST) $(BUILD)/reports/scan_chains.txt \
+	tclsh scripts/scan_shift_sim.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) \
 	    $(PLATFORM_DIR)/verilog/stdcell $(SCAN_SIM_DIR) $(SCAN_MODELS)
 	$(SIMULATE) -f $(SCAN_SIM_DIR)/scan_shift.f > $(SCAN_SIM_DIR)/scan_shift.log 2>&1; \
 	    status=$$?; tail -3 $(SCAN_SIM_DIR)/scan_shift.log; exit $$status

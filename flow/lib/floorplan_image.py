@@ -18,6 +18,7 @@ UNITS = [
     ("configuration and log", ("u_cfg_bridge", "u_cfg_regs", "u_divergence_log"), 0xff9da7),
 ]
 OTHER_COLOUR = 0x808080
+HIGHLIGHT_COLOUR = 0x00ffff
 MACRO_COLOUR = 0xd0d0d0
 PIN_COLOUR = 0xffffff
 
@@ -72,6 +73,8 @@ def main():
     parser.add_argument("--def", dest="design", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--highlight", help="draw the cells whose names start so on top, and zoom to them")
+    parser.add_argument("--margin", type=float, default=6.0, help="um around the highlighted cells")
     parser.add_argument("image")
     arguments = parser.parse_args()
 
@@ -85,12 +88,14 @@ def main():
     macro_layer = layout.layer(2, 0)
     pin_layer = layout.layer(3, 0)
     other_layer = layout.layer(4, 0)
+    highlight_layer = layout.layer(5, 0)
+    highlighted = db.Box()
     unit_layers = [layout.layer(10 + index, 0) for index in range(len(UNITS))]
 
     top.shapes(outline_layer).insert(db.Box(*die))
     counts = [0] * len(UNITS)
     for name, master, x, y, orientation in cells:
-        if master not in sizes or master.startswith("TAPCELL"):
+        if master not in sizes or master.startswith(("TAPCELL", "FILLER")):
             continue
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
@@ -98,6 +103,10 @@ def main():
         box = db.Box(x, y, x + int(width * units), y + int(height * units))
         if master.startswith("fakeram"):
             top.shapes(macro_layer).insert(box)
+            continue
+        if arguments.highlight and name.startswith(arguments.highlight):
+            top.shapes(highlight_layer).insert(box)
+            highlighted += box
             continue
         unit = name.lstrip("\\").split(".")[0]
         layer = other_layer
@@ -132,9 +141,19 @@ def main():
     show(macro_layer, MACRO_COLOUR, 1)
     show(pin_layer, PIN_COLOUR, 0)
     show(outline_layer, 0xffffff, 1)
+    show(highlight_layer, HIGHLIGHT_COLOUR, 0)
     view.max_hier()
-    view.zoom_fit()
-    height = int(arguments.width * (die[3] - die[1]) / (die[2] - die[0])) + 8
+    if arguments.highlight:
+        if highlighted.empty():
+            raise SystemExit("no cell starts with %s" % arguments.highlight)
+        margin = int(arguments.margin * units)
+        area = highlighted.enlarged(margin, margin) & db.Box(*die)
+        view.zoom_box(db.DBox(area.left / units, area.bottom / units, area.right / units, area.top / units))
+        height = int(arguments.width * area.height() / area.width()) + 8
+        print("highlighted: %d cells in %.1f x %.1f um" % (top.shapes(highlight_layer).size(), area.width() / units, area.height() / units))
+    else:
+        view.zoom_fit()
+        height = int(arguments.width * (die[3] - die[1]) / (die[2] - die[0])) + 8
     view.save_image(arguments.image, arguments.width, height)
     for (label, prefixes, colour), count in zip(UNITS, counts):
         print("#%06x %s: %d cells" % (colour, label, count))

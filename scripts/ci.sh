@@ -7,10 +7,12 @@ cd "$(dirname "$0")/.."
 
 config=signoff/adrift_rec.toml
 
-# The function sign-off runs beside the flow and the layout checks. Its bench
-# and mutant runs take one core each, and the flow's stages take their own
-# thread count, so the two together fill the machine's 15 cores.
-function_jobs=10
+# The function sign-offs of both releases run beside the flow and the layout
+# checks. Their bench and mutant runs take one core each, and the flow's
+# stages take their own thread count, so together they fill the machine's 15
+# cores.
+function_jobs=8
+eco_jobs=4
 layout_jobs=2
 layout_threads=4
 layout_make="make THREADS=$layout_threads"
@@ -60,6 +62,12 @@ mkdir -p build/ci
     --out build/signoff/ci-function -j "$function_jobs" > build/ci/signoff-function.out ) &
 function_pid=$!
 
+# release 1.1: the patch still applies, and its design rules and bench pass
+# on the patched copy
+( step eco-function sh -c "make eco-source && signoff run signoff/adrift_rec_eco.toml --only lock,design,bench \
+    --out build/signoff/ci-eco -j $eco_jobs" > build/ci/eco-function.out ) &
+eco_pid=$!
+
 # synthesis, floorplan, scan swap, placement and scan stitch
 step flow-place $layout_make place
 
@@ -83,7 +91,14 @@ step startup-bad-input $layout_make check-startup-bad
 step slvt $layout_make check-slvt SLVT_DESIGN=build/adrift_rec/3_place.def
 step slvt-bad-input $layout_make check-slvt-bad SLVT_DESIGN=build/adrift_rec/3_place.def
 
-# the function sign-off's result, counted once it ends
+# the sign-off runs in the background, counted once they end
+wait "$eco_pid"
+cat build/ci/eco-function.out
+case "$(head -1 build/ci/eco-function.out)" in
+    PASS*) passed=$((passed + 1)) ;;
+    OPEN*) open=$((open + 1)) ;;
+    *) failed=$((failed + 1)); failures="$failures eco-function" ;;
+esac
 wait "$function_pid"
 cat build/ci/signoff-function.out
 case "$(head -1 build/ci/signoff-function.out)" in

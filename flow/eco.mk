@@ -38,3 +38,7 @@ signoff: eco-1.1
 	$(ECO_MAKE) signoff-block
 
 signoff-1.0: signoff-block
+
+# any other target in the ECO's build, for example make eco-run-check-clocks
+eco-run-%: eco-1.1
+	$(ECO_MAKE) $*

@@ -121,12 +121,13 @@ lassign $die die_x0 die_y0 die_x1 die_y1
 set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
 
+# Fill cells are not counted, so that a finished layout can be checked too.
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {![string match FILLER* [[$inst getMaster] getName]]} {
     lappend cells $inst
   }
 }

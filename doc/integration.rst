@@ -5,8 +5,10 @@ ADRIFT-REC is placed in the row between the mesh edge and the LPDDR5X
 controller of its channel, with its west edge facing the mesh router and its
 east edge facing the controller. These notes give what the chip needs to place,
 clock, time and power the block. The ports and their behaviour are specified in
-``doc/interface.rst``, and every figure here comes from run 09, the whole
-sign-off run of release 1.0 (commit fbf511c), unless another source is named.
+``doc/interface.rst``, and every figure here comes from run 10, the release
+run of release 1.0.1 (commit 01479f1), unless another source is named. Its
+layout and figures equal those of run 09, the sign-off run of release 1.0
+(commit fbf511c), which ran with ``--record`` and is superseded.
 
 Views
 -----
@@ -37,7 +39,7 @@ Each timing model was checked by ``make check-views``, which reads the abstract
 and the model with a one-instance top and compares every port's setup, hold
 and clock-to-output with the routed block's own timing under the same
 constraints. The tolerance is 10 ps either way. Clock uncertainty is left out
-on both sides, because the model cannot carry the capturing clock's. In run 09
+on both sides, because the model cannot carry the capturing clock's. In run 10
 all four models were within the tolerance on all 5,046 port checks each. The
 models are at most 1.5 ps optimistic anywhere, and at most 9.7 ps pessimistic
 at SS, on the hold of ``axi_bvalid`` and the setup of ``cfg_haddr[8]``. The models relate
@@ -76,7 +78,7 @@ Clocks
 ``scan_clk`` and feeds one tree, and the divided clocks are made on it by two
 clock gates under the mux, which a two-bit phase counter enables. Insertion
 delays from the ``clk_root`` pin to the registers, from our clock report on
-the run 09 layout:
+the run 10 layout:
 
 ============ ============================ ============================ ======
 Clock        SS (ps)                      FF (ps)                      Limit

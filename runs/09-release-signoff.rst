@@ -16,6 +16,13 @@ The command ended:
     SIGNOFF PASS adrift_rec: 28 passed; not applicable: frozen, antenna, rebuilt,
     levels, faults, record
 
+This run ran with ``--record``, which renews ``runs/signoff.csv`` and makes
+the record check not applicable. The renewed file was committed after the
+release (94482d5), so commit fbf511c still held run 06's figures, and a plain
+``make signoff`` of a clean clone of fbf511c failed ``record`` (figures of run
+06, three figures missing). Release 1.0 is therefore superseded by release
+1.0.1 (commit 01479f1, run 10), whose release run passed its record.
+
 A first attempt on commit 864b8b4 was stopped after ten minutes, when the
 structure check listed ``cfg_hwdata[31:16]`` as unread inputs. At 16 pairs no
 writable register field lies above bit 15, so those bits are allowed with that

@@ -33,6 +33,7 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 07-G  1604bfd    crossing-gate budgets by clock          GDS        +18.9  0      +10.0 n/a      0     31,143
 08    33b62a7    constraint audit alone on run 06        sign-off   n/a    n/a    n/a   n/a      n/a   n/a
 09    fbf511c    whole sign-off, release 1.0             sign-off   +32.0  0      +2.5  0        0     30,948
+10    01479f1    release run of release 1.0.1            sign-off   +32.0  0      +2.5  0        0     30,948
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
@@ -53,8 +54,11 @@ Record                                   Runs
 ``07-core-gating-and-shift-hold.rst``    07-A to 07-G
 ``08-constraint-audit.rst``              08
 ``09-release-signoff.rst``               09
+``10-release-1.0.1.rst``                 10
 ======================================== ==============================
 
-``signoff.csv`` holds the main figures of run 09, written by the sign-off
-command under ``make signoff SIGNOFF_FLAGS=--record``. Later whole runs are
-compared with it, and a change that moves the figures renews it the same way.
+``signoff.csv`` holds the main figures of each sign-off configuration,
+written by the sign-off command under ``SIGNOFF_FLAGS=--record``: run 09's for
+release 1.0 (``adrift_rec``), which run 10 matched. Later whole runs are
+compared with it, and a change that moves the figures renews it the same way,
+before the release run.

@@ -35,7 +35,7 @@ export PLATFORM_DIR RTL LIB_CELLS LIB_MACROS LEF_TECH LEF_CELLS LEF_MACROS
 export SYNTH_DIR := $(BUILD)/synth
 export REPORTS_DIR := $(BUILD)/reports
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := finish
 
 include tools/tools.mk
 -include model/model.mk

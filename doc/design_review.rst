@@ -167,11 +167,67 @@ G8         M   The block already had 64 gates,    No change: the tree builder bu
                size
 ========== === ================================== ==================================== ============================ ======================
 
+Release 1.1 review
+------------------
+
+The plan for the pacing change of release 1.1 was reviewed against the
+requirements and the specification before its RTL was written. Row E1 is the
+fault that the change fixes, and rows E2 to E8 are the faults that the review
+showed, each with its case. Their states are those of the release 1.1 sign-off
+run recorded in ``runs/`` (run 11).
+
+=== === ==================================== ==================================== ========================== ======================
+#   Sev Failing case                         Fix or reason                        Covered by                 State
+=== === ==================================== ==================================== ========================== ======================
+E1  S   Both copies of a pair lead on        Release 1.1: when both copies want   protocol model (C6);       passes (run 11)
+        different IDs (pair limit 4, IDs 0   to stall, the one with fewer first   ``test=pacing`` (both-lead
+        to 3 against 4 to 7, or slots low).  copies goes on, so the two are never cases a and b)
+        Each stalls on its own count and     stalled together
+        holds the other's twins, and the
+        twin timeout fences a pair whose
+        copies agree
+E2  S   The first plan let every copy that   Only the copy with fewer first       ``test=pacing`` (both-lead case c passes (run
+        owes twins go on. In lockstep with   copies goes on, so in lockstep the   case c)                             11); the case of
+        one reordered packet under low       leading copy stays stalled. A pair                                       both copies adding in
+        slots, the leading copy was then     whose copies keep delivering new                                         turn open
+        released without the K bound, and    first copies in turn can still take
+        NO_SLOT could fence another pair     3 x IDS - 6 slots beyond the
+                                             reserve. That case stays open, since
+                                             a reserve at slot allocation lies
+                                             outside pacing (specification,
+                                             Pacing)
+E3  M   The specification said that balance  Specification corrected to the RTL:  ``test=fence``; protocol   corrected; passes
+        marks count in the pending counts    a fenced pair's counts drain to      model (marks not counted)           (run 11)
+        and that ``FENCE_FORCE`` clears the  zero, the balance is a table of
+        counts. The RTL does neither, so a   answers, and ``FENCE_FORCE`` clears
+        fenced pair is never stalled, in     the table
+        either release
+E4  M   The protocol model with two IDs a    Pair 0 gets three IDs, a pair limit  ``make model``,            no error; 1.0 rule
+        pair and K of 1 passed the 1.0 rule, of 1 and tiles that issue in         ``make model-release-1.0``          deadlocks (C6)
+        so it could not tell the releases    program order
+        apart
+E5  M   "A count passes ``PAIR_LIMIT`` only  The interface states the bound: the  ``test=pacing`` (checks of passes (run 11)
+        while the other count is not zero"   limit in force, plus two headers of  the both-lead cases)
+        is false: the stall latency, K and a the stall latency and K
+        lowered limit let it pass
+E6  M   No stall timing was given for a      The interface gives it: both stalls  ``test=pacing`` (stall     passes (run 11)
+        count change of the other copy       follow after the third root edge     follows the counts within
+                                             from the header's port register      one cycle)
+E7  M   The extra reserve was argued from    Argued from the slots a pair can     specification text         corrected
+        counts at the crossing, but a pair   hold, 3 x IDS, less the 6 that the
+        can be idle then and keys are        reserve gives it
+        reused
+E8  M   The balance rule differed between    Both documents follow the RTL: the   ``test=fence`` (one ahead  corrected; three
+        the documents and the RTL (match     balance table in pacing holds three  only; no bench case runs            ahead not run
+        flags against a table, two answers   answers ahead, and the fourth marks  three ahead)
+        ahead against four)                  the pair unbalanced
+=== === ==================================== ==================================== ========================== ======================
+
 Model counterexamples
 ---------------------
 
-The protocol and pipeline models rejected five candidate rules. Each
-counterexample is replayed by a bench case.
+The protocol and pipeline models rejected six candidate rules, the sixth
+being release 1.0's stall. Each counterexample is replayed by a bench case.
 
 === ========================================================== ==================== ======================
 #   Counterexample                                             Bench run            State
@@ -185,6 +241,8 @@ C3  Trailing data flit compared before the first copy's data   ``test=bubbles`` 
 C4  Healthy first copy fenced for no slot while the read's     ``test=pacing``      passes
     bank has room
 C5  Sweep times out an open entry on stale SRAM contents       ``test=divergence``  passes
+C6  Release 1.0 stall: both copies of pair 0 lead with a pair  ``test=pacing``      passes (run 11)
+    limit of 1, each holds the other's twin, and nothing moves  (both-lead cases)
 === ========================================================== ==================== ======================
 
 The remaining bench runs, ``test=random`` and ``test=ahb``, cover mixed traffic

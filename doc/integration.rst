@@ -10,6 +10,26 @@ run of release 1.0.1 (commit 01479f1), unless another source is named. Its
 layout and figures equal those of run 09, the sign-off run of release 1.0
 (commit fbf511c), which ran with ``--record`` and is superseded.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the pacing rule (``doc/interface.rst``, Pacing). When
+both copies of a pair want to stall, the copy that owns fewer waiting first
+copies goes on, so ``mesh_stall0[p]`` and ``mesh_stall1[p]`` are never high
+together, and a copy's stall can fall while its own count is still at the
+limit. The mesh's K promise and every other port behaviour are unchanged, so
+the mesh router needs no change.
+
+The outline, the pins and their order, the clock tree and the place of every
+cell of release 1.0.1 are unchanged, which the sign-off command's frozen check
+holds. The ECO added 272 gates in free sites beside the stall registers at the
+west edge. The hand-off set of release 1.1 is rebuilt from the ECO's database
+into ``build/adrift_rec_eco/views`` (``make signoff`` or ``make
+eco-run-views``), and a top that used release 1.0.1's views takes the new
+timing models, netlist, parasitics and GDS. The LEF and the pin order are
+the same. Figures below are those of release 1.0.1 unless a line names release
+1.1.
+
 Views
 -----
 

@@ -15,3 +15,19 @@ adrift_rec,setup_slack_ns,0.032021
 adrift_rec,synth_cells,102781
 adrift_rec,timed_endpoints,129308
 adrift_rec,wire_length_um,1.11054e+06
+adrift_rec-eco,bench_cycles,4268
+adrift_rec-eco,bench_latency_cycles,11
+adrift_rec-eco,bench_merged_flits_per_kcycle,1000
+adrift_rec-eco,bench_mixed_lead_flits_per_kcycle,878
+adrift_rec-eco,cell_area_um2,20624.7
+adrift_rec-eco,core_area_um2,50439
+adrift_rec-eco,die_area_um2,51427.6
+adrift_rec-eco,excepted_endpoints,0
+adrift_rec-eco,exceptions,4
+adrift_rec-eco,hold_slack_ns,0.004339
+adrift_rec-eco,period_ns,0.938
+adrift_rec-eco,power_mw,126.731
+adrift_rec-eco,setup_slack_ns,0.032021
+adrift_rec-eco,synth_cells,102089
+adrift_rec-eco,timed_endpoints,129308
+adrift_rec-eco,wire_length_um,1.11339e+06

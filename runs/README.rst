@@ -34,13 +34,16 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 08    33b62a7    constraint audit alone on run 06        sign-off   n/a    n/a    n/a   n/a      n/a   n/a
 09    fbf511c    whole sign-off, release 1.0             sign-off   +32.0  0      +2.5  0        0     30,948
 10    01479f1    release run of release 1.0.1            sign-off   +32.0  0      +2.5  0        0     30,948
+11    2d4b785    release 1.1 ECO, record                 sign-off   +32.0  0      +4.3  0        0     n/a
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
 1e7c8ba and c8e05ed, and are marked ``1e7c8ba-``. Layouts 07-B, 07-C and 07-F
 were built from the working tree on top of the named commit, marked ``+``. From
 run 07 on, hold is the flow's functional hold at FF; shift hold is in the
-records.
+records. For the sign-off runs 09 to 11, slack and hold are sign-off's own
+(hold over both modes), and area is the router's, which run 11's ECO stage
+does not report.
 
 ======================================== ==============================
 Record                                   Runs
@@ -55,10 +58,12 @@ Record                                   Runs
 ``08-constraint-audit.rst``              08
 ``09-release-signoff.rst``               09
 ``10-release-1.0.1.rst``                 10
+``11-release-1.1-eco.rst``               11
 ======================================== ==============================
 
 ``signoff.csv`` holds the main figures of each sign-off configuration,
 written by the sign-off command under ``SIGNOFF_FLAGS=--record``: run 09's for
-release 1.0 (``adrift_rec``), which run 10 matched. Later whole runs are
+release 1.0 (``adrift_rec``), which run 10 matched, and run 11's for
+release 1.1 (``adrift_rec-eco``). Later whole runs are
 compared with it, and a change that moves the figures renews it the same way,
 before the release run.

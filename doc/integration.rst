@@ -27,8 +27,11 @@ west edge. The hand-off set of release 1.1 is rebuilt from the ECO's database
 into ``build/adrift_rec_eco/views`` (``make signoff`` or ``make
 eco-run-views``), and a top that used release 1.0.1's views takes the new
 timing models, netlist, parasitics and GDS. The LEF and the pin order are
-the same. Figures below are those of release 1.0.1 unless a line names release
-1.1.
+byte for byte those of release 1.0.1. In run 12, the release run of release
+1.1 (commit d7031b5), the four rebuilt timing models were within 10 ps of the
+ECO's routed block on all 5,046 port checks each (worst 9.7 ps pessimistic),
+and every clock figure below was unchanged. Figures below are those of release
+1.0.1 unless a line names release 1.1.
 
 Views
 -----

@@ -35,6 +35,7 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 09    fbf511c    whole sign-off, release 1.0             sign-off   +32.0  0      +2.5  0        0     30,948
 10    01479f1    release run of release 1.0.1            sign-off   +32.0  0      +2.5  0        0     30,948
 11    2d4b785    release 1.1 ECO, record                 sign-off   +32.0  0      +4.3  0        0     n/a
+12    d7031b5    release run of release 1.1              sign-off   +32.0  0      +4.3  0        0     n/a
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
@@ -59,6 +60,7 @@ Record                                   Runs
 ``09-release-signoff.rst``               09
 ``10-release-1.0.1.rst``                 10
 ``11-release-1.1-eco.rst``               11
+``12-release-1.1.rst``                   12
 ======================================== ==============================
 
 ``signoff.csv`` holds the main figures of each sign-off configuration,

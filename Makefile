@@ -106,6 +106,9 @@ include scripts/scan.mk
 # release 1.1, a functional ECO of release 1.0
 include flow/eco.mk
 
+# speed grade 9600, from release 1.1's sources
+include flow/grade_9600.mk
+
 .PHONY: ci
 
 # landing checks

@@ -15,7 +15,12 @@ foreach lib $::env(LIB_MACROS) {
     read_liberty -corner slow $lib
     read_liberty -corner fast $lib
 }
-set_dont_use $dont_use_cells
+# A block may give repair a wider choice than synthesis had.
+if {[info exists repair_dont_use_cells]} {
+    set_dont_use $repair_dont_use_cells
+} else {
+    set_dont_use $dont_use_cells
+}
 
 # Clock gates keep the SLVT flavour that the clock stage gives them, in any
 # size, so that repairs never slow a gated branch of the tree.

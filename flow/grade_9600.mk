@@ -42,6 +42,9 @@ grade-9600: $(GRADE_SOURCE)/design.json
 signoff-9600: $(BUILD)/6_final.def $(GRADE_SOURCE)/design.json
 	$(GRADE_MAKE) signoff-block
 
+# directed latency run of same-cycle 64-byte writes, on the RTL and the netlist
+include grade_9600/bench.mk
+
 # any other target in the grade's build, for example make grade-run-check-clocks
 grade-run-%: $(GRADE_SOURCE)/design.json
 	$(GRADE_MAKE) $*

@@ -61,6 +61,8 @@ Record                                   Runs
 ``10-release-1.0.1.rst``                 10
 ``11-release-1.1-eco.rst``               11
 ``12-release-1.1.rst``                   12
+``13-grade-9600-start.rst``              13
+``14-grade-9600-resynthesis.rst``        14
 ======================================== ==============================
 
 ``signoff.csv`` holds the main figures of each sign-off configuration,

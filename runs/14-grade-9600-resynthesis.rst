@@ -24,8 +24,12 @@ The sign-off command's timing group on the first layout (``--only timing``)
 agreed: ``setup/func/SS: -0.07002 ns, rst_cfg_n to
 u_divergence_log.count[3]; 8 of 63304 endpoints miss, by 0.1635 ns in all``,
 and every other mode and corner passed. Resynthesis at the new period alone
-thus closed every class of run 13 but one. The sign-off timing of the second
-layout had not finished when this record was written.
+thus closed every class of run 13 but one. On the second layout it read:
+
+.. code-block:: text
+
+    FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.022308 ns (at least 0), rst_cfg_n to u_divergence_log.count[3]$_SDFF_PP0_/D; 7 of 63304 endpoints miss, by 0.05714 ns in all
 
 The one class left is the reset input into the divergence log's count, eight
 endpoints in clk_cfg. The path runs from ``rst_cfg_n`` through the AHB

@@ -208,3 +208,58 @@ proc balance_crossing_gates {budgets buffer} {
         puts [format "  %s %.1f ps over" [get_full_name [lindex $lag 0]] [lindex $lag 1]]
     }
 }
+
+# useful skew
+# Run 14's last misses ran from rst_cfg_n into the divergence log's count
+# registers and entry gates. The pin keeps release 1.1's 375 ps against the
+# mean clk_root arrival, and at SS those registers were clocked 266 ps after
+# the edge, about 25 ps before that mean. Their clocks are moved later, inside
+# the clk_cfg domain's skew and insertion limits: each leaf net gets buffers
+# until it is as late as the delay below asks. At FF their data pins kept 40 ps
+# of hold (count) and 80 ps (gate enables) in both modes, more than the moves
+# cost there.
+set useful_skew {
+    u_divergence_log.count*                 40.0
+    u_divergence_log.g_entry*.u_gate.u_icg  20.0
+}
+set useful_skew_buffer BUFx4_ASAP7_75t_SL
+
+proc pins_arrival {pins side} {
+    set found ""
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$found eq "" || ($side eq "min" && $arrival < $found) || ($side eq "max" && $arrival > $found)} {
+            set found $arrival
+        }
+    }
+    return $found
+}
+
+proc delay_register_clocks {groups buffer} {
+    set index 0
+    foreach {pattern delay} $groups {
+        set cells [get_cells $pattern]
+        if {[llength $cells] == 0} {
+            error "useful skew: no cell matches $pattern"
+        }
+        set by_net [dict create]
+        foreach pin [get_pins -of_objects $cells -filter "lib_pin_name == CLK"] {
+            dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        dict for {net pins} $by_net {
+            set start [pins_arrival $pins max]
+            set target [expr {$start + $delay}]
+            set buffers 0
+            while {$buffers < 4 && [pins_arrival $pins min] < $target} {
+                set name useful_skew_${index}_$buffers
+                insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name $name -net_name $name
+                incr buffers
+                detailed_placement
+                estimate_parasitics -placement
+            }
+            puts [format "clock tree: %d buffers move %d sinks of %s from %.1f to %.1f ps" \
+                $buffers [llength $pins] $net $start [pins_arrival $pins min]]
+            incr index
+        }
+    }
+}

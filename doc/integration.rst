@@ -187,3 +187,84 @@ Estimates
 The SRAM macros have typical timing views only. The slack of every path through
 an SRAM, the power and the IR drop are therefore estimates. The IR analysis
 counts 4 mW for each active SRAM on top of the Liberty figure.
+
+Speed grade 9600
+----------------
+
+Speed grade 9600 is release 1.1 rebuilt for the x32 LPDDR5X-9600 controller,
+with ``clk_root`` at 0.833 ns, ``clk_mem`` at 1.666 ns and ``clk_cfg`` at
+3.332 ns (``scan_clk`` stays at 10 ns). Its function, the cycle behaviour at
+every port, the outline, the pins and their order are those of release 1.1,
+so it takes release 1.1's place in the row, and the router, the controller
+and the fabric see no change beyond their clocks. Its targets and their
+derivation are in the specification, section Speed grade 9600. The grade is
+not signed off yet. Run 14 left seven setup endpoints failing in ``clk_cfg``,
+and the view check has not been run on the grade, so every figure for the
+grade in this section is a target.
+
+``make grade-9600`` builds the grade in ``build/adrift_rec_9600`` and writes
+its hand-off set into ``build/adrift_rec_9600/views``, with the file names and
+the manifest of the Views section above. The timing models and constraints of
+the func mode are at the grade's periods, and those of the shift mode at
+``scan_clk``'s 10 ns as before. The LEF carries release 1.1's outline and
+pins, and the pin order file its pin order, which the sign-off command's
+frozen check holds against release 1.0.1's layout. The GDS, netlist,
+parasitics and timing models are new, because the grade is synthesized and
+laid out again, so a top takes the whole set and mixes none of it with release
+1.1's. The clock latencies in the header of the hand-off constraints are the
+grade's own tree's. ``make grade-run-check-views`` checks the models against
+the routed block as described under Views.
+
+The chip keeps release 1.1's port delays in ps, because they are the
+neighbours' data-sheet figures and do not shrink with our period. Only the
+periods and the setup uncertainties (25, 50 and 100 ps) change, so the
+block's own share of each cycle is smaller:
+
+============ ========== =============================== =================
+Interface    Clock      Input valid after / output      Block's share at
+                        required before the edge        0.833 ns
+============ ========== =============================== =================
+mesh links   clk_root   375 ps / 375 ps                 433 ps
+AXI4         clk_mem    845 ps / 845 ps                 771 ps
+AHB-Lite     clk_cfg    2.06 ns / 2.06 ns               1,172 ps
+div_sync     clk_root   470 ps                          338 ps
+other ports  clk_root   375 ps                          433 ps
+scan shift   scan_clk   3 ns / 3 ns                     6.7 ns
+============ ========== =============================== =================
+
+The entry registers of ``rst_mem_n`` and ``rst_cfg_n`` capture on the
+divided clocks, whose setup uncertainty leaves them 408 and 358 ps. The
+drivers and loads are those of the Port budgets table. The clock limits
+(skew 80 ps, insertion 350 ps on ``clk_root`` and 420 ps on the divided
+clocks, crossing difference 80 ps) are unchanged. The IR analysis counts
+4.5 mW for each active SRAM, and the chip's 2.5% per rail is shared between
+the levels as before.
+
+The buffer's reserve, the twin timeout and the response slots count root
+cycles, so at 0.833 ns they cover 11% less time than in release 1.1, while
+the tiles' stagger and the memory latency are set in time. The chip must
+check its stagger and its ``TIMEOUT`` setting against these figures in ns
+(the specification's grade section gives the derivation and the figures at
+0.938 ns):
+
+=============================================== ============ ============
+Figure                                          Root cycles  At 0.833 ns
+=============================================== ============ ============
+copy lag by slots, 16 pairs                     383          319.0 ns
+copy lag by slots, 32 pairs                     287          239.1 ns
+copy lag by slots, 48 pairs                     191          159.1 ns
+``TIMEOUT`` unit                                64           53.3 ns
+64 read slots, alternating reads and writes     256          213.2 ns
+64 read slots, reads only                       192          159.9 ns
+=============================================== ============ ============
+
+The tiles' stagger must stay below the lag at the block's ``NPAIRS``, and the
+controller's read latency plus the return of the response must stay within
+the time that the read slots cover at the chip's traffic mix. The block is
+built at 16 pairs, so its stagger must stay below 319.0 ns, not the 359 ns of
+release 1.1. For example, a 340 ns stagger is 408 root cycles at the
+grade's clock and stalls every leading copy. A ``TIMEOUT`` value written
+for release 1.1 fires 11% sooner, so it is multiplied by 0.938 / 0.833 and
+rounded up (the reset value of 256 becomes 289 for the same 15.37 us). The
+latency bound of 12 root cycles is 10.0 ns, which the safety case's
+fault-detection time takes in place of 11.3 ns.

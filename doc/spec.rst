@@ -681,6 +681,162 @@ other cell locked, routes the touched nets again and fills the gaps. Its
 sign-off configuration, ``signoff/adrift_rec_eco.toml``, holds the ports, pins,
 outline, clock tree and placement of release 1.0 frozen.
 
+Speed grade 9600
+----------------
+
+The controller's next speed bin, x32 LPDDR5X-9600, runs its command clock at
+1.2 GHz and moves 38.4 GB/s, and the chip takes a faster checker into the same
+slot. Speed grade 9600 is release 1.1 rebuilt for that clock. It keeps release
+1.1's function, its cycle behaviour at every port, its outline, its pins and
+their order, and only the clocks and the implementation change. ``make
+grade-9600`` builds it in ``build/adrift_rec_9600`` from a copy of release
+1.1's patched sources, with the constraints in ``grade_9600/constraints`` and
+the block settings in ``flow/adrift_rec_9600``, and ``make signoff-9600``
+signs it off with ``signoff/adrift_rec_9600.toml``. The targets in this
+section are the specification's targets for the grade. Where they differ from
+the sections above, they hold for the grade only.
+
+Only the period of clk_root is new. The divided clocks keep their ratios, so
+clk_mem and clk_cfg run at 2 and 4 times it, and scan_clk stays at 10 ns.
+Setup uncertainty is 3% of each period, rounded up to 0.1 ps as in release 1.1
+(3% of 0.938 ns is 28.14 ps, taken as 28.2 ps, and 3% of 0.833 ns is 24.99 ps,
+taken as 25 ps). Hold uncertainty stays 8 ps on every clock, and scan_clk keeps
+its 300 ps of setup uncertainty.
+
+========== ============ ============ ==================== ====================
+Clock      Period, 1.1  Period, 9600 Setup uncertainty,   Setup uncertainty,
+                                     1.1                  9600
+========== ============ ============ ==================== ====================
+clk_root   0.938 ns     0.833 ns     28.2 ps              25 ps
+clk_mem    1.876 ns     1.666 ns     56.3 ps              50 ps
+clk_cfg    3.752 ns     3.332 ns     112.6 ps             100 ps
+scan_clk   10 ns        10 ns        300 ps               300 ps
+========== ============ ============ ==================== ====================
+
+The port delays are the neighbours' own timing from their data sheets (the
+router, the memory controller, the AHB-Lite fabric and the chip clock
+controller). They do not get shorter with our period, so the grade keeps
+release 1.1's figures in ps, and the block's own share of the cycle shrinks
+instead. That share is the period of the clock that the port is timed on,
+minus the port delay, minus that clock's setup uncertainty. For the AHB-Lite
+port it is 3,332 - 2,060 - 100 = 1,172 ps. The mesh links, ``div_sync``, the
+resets and the test ports are timed on clk_root, AXI4 on clk_mem and AHB-Lite
+on clk_cfg. Release 1.1 gave the other ports 40% of the period, 375.2 ps, and
+the grade keeps 375 ps rather than 40% of 0.833 ns, for the same reason
+(review row G1).
+
+============= ========= =========== ================= =================
+Interface     Clock     Port delay  Block's share,    Block's share,
+                                    1.1               9600
+============= ========= =========== ================= =================
+mesh links    clk_root  375 ps      534.8 ps          433 ps
+AXI4          clk_mem   845 ps      974.7 ps          771 ps
+AHB-Lite      clk_cfg   2,060 ps    1,579.4 ps        1,172 ps
+``div_sync``  clk_root  470 ps      439.8 ps          338 ps
+other ports   clk_root  375 ps      534.6 ps          433 ps
+scan shift    scan_clk  3.0 ns      6.7 ns            6.7 ns
+============= ========= =========== ================= =================
+
+The entry registers of ``rst_mem_n`` and ``rst_cfg_n`` capture on their own
+clock. The tightest launch is the root edge one root period before a divided
+edge, and the capture carries the divided clock's uncertainty, so these two
+inputs get 833 - 375 - 50 = 408 ps and 833 - 375 - 100 = 358 ps.
+
+The other targets keep their figures. The clock limits stay absolute because
+the controller's port timing assumes them. The IR analysis scales the 4 mW
+per active SRAM with the clock, 4 x 0.938 / 0.833 = 4.5 mW. Throughput and
+latency stay the same in root cycles, so they scale in time: 32 bytes per root
+cycle at 1.2 GHz is 38.4 GB/s, which matches the x32 LPDDR5X-9600 channel
+(9.6 GT/s x 4 bytes), and 12 x 0.833 ns = 10.0 ns.
+
+=============================== ============================ ============================
+Target                          Release 1.1                  Grade 9600
+=============================== ============================ ============================
+scan shift port delays          3.0 ns                       3.0 ns
+skew within each domain         80 ps                        80 ps
+insertion, clk_root / divided   350 / 420 ps                 350 / 420 ps
+crossing arrival difference     80 ps at SS and FF           80 ps at SS and FF
+SLVT share                      32% of cells                 32% of cells
+static IR drop per rail         2.5%, 4 mW per active SRAM   2.5%, 4.5 mW per active SRAM
+sustained workload              1000 merged flits per 1000   1000 merged flits per 1000
+                                root cycles, 34.1 GB/s       root cycles, 38.4 GB/s
+latency bound                   12 root cycles, 11.3 ns      12 root cycles, 10.0 ns
+copy lag held, 16 pairs         383 root cycles, 359 ns      383 root cycles, 319 ns
+``TIMEOUT`` unit                64 root cycles, 60.0 ns      64 root cycles, 53.3 ns
+outline                         die 267.894 x 191.970 um     the same, with the same pins
+                                                             and pin order
+cycle behaviour at the ports    the bench                    release 1.1's bench,
+                                                             unchanged
+workload power at TT            126.73 mW                    see the run records
+=============================== ============================ ============================
+
+The outline, pins and pin order are held by the sign-off command's frozen
+check, whose start is release 1.0.1's final layout (the layout that release
+1.1's ECO kept). The cycle behaviour is shown by the released bench with
+release 1.1's patch, which runs on the grade's RTL and netlists without a
+change. The workload power is reported in the run records beside release
+1.1's 126.73 mW and split into what the faster clock adds and what the
+threshold-voltage mix adds. The grade has no power figure yet.
+
+**Figures counted in root cycles.** The buffer's reserve, the twin timeout and
+the response slots count root cycles, so at the grade's clock each covers 11%
+less time (0.833 / 0.938 = 0.888). The tiles' stagger and the memory latency
+are set in time, so the chip must check its stagger and its ``TIMEOUT``
+setting against the figures in ns below (review row G2). The lag by slots is
+512 - 3 - ``SLOT_THRESHOLD`` root cycles, and the lag by pair limit
+2 x ``IDS`` x ``NPAIRS`` with all pairs active (Pacing).
+
+============================================ ============ ============ ============
+Figure                                       Root cycles  At 0.938 ns  At 0.833 ns
+============================================ ============ ============ ============
+copy lag by slots, 16 pairs                  383          359.3 ns     319.0 ns
+copy lag by slots, 32 pairs                  287          269.2 ns     239.1 ns
+copy lag by slots, 48 pairs                  191          179.2 ns     159.1 ns
+copy lag by pair limit, 16 or 32 pairs       1,024        960.5 ns     853.0 ns
+copy lag by pair limit, 48 pairs             768          720.4 ns     639.7 ns
+``TIMEOUT`` unit                             64           60.0 ns      53.3 ns
+``TIMEOUT`` at its reset value of 256 units  16,384       15.37 us     13.65 us
+64 read slots, alternating reads and writes  256          240.1 ns     213.2 ns
+64 read slots, reads only                    192          180.1 ns     159.9 ns
+============================================ ============ ============ ============
+
+For example, a stagger of 340 ns is 363 root cycles at 0.938 ns, within the
+383 that the buffer holds at 16 pairs. At 0.833 ns it is 408 cycles, which
+leaves 512 - 408 - 3 = 101 free slots against a threshold of 126, so every
+leading copy is stalled and the throughput falls. A ``TIMEOUT`` setting fires
+11% sooner in the same way. To keep release 1.1's reset-value timeout of
+15.37 us, the chip writes 289 (0x121), since 256 x 0.938 / 0.833 = 288.3.
+
+A read holds its response slot from the cycle it is staged for AR until its
+last response flit leaves. With 64-byte reads and writes alternating, one read
+is merged every four root cycles, so 64 slots cover 64 x 4 = 256 cycles from
+staging to the response. With reads alone, the response links carry one read
+(header and two data flits) every three cycles, which gives 192 cycles. If the
+controller's read latency and the response's return take longer, reads wait
+for a slot and the throughput falls.
+
+Note that the released bench sets the copy lag and the memory latency in
+cycles, not in ns, so it cannot see a stagger or a latency that is fixed in
+time. This is a listed weak point of the grade.
+
+**Latency.** The bound stays 12 root cycles, now 10.0 ns, so the safety
+case's fault-detection time is shorter in ns by the same 11%. The pipeline
+table and its text (Pipeline and latency) put a 64-byte write whose twins'
+last flits arrive in the same cycle at 12 cycles in the adverse clk_mem phase,
+where it just meets the bound. The design takes 10 and 11 cycles for it, as
+for twins whose last flits arrive apart, and the interface document allows 10
+to 12. The released bench's worst case is 11, so it cannot show that this
+write stays within the bound. The grade therefore has a directed run,
+``make latency-9600``, on its RTL and final netlist. It sends 120 writes, 108
+of them with the last flits in one cycle (nine flit timings, either copy
+first, at each of the four root edges of a clk_cfg cycle) and 12 with the
+last flits apart for reference. It passes when every write keeps the
+interface document's counts and both clk_mem phases are measured. On the RTL and netlist
+of run 14 it measured 10 cycles with the last flits on a clk_mem edge (the
+phase that the table puts at 12) and 11 between edges. Any retiming for the
+grade must keep this run passing, and its review must work this case through
+(review row G3).
+
 Protocol model results
 ----------------------
 

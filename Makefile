@@ -67,7 +67,8 @@ $(BUILD)/1_synth.v: $(BUILD)/sums/synth.sum
 
 # floorplan, macros, pins, taps and power grid, then the scan flops
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/floorplan.tcl \
-    $(FLOW_LIB)/libraries.tcl $(FLOW_LIB)/floorplan.tcl $(wildcard $(FLOW_LIB)/scan_swap.tcl)
+    $(FLOW_LIB)/libraries.tcl $(FLOW_LIB)/floorplan.tcl $(wildcard $(FLOW_LIB)/scan_swap.tcl) \
+    $(wildcard $(BLOCK_DIR)/pins.txt)
 
 $(BUILD)/sums/floorplan.sum: $(BUILD)/1_synth.v FORCE
 	$(call stage_sum,$(FLOORPLAN_INPUTS),$(LAYOUT) $(LEF_TECH) $(LEF_CELLS) $(LEF_MACROS))

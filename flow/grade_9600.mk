@@ -31,6 +31,14 @@ $(GRADE_SOURCE)/design.json: $(ECO_SOURCE)/design.json $(GRADE_PATCHES) $(GRADE_
 	$(PYTHON) flow/grade_source.py $(GRADE_SOURCE) --period $(GRADE_PERIODS) \
 	    --sdc $(GRADE_SDC_FUNC) $(GRADE_SDC_SHIFT) --config flow/$(GRADE)/setup.tcl
 
+# The grade's pins stand where release 1.0.1's floorplan put them. The table
+# is committed, so that the grade builds without release 1.0.1's layout, and
+# this target writes it again from that floorplan.
+.PHONY: grade-pins
+grade-pins: $(BUILD)/2_floorplan.def
+	$(PYTHON) flow/pin_table.py $(BUILD)/2_floorplan.def flow/$(GRADE)/pins.txt \
+	    --source "release 1.0.1's floorplan (make floorplan)"
+
 # the grade through placement, and to its GDS and hand-off views
 place-9600: $(GRADE_SOURCE)/design.json
 	$(GRADE_MAKE) place

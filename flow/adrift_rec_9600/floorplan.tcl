@@ -131,17 +131,41 @@ foreach row $rows y $row_y index {0 1} {
 }
 
 # pins
-proc port_names {pattern} {
-    return [lmap port [get_ports $pattern] {get_name $port}]
+# The grade takes release 1.1's slot, so every signal pin stands where release
+# 1.0.1's floorplan put it: same layer, same rectangle. pins.txt is generated
+# from that floorplan by flow/pin_table.py (make grade-pins).
+set pin_table [open $::env(BLOCK_DIR)/pins.txt]
+set tech [[ord::get_db] getTech]
+set placed_pins 0
+while {[gets $pin_table line] >= 0} {
+    if {[string match "#*" $line]} {
+        if {[regexp {units of 1/(\d+) um} $line -> units] && $units != $dbu} {
+            error "pins: the table counts 1/$units um, the database 1/$dbu"
+        }
+        continue
+    }
+    lassign $line name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL" || [llength [$bterm getBPins]] > 0} {
+        error "pins: no free port $name or no layer $layer_name"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    incr placed_pins
 }
-set middle [format "%.2f-%.2f" [expr {$margin + $middle_x}] [expr {$margin + $middle_x + $middle_width}]]
-set_io_pin_constraint -region left:* -pin_names [port_names mesh_*]
-set_io_pin_constraint -region right:* -pin_names [port_names axi_*]
-set_io_pin_constraint -region top:$middle \
-    -pin_names [concat [port_names cfg_*] [port_names {clk_root div_sync rst_*}]]
-set_io_pin_constraint -region bottom:$middle \
-    -pin_names [concat [port_names scan_*] [port_names test_mode]]
-place_pins -hor_layers "$pin_layer_horizontal M6" -ver_layers "$pin_layer_vertical M7"
+close $pin_table
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+    }
+}
+if {$placed_pins != $signal_ports} {
+    error "pins: $placed_pins placed of $signal_ports signal ports"
+}
+puts "pins: $placed_pins placed from the pin table"
 
 # keep-outs
 # Each macro gets its keep-outs as a halo. The rows are cut back from the pin

@@ -211,18 +211,19 @@ proc balance_crossing_gates {budgets buffer} {
 
 # useful skew
 # Run 14's last misses ran from rst_cfg_n into the divergence log's count
-# registers and entry gates. The pin keeps release 1.1's 375 ps against the
-# mean clk_root arrival, and at SS those registers were clocked 266 ps after
-# the edge, about 25 ps before that mean. Their clocks are moved later, inside
-# the clk_cfg domain's skew and insertion limits: each leaf net gets buffers
-# until it is as late as the delay below asks. At FF their data pins kept 40 ps
-# of hold (count) and 80 ps (gate enables) in both modes, more than the moves
-# cost there.
+# registers. The pin keeps release 1.1's 375 ps against the mean clk_root
+# arrival, and at SS those registers were clocked 266 ps after the edge, about
+# 25 ps before that mean. Their clocks are moved later: each leaf net gets
+# buffers until it is as late as the delay below asks, but a buffer that would
+# spread the domain's registers over more than the skew budget is taken out
+# again. The budget keeps 10 ps of the 80 ps limit for routing. At FF the
+# count registers' data pins kept 40 ps of hold in both modes, more than the
+# move costs there.
 set useful_skew {
-    u_divergence_log.count*                 40.0
-    u_divergence_log.g_entry*.u_gate.u_icg  20.0
+    u_divergence_log.count*  40.0
 }
 set useful_skew_buffer BUFx4_ASAP7_75t_SL
+set useful_skew_budget 70.0
 
 proc pins_arrival {pins side} {
     set found ""
@@ -235,7 +236,18 @@ proc pins_arrival {pins side} {
     return $found
 }
 
-proc delay_register_clocks {groups buffer} {
+# spread of the register clock pins of one clock
+proc domain_skew {clock} {
+    set pins {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        if {[llength [get_property $pin clocks]] == 1} {
+            lappend pins $pin
+        }
+    }
+    return [expr {[pins_arrival $pins max] - [pins_arrival $pins min]}]
+}
+
+proc delay_register_clocks {groups buffer budget} {
     set index 0
     foreach {pattern delay} $groups {
         set cells [get_cells $pattern]
@@ -247,18 +259,29 @@ proc delay_register_clocks {groups buffer} {
             dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
         }
         dict for {net pins} $by_net {
+            set clock [lindex [get_property [lindex $pins 0] clocks] 0]
             set start [pins_arrival $pins max]
             set target [expr {$start + $delay}]
             set buffers 0
+            set note ""
             while {$buffers < 4 && [pins_arrival $pins min] < $target} {
                 set name useful_skew_${index}_$buffers
                 insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name $name -net_name $name
-                incr buffers
                 detailed_placement
                 estimate_parasitics -placement
+                set skew [domain_skew $clock]
+                if {$skew > $budget} {
+                    remove_buffers [get_cells $name]
+                    detailed_placement
+                    estimate_parasitics -placement
+                    set note [format ", stopped at the skew budget (%.1f ps with one more)" $skew]
+                    break
+                }
+                incr buffers
             }
-            puts [format "clock tree: %d buffers move %d sinks of %s from %.1f to %.1f ps" \
-                $buffers [llength $pins] $net $start [pins_arrival $pins min]]
+            puts [format "clock tree: %d buffers move %d sinks of %s from %.1f to %.1f ps, %s skew %.1f ps%s" \
+                $buffers [llength $pins] $net $start [pins_arrival $pins min] [get_name $clock] \
+                [domain_skew $clock] $note]
             incr index
         }
     }

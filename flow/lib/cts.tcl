@@ -27,7 +27,7 @@ set_dont_use $crossing_gate_buffer
 # A block may move chosen registers later within its skew limit.
 if {[info exists useful_skew]} {
     unset_dont_use $useful_skew_buffer
-    delay_register_clocks $useful_skew $useful_skew_buffer
+    delay_register_clocks $useful_skew $useful_skew_buffer $useful_skew_budget
     set_dont_use $useful_skew_buffer
 }
 report_corners cts_tree

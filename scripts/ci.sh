@@ -7,12 +7,13 @@ cd "$(dirname "$0")/.."
 
 config=signoff/adrift_rec.toml
 
-# The function sign-offs of both releases run beside the flow and the layout
-# checks. Their bench and mutant runs take one core each, and the flow's
+# The function sign-offs of both releases and the speed grade's checks run
+# beside the flow and the layout checks. Their bench and mutant runs take one core each, and the flow's
 # stages take their own thread count, so together they fill the machine's 15
 # cores.
 function_jobs=8
 eco_jobs=4
+grade_jobs=2
 layout_jobs=2
 layout_threads=4
 layout_make="make THREADS=$layout_threads"
@@ -58,6 +59,9 @@ step() {
 
 # function: lock, design rules, every bench run on the RTL, mutants and coverage
 mkdir -p build/ci
+# Release 1.1's patched sources are made once here, since both its own checks
+# and the speed grade's copy start from them in parallel.
+make eco-source > build/ci/eco-source.log 2>&1 || true
 ( step signoff-function signoff run "$config" --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-function -j "$function_jobs" > build/ci/signoff-function.out ) &
 function_pid=$!
@@ -67,6 +71,18 @@ function_pid=$!
 ( step eco-function sh -c "make eco-source && signoff run signoff/adrift_rec_eco.toml --only lock,design,bench \
     --out build/signoff/ci-eco -j $eco_jobs" > build/ci/eco-function.out ) &
 eco_pid=$!
+
+# speed grade 9600: its lock and design checks on the grade's sources, its
+# flow through placement at 0.833 ns, and the early sign-off of its
+# constraints on that placement
+(
+    step grade-function sh -c "make grade-source && signoff run signoff/adrift_rec_9600.toml --only lock,design \
+        --out build/signoff/ci-grade -j $grade_jobs"
+    step grade-place $layout_make place-9600
+    step grade-early signoff run signoff/adrift_rec_9600.toml --early build/adrift_rec_9600/3_place.def \
+        --out build/signoff/ci-grade-early -j "$layout_jobs"
+) > build/ci/grade.out &
+grade_pid=$!
 
 # synthesis, floorplan, scan swap, placement and scan stitch
 step flow-place $layout_make place
@@ -99,6 +115,20 @@ case "$(head -1 build/ci/eco-function.out)" in
     OPEN*) open=$((open + 1)) ;;
     *) failed=$((failed + 1)); failures="$failures eco-function" ;;
 esac
+wait "$grade_pid"
+cat build/ci/grade.out
+grade_passed=$(grep -c '^PASS ' build/ci/grade.out)
+grade_open=$(grep -c '^OPEN ' build/ci/grade.out)
+grade_failed=$(grep -c '^FAIL ' build/ci/grade.out)
+passed=$((passed + grade_passed))
+open=$((open + grade_open))
+failed=$((failed + grade_failed))
+if [ $((grade_passed + grade_open + grade_failed)) -ne 3 ]; then
+    failed=$((failed + 1))
+    failures="$failures grade"
+elif [ "$grade_failed" -ne 0 ]; then
+    failures="$failures grade"
+fi
 wait "$function_pid"
 cat build/ci/signoff-function.out
 case "$(head -1 build/ci/signoff-function.out)" in

@@ -22,7 +22,34 @@ unset_dont_use [get_lib_cells $eco_delay_cell]
 foreach pin $eco_hold_pins {
     insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
 }
-repair_design
+# A block may name input ports whose pin buffer takes another cell, and a
+# slew margin for the electrical repair.
+if {[info exists eco_port_buffer_cells]} {
+    foreach {port master} $eco_port_buffer_cells {
+        set loads [[[ord::get_db_block] findBTerm $port] getNet]
+        set loads [$loads getITerms]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            error "eco: port $port does not drive one buffer"
+        }
+        set buffer [[lindex $loads 0] getInst]
+        replace_cell [get_cells [$buffer getName]] $master
+        puts "eco: pin buffer [$buffer getName] of $port is now $master"
+    }
+}
+# Ports under case analysis carry constants, whose nets the timer gives no
+# slew, so a block may free them for the electrical repair alone.
+if {[info exists eco_electrical_free_ports]} {
+    unset_case_analysis [get_ports $eco_electrical_free_ports]
+}
+if {[info exists eco_slew_margin]} {
+    repair_design -slew_margin $eco_slew_margin
+} else {
+    repair_design
+}
+if {[info exists eco_electrical_free_ports]} {
+    read_sdc $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+}
 repair_timing -setup -setup_margin $eco_setup_margin -few_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -36,6 +36,13 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 10    01479f1    release run of release 1.0.1            sign-off   +32.0  0      +2.5  0        0     30,948
 11    2d4b785    release 1.1 ECO, record                 sign-off   +32.0  0      +4.3  0        0     n/a
 12    d7031b5    release run of release 1.1              sign-off   +32.0  0      +4.3  0        0     n/a
+13    a73eaf4    release 1.1's layout at 0.833 ns        sign-off   -69.8  -45800 +4.3  n/a      n/a   n/a
+14    bd1c85c    grade resynthesized, SLVT in repair     GDS        -22.1  -58.2  +10.4 n/a      0     30,992
+15-A  b9029be    useful skew on the log's count, gates   GDS        +19.0  0      +10.7 n/a      0     n/a
+15-B  e976a65    release 1.0.1's pins                    GDS        +13.7  0      +8.9  n/a      0     n/a
+15-C  0e8a384    useful skew in a 70 ps skew budget      GDS        +1.9   0      +8.7  35       0     n/a
+15-D  e8cb8b8    ECO: pin buffer, slew with scan_en free GDS        +28.4  0      +8.7  35       0     31,043
+15-E  e8cb8b8    record run of the grade                 sign-off   +27.6  0      +7.9  n/a      0     n/a
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
@@ -44,7 +51,11 @@ were built from the working tree on top of the named commit, marked ``+``. From
 run 07 on, hold is the flow's functional hold at FF; shift hold is in the
 records. For the sign-off runs 09 to 11, slack and hold are sign-off's own
 (hold over both modes), and area is the router's, which run 11's ECO stage
-does not report.
+does not report. From run 13 on (speed grade 9600, 0.833 ns), WNS and TNS
+are the worst setup slack and its total over all clocks at SS, since the
+grade's last misses were in clk_cfg; the 15-runs' overflow is the router's
+count after global routing (tracks over capacity on 35 gcell edges, none short
+of tracks), and run 15-E's figures are sign-off's own.
 
 ======================================== ==============================
 Record                                   Runs
@@ -63,11 +74,13 @@ Record                                   Runs
 ``12-release-1.1.rst``                   12
 ``13-grade-9600-start.rst``              13
 ``14-grade-9600-resynthesis.rst``        14
+``15-grade-9600-closure.rst``            15-A to 15-E
 ======================================== ==============================
 
 ``signoff.csv`` holds the main figures of each sign-off configuration,
 written by the sign-off command under ``SIGNOFF_FLAGS=--record``: run 09's for
 release 1.0 (``adrift_rec``), which run 10 matched, and run 11's for
-release 1.1 (``adrift_rec-eco``). Later whole runs are
+release 1.1 (``adrift_rec-eco``), and run 15-E's for speed grade 9600
+(``adrift_rec_9600``). Later whole runs are
 compared with it, and a change that moves the figures renews it the same way,
 before the release run.

@@ -31,3 +31,19 @@ adrift_rec-eco,setup_slack_ns,0.032021
 adrift_rec-eco,synth_cells,102089
 adrift_rec-eco,timed_endpoints,129308
 adrift_rec-eco,wire_length_um,1.11339e+06
+adrift_rec_9600,bench_cycles,4268
+adrift_rec_9600,bench_latency_cycles,11
+adrift_rec_9600,bench_merged_flits_per_kcycle,1000
+adrift_rec_9600,bench_mixed_lead_flits_per_kcycle,878
+adrift_rec_9600,cell_area_um2,20697
+adrift_rec_9600,core_area_um2,50439
+adrift_rec_9600,die_area_um2,51427.6
+adrift_rec_9600,excepted_endpoints,0
+adrift_rec_9600,exceptions,4
+adrift_rec_9600,hold_slack_ns,0.007878
+adrift_rec_9600,period_ns,0.833
+adrift_rec_9600,power_mw,144.033
+adrift_rec_9600,setup_slack_ns,0.027556
+adrift_rec_9600,synth_cells,103504
+adrift_rec_9600,timed_endpoints,129308
+adrift_rec_9600,wire_length_um,1.13673e+06

@@ -197,10 +197,12 @@ with ``clk_root`` at 0.833 ns, ``clk_mem`` at 1.666 ns and ``clk_cfg`` at
 every port, the outline, the pins and their order are those of release 1.1,
 so it takes release 1.1's place in the row, and the router, the controller
 and the fabric see no change beyond their clocks. Its targets and their
-derivation are in the specification, section Speed grade 9600. The grade is
-not signed off yet. Run 14 left seven setup endpoints failing in ``clk_cfg``,
-and the view check has not been run on the grade, so every figure for the
-grade in this section is a target.
+derivation are in the specification, section Speed grade 9600. The grade's record run
+(run 15-E) passed the sign-off command and every own check, the view check
+included (all four timing models within 10 ps of the routed block); release
+2.0 is cut only once the release run from a clean clone passes. The grade's
+crossing report is the document Clock arrival at crossing registers of the
+grade.
 
 ``make grade-9600`` builds the grade in ``build/adrift_rec_9600`` and writes
 its hand-off set into ``build/adrift_rec_9600/views``, with the file names and

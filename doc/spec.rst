@@ -767,7 +767,7 @@ outline                         die 267.894 x 191.970 um     the same, with the 
                                                              and pin order
 cycle behaviour at the ports    the bench                    release 1.1's bench,
                                                              unchanged
-workload power at TT            126.73 mW                    see the run records
+workload power at TT            126.73 mW                    144.03 mW (run 15-E)
 =============================== ============================ ============================
 
 The outline, pins and pin order are held by the sign-off command's frozen
@@ -776,7 +776,8 @@ check, whose start is release 1.0.1's final layout (the layout that release
 release 1.1's patch, which runs on the grade's RTL and netlists without a
 change. The workload power is reported in the run records beside release
 1.1's 126.73 mW and split into what the faster clock adds and what the
-threshold-voltage mix adds. The grade has no power figure yet.
+threshold-voltage mix adds: 144.03 mW in run 15-E, of which the clock adds
+15.61 mW and the grade's netlist and threshold-voltage mix 1.69 mW.
 
 **Figures counted in root cycles.** The buffer's reserve, the twin timeout and
 the response slots count root cycles, so at the grade's clock each covers 11%

@@ -4,17 +4,17 @@ ADRIFT-REC integration notes
 ADRIFT-REC is placed in the row between the mesh edge and the LPDDR5X
 controller of its channel, with its west edge facing the mesh router and its
 east edge facing the controller. These notes give what the chip needs to place,
-clock, time and power the block. The ports and their behaviour are specified in
-``doc/interface.rst``, and every figure here comes from run 10, the release
-run of release 1.0.1 (commit 01479f1), unless another source is named. Its
+clock, time and power the block. The ports and their behaviour are specified
+in the ADRIFT-REC interface description, and every figure here comes from run
+10, the release run of release 1.0.1 (commit 01479f1), unless another source is named. Its
 layout and figures equal those of run 09, the sign-off run of release 1.0
 (commit fbf511c), which ran with ``--record`` and is superseded.
 
 Release 1.1
 -----------
 
-Release 1.1 changes only the pacing rule (``doc/interface.rst``, Pacing). When
-both copies of a pair want to stall, the copy that owns fewer waiting first
+Release 1.1 changes only the pacing rule (the interface description, section
+Pacing). When both copies of a pair want to stall, the copy that owns fewer waiting first
 copies goes on, so ``mesh_stall0[p]`` and ``mesh_stall1[p]`` are never high
 together, and a copy's stall can fall while its own count is still at the
 limit. The mesh's K promise and every other port behaviour are unchanged, so
@@ -112,7 +112,8 @@ clk_cfg      340.0 (skew 56.0)            216.3 (skew 37.9)            420
 ============ ============================ ============================ ======
 
 The clock-arrival difference at the launch and capture registers of every
-crossing group, at SS and FF, is in ``doc/crossings.rst``. The controller's
+crossing group, at SS and FF, is in the crossing report, "Clock arrival at
+crossing registers". The controller's
 port timing assumes the limits, and the hand-off constraints state the
 latencies that their port numbers assume (the early, late and mean
 arrival of each clock at each corner, in the file's header).
@@ -142,7 +143,7 @@ mesh links   clk_root   375 ps / 375 ps                 BUFx4 (RVT)        4 fF
 AXI4         clk_mem    845 ps / 845 ps                 BUFx4 (RVT)        6 fF
 AHB-Lite     clk_cfg    2.06 ns / 2.06 ns               BUFx4 (RVT)        10 fF
 div_sync     clk_root   470 ps                          BUFx4 (RVT)        .
-other ports  own clock  40% of the period               BUFx4 (RVT)        4 fF
+other ports  own clock  375 ps (40% of 0.938 ns)        BUFx4 (RVT)        4 fF
 scan shift   scan_clk   3 ns / 3 ns                     BUFx4 (RVT)        4 fF
 ============ ========== =============================== ================== ========
 
@@ -150,8 +151,8 @@ Resets
 ------
 
 Each domain has its own active-low reset, synchronous to its clock, and the
-block takes each through an entry register. ``doc/interface.rst`` gives what
-each reset does, alone and in mid-traffic, and the first access after it. The
+block takes each through an entry register. The interface description gives
+what each reset does, alone and in mid-traffic, and the first access after it. The
 root reset carries a contract with the chip: ``rst_root_n`` stays asserted, and
 the tiles send nothing new to this channel, until the mesh has drained and
 discarded every earlier request and response of the channel, and the router's

@@ -652,7 +652,8 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with the pacing rule of the Pacing section, made as
-a functional ECO on the routed database of release 1.0. The RTL, constraints
+a functional ECO on the routed database of release 1.0.1 (the release run of
+release 1.0, whose layout equals release 1.0's). The RTL, constraints
 and flow of release 1.0 stay as they are, so ``make`` still builds release
 1.0. The change to the RTL and the bench is one patch,
 ``eco/pacing_both_lead.patch``, which ``make eco-1.1`` applies to a copy of
@@ -679,7 +680,7 @@ block's edits in ``flow/adrift_rec/eco_both_lead.tcl``) adds the gates,
 takes fill out only where a new gate lands, legalizes the new gates with every
 other cell locked, routes the touched nets again and fills the gaps. Its
 sign-off configuration, ``signoff/adrift_rec_eco.toml``, holds the ports, pins,
-outline, clock tree and placement of release 1.0 frozen.
+outline, clock tree and placement of release 1.0.1's final layout frozen.
 
 Speed grade 9600
 ----------------

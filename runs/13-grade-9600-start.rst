@@ -64,3 +64,14 @@ let in where the slack asks for them (run 14).
 The class script's report of the SRAM-input path came out without its
 ``Startpoint`` line, so the script counted eight path reports for nine classes
 and failed, as it should. That path was read from the report's remaining lines.
+
+The cause was the script itself: it wrote each class heading through a file
+channel opened for writing, which keeps its own offset, while the timer
+appended the path reports to the same file, so the next heading overwrote the
+start of the report before it. The script now empties the file once and
+appends every heading through a channel of its own (commit after 640c03a).
+Run again at that commit on release 1.1's routed layout with the flow's own SS
+parasitics (``6_final.spef``) and the grade's functional constraints, it
+wrote ten classes and ten path reports and passed; the figures there are the
+flow's extraction, not sign-off's, and the worst class is again the match
+table (-74.7 ps) and the response buffer (-75.0 ps).

@@ -111,7 +111,17 @@ proc path_class {path_end} {
 }
 
 set table [open $reports/classes_$corner.txt w]
-set worst_file [open $reports/worst_by_class_$corner.rpt w]
+# The worst-path file is written by two writers, this script and the timer's
+# redirect. A channel opened with "w" keeps its own offset and would write
+# over what the timer appended (run 13 lost a Startpoint line so), so the
+# file is emptied once and each heading is appended by a channel of its own.
+set worst_name $reports/worst_by_class_$corner.rpt
+close [open $worst_name w]
+proc append_line {name line} {
+  set channel [open $name a]
+  puts $channel $line
+  close $channel
+}
 puts "failing endpoints by class at $corner on $::env(CHECK_DEF) with $::env(CHECK_SDC)"
 foreach side {max min} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
@@ -142,20 +152,18 @@ foreach side {max min} {
     puts $table [format "%-5s %-44s %9d %9.1f %11.1f" $check $class $count($class) $worst($class) $total($class)]
     incr ::classes
     lassign $worst_path($class) from to
-    puts $worst_file "== $check $class: $count($class) endpoints, worst [format %.1f $worst($class)] ps"
-    flush $worst_file
-    sta::redirect_file_append_begin $reports/worst_by_class_$corner.rpt
+    append_line $worst_name "== $check $class: $count($class) endpoints, worst [format %.1f $worst($class)] ps"
+    sta::redirect_file_append_begin $worst_name
     report_checks -path_delay $side -through $to -fields {fanout cap slew}
     sta::redirect_file_end
   }
   puts $table [format "%-5s %-44s %9d" $check "all classes" [llength $ends]]
 }
 close $table
-close $worst_file
 puts [read [open $reports/classes_$corner.txt]]
 
 # every class needs its worst path read out
-set reported [regexp -all {Startpoint:} [read [open $reports/worst_by_class_$corner.rpt]]]
+set reported [regexp -all {Startpoint:} [read [open $worst_name]]]
 if {$reported != $::classes} {
   puts "FAIL report $reported worst paths written for $::classes classes"
   incr ::failed

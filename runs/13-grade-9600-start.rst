@@ -69,8 +69,8 @@ The cause was the script itself: it wrote each class heading through a file
 channel opened for writing, which keeps its own offset, while the timer
 appended the path reports to the same file, so the next heading overwrote the
 start of the report before it. The script now empties the file once and
-appends every heading through a channel of its own (commit after 640c03a).
-Run again at that commit on release 1.1's routed layout with the flow's own SS
+appends every heading through a channel of its own (commit b054d69).
+Run again with it on release 1.1's routed layout with the flow's own SS
 parasitics (``6_final.spef``) and the grade's functional constraints, it
 wrote ten classes and ten path reports and passed; the figures there are the
 flow's extraction, not sign-off's, and the worst class is again the match

@@ -253,22 +253,24 @@ Speed grade 9600 review
 
 The plan for the grade (release 1.1 at a 0.833 ns root clock) was reviewed
 before its constraints were written. Each row gives the fault, its fix, what
-covers it and its state at commit e8cb8b8 (run 15).
+covers it and its state at release 2.0, commit 1ab70f6 (run 16, whose layout
+equals run 15-E's at commit e8cb8b8).
 
 === === ==================================== ==================================== ========================== ======================
 #   Sev Failing case                         Fix                                  Test or run                State
 === === ==================================== ==================================== ========================== ======================
-G1  S   Port delays scaled with the period   The grade keeps release 1.1's        Sign-off slack and port    fixed: run 15's whole
-        would sign off a 1.30 ns AHB path    delays in ps: mesh 375, AXI4 845,    budgets of                 sign-off passed slack
-        with +102 ps that misses by 128 ps   AHB-Lite 2060, divider sync 470 and  ``adrift_rec_9600``        and clocks at these
-        in the chip.                         375 for the other ports.             (runs 13 to 15)            delays
+G1  S   Port delays scaled with the period   The grade keeps release 1.1's        Sign-off slack and port    fixed: the whole
+        would sign off a 1.30 ns AHB path    delays in ps: mesh 375, AXI4 845,    budgets of                 sign-offs of runs 15-E
+        with +102 ps that misses by 128 ps   AHB-Lite 2060, divider sync 470 and  ``adrift_rec_9600``        and 16 passed slack
+        in the chip.                         375 for the other ports.             (runs 13 to 16)            and clocks at these
+                                                                                                             delays
 G2  S   The buffer's reserve and             The specification and integration    Specification and          fixed in the documents;
         ``TIMEOUT`` count root cycles, but   notes restate the lag table,         integration notes, grade   the bench's lag in
         the tiles' stagger is set in time:   ``TIMEOUT`` units and the read       sections; README weak      cycles stays a weak
         383 cycles at 16 pairs are 319 ns    slots' cover in ns at 0.833 ns.      points                     point
         at the grade's clock.
 G3  S   A 64-byte write whose twins' last    A directed run of that case in both  ``make latency-9600``      passes on the RTL and
-        flits arrive in one cycle, in the    clk_mem phases, on the RTL and the   (120 writes, RTL and       run 15's netlist: 10
+        flits arrive in one cycle, in the    clk_mem phases, on the RTL and the   (120 writes, RTL and       run 16's netlist: 10
         adverse clk_mem phase, is put at 12  netlist, before any retiming.        netlist)                   cycles on a clk_mem
         cycles; the bench's worst was 11.                                                                    edge, 11 between
                                                                                                              edges, against the

@@ -198,10 +198,11 @@ with ``clk_root`` at 0.833 ns, ``clk_mem`` at 1.666 ns and ``clk_cfg`` at
 every port, the outline, the pins and their order are those of release 1.1,
 so it takes release 1.1's place in the row, and the router, the controller
 and the fabric see no change beyond their clocks. Its targets and their
-derivation are in the specification, section Speed grade 9600. The grade's record run
-(run 15-E) passed the sign-off command and every own check, the view check
-included (all four timing models within 10 ps of the routed block); release
-2.0 is cut only once the release run from a clean clone passes. The grade's
+derivation are in the specification, section Speed grade 9600. The grade is release
+2.0, commit 1ab70f6: its release run from a clean clone (run 16) and its
+record run (run 15-E) passed the sign-off command and every own check, the
+view check included (all four timing models within 10 ps of the routed
+block), with the same layout and figures. The grade's
 crossing report is the document Clock arrival at crossing registers of the
 grade.
 

@@ -1,5 +1,5 @@
 Run 13: release 1.1 timed at the grade's clocks
-==============================================
+===============================================
 
 Before any change for speed grade 9600, release 1.1's routed layout
 (``build/adrift_rec_eco/6_final.def``, built at commit a73eaf4) was timed

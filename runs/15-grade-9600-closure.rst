@@ -169,4 +169,4 @@ their views are typical only.
 
 Not run here: the release run of release 2.0 (``make signoff-9600
 SIGNOFF_FLAGS=--release`` on a clean clone with an empty build folder), which
-follows the record commit.
+follows the record commit and is run 16 (``16-release-2.0.rst``).

@@ -44,6 +44,7 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 15-D  e8cb8b8    ECO: pin buffer, slew with scan_en free GDS        +28.4  0      +8.7  35       0     31,043
 15-E  e8cb8b8    record run of the grade                 sign-off   +27.6  0      +7.9  n/a      0     n/a
 16    1ab70f6    release run of release 2.0              sign-off   +27.6  0      +7.9  n/a      0     n/a
+17    1ab70f6    release 1.1 signed off again            sign-off   +32.0  0      +4.3  0        0     n/a
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
@@ -56,7 +57,7 @@ does not report. From run 13 on (speed grade 9600, 0.833 ns), WNS and TNS
 are the worst setup slack and its total over all clocks at SS, since the
 grade's last misses were in clk_cfg; the 15-runs' overflow is the router's
 count after global routing (tracks over capacity on 35 gcell edges, none short
-of tracks), and the figures of runs 15-E and 16 are sign-off's own.
+of tracks), and the figures of runs 15-E to 17 are sign-off's own.
 
 ======================================== ==============================
 Record                                   Runs
@@ -77,6 +78,7 @@ Record                                   Runs
 ``14-grade-9600-resynthesis.rst``        14
 ``15-grade-9600-closure.rst``            15-A to 15-E
 ``16-release-2.0.rst``                   16
+``17-release-1.1-at-2.0.rst``            17
 ======================================== ==============================
 
 ``signoff.csv`` holds the main figures of each sign-off configuration,

@@ -27,8 +27,9 @@ foreach unit $units {
 
 # registers
 # Registers keep their names and polarity for the checks that pair them.
-# Clock gates come only from the RTL's own wrappers, because eqcheck left the
-# whole block undecided once synthesis had inferred gates of its own.
+# Clock gates come from the RTL's own wrappers, because eqcheck left the whole
+# block undecided once synthesis had inferred gates of its own, unless the
+# block settings ask for inferred gates below.
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
@@ -36,7 +37,15 @@ set_keep_registers
 # constraints
 read_sdc -read_dir $::env(SIGNOFF_HELPERS) $::env(SDC_FUNC)
 
-synthesize -stages $out/stages
+# Where the block settings ask for them, clock gates are also inferred, placed
+# by a run of the workload and weighted for power.
+if {[info exists clock_gating_cells]} {
+    set_clock_gating -except $clock_gating_except -cells $clock_gating_cells -min_bits $clock_gating_min_bits
+    read_activity -scope $activity_scope $::env(SYNTH_ACTIVITY)
+    synthesize -stages $out/stages -power $power_weight
+} else {
+    synthesize -stages $out/stages
+}
 write_hints $out/hints
 
 # netlist and reports

@@ -56,7 +56,7 @@ define stage_sum
 endef
 
 # synthesis
-SYNTH_INPUTS = $(RTL) $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl $(SYNTH_TOOL_FILES)
+SYNTH_INPUTS = $(RTL) $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl $(SYNTH_TOOL_FILES) $(SYNTH_ACTIVITY)
 
 $(BUILD)/sums/synth.sum: FORCE
 	$(call stage_sum,$(SYNTH_INPUTS),$(SYNTHESIZE) $(TOP) $(NPAIRS) $(LIB_CELLS) $(LIB_MACROS))
@@ -110,9 +110,13 @@ include flow/eco.mk
 # speed grade 9600, from release 1.1's sources
 include flow/grade_9600.mk
 
+# release 2.1, speed grade 9600 with its power recovered, from release 2.0's sources
+include flow/grade_9600_lp.mk
+
 .PHONY: ci
 
 # landing checks
 ci:
 	scripts/ci.sh
 
+include grade_9600_lp/bench.mk

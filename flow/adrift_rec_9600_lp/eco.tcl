@@ -1,0 +1,19 @@
+# ADRIFT-REC ECO settings
+
+set eco_setup_margin 5
+set eco_hold_margin 3
+
+# hold ends that repair leaves, each mended with a delay cell ahead of the pin
+set eco_delay_cell HB2xp67_ASAP7_75t_R
+set eco_hold_pins {}
+
+# The first record run of the grade read -0.5 ps at SS from rst_cfg_n into
+# the divergence log's count, 2.4 ps below the flow's own figure, and the pin
+# buffer of rst_cfg_n took 43 ps of it as a BUFx4 in RVT. It becomes an SLVT
+# buffer. The same run found an INVx1 of the scan_en tree driving ten
+# inverters at 354 ps of slew at SS, over the 320 ps limit. Both modes hold
+# scan_en constant, so the flow's timer gave that net no slew: the electrical
+# repair runs with scan_en free, and keeps a fifth of each limit in hand.
+set eco_port_buffer_cells {rst_cfg_n BUFx6f_ASAP7_75t_SL}
+set eco_electrical_free_ports {scan_en}
+set eco_slew_margin 20

@@ -839,6 +839,71 @@ phase that the table puts at 12) and 11 between edges. Any retiming for the
 grade must keep this run passing, and its review must work this case through
 (review row G3).
 
+Release 2.1
+-----------
+
+Release 2.1 is speed grade 9600 with its standard-cell power recovered. It
+keeps release 2.0's function, its cycle behaviour at every port, its clocks
+and limits, and release 1.0.1's outline, pins and pin order, on a new base
+layout that also carries spare cells for later metal-only fixes. ``make
+grade-9600-lp`` builds it in ``build/adrift_rec_9600_lp`` from a copy of
+release 2.0's sources, with release 2.0's constraints, the block settings in
+``flow/adrift_rec_9600_lp`` and any change of its own as a patch in
+``grade_9600_lp/``, and ``make signoff-9600-lp`` signs it off with
+``signoff/adrift_rec_9600_lp.toml``. The targets below are the
+specification's targets for the release and hold for it only.
+
+The aim is the power of the standard cells, the sign-off command's
+``power_mw`` less its ``macro_power_mw``. The SRAM figures rest on a
+typical-only view that draws its clock energy whether the SRAM is enabled or
+not, and the limits give each SRAM a fixed 4.5 mW, so no change of the design
+moves them. Release 2.0 draws 49.1 mW in its standard cells (run 16), and the
+target is 15% below that. Totals are compared at the same 4.5 mW per SRAM,
+at which release 1.1 reads 132.73 mW, because 6.0 mW of the rise from
+release 1.1 to release 2.0 is only the larger figure per SRAM in the limits
+(review row P3).
+
+==================================== ============================ ============================
+Target                               Release 2.0 (run 16)         Release 2.1
+==================================== ============================ ============================
+standard-cell power, workload, TT    49.1 mW                      at most 41.8 mW
+total power, workload, TT            144.03 mW                    reported beside release
+                                                                  1.1's 132.73 mW, the SRAM
+                                                                  part an estimate
+timing, clock, port, SLVT and IR     met                          the grade's limits, met
+outline, pins, pin order             release 1.0.1's              the same, held by the
+                                                                  sign-off command's frozen
+                                                                  check
+cycle behaviour at the ports         locked bench, directed       the same runs, unchanged,
+                                     same-cycle write run         on RTL and netlist
+spare cells                          none                         about 1% of the placed
+                                                                  standard cells, on a grid
+==================================== ============================ ============================
+
+Where the power goes is measured in run 18 from run 16's instance table. Of
+the 49.1 mW, 21.2 mW are in the registers, 11.9 mW of it the clock inputs of
+8,189 registers on free clocks, 10.1 mW in the clock tree, 6.7 mW in
+rebuffers added by placement, and 7.4 mW in the logic of the units. Leakage
+is 0.27 mW. The recovery therefore gates registers that hold, and leaves the
+link, compare and response-link data registers alone, which load in 97% of
+the workload's cycles.
+
+**Clock gates.** A register whose load condition is already in the RTL gets
+its gate from synthesis, which reads a run of the workload on the release's
+sources and places a gate on each set of eight or more bits that share an
+enable. A register already behind a gate of the RTL gets no second one. Every
+such gate is proved by the sign-off command's equivalence checks, and the RTL
+stays as it is. A new gate's enable is the load condition or the domain's
+registered reset or any other write to the bank (review row P1). Registers
+that capture a crossing stay on free clocks, as before.
+
+**Resets.** A reset-alone run of each domain in mid-traffic, ``make
+reset-alone-9600-lp``, runs beside the directed latency run on the RTL and
+the netlist. During a clk_mem reset it asserts every AXI valid low, and in the
+first cycle after each reset it asserts full credit counts on the response
+links and the configuration registers at their reset values. The four-state
+start-up check runs on both as well.
+
 Protocol model results
 ----------------------
 

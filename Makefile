@@ -80,7 +80,7 @@ $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/sums/floorplan.sum
 # placement, scan chains, repair
 PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(SDC_FUNC) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/clock.tcl \
     $(FLOW_LIB)/libraries.tcl $(FLOW_LIB)/place.tcl $(FLOW_LIB)/report.tcl \
-    $(wildcard $(FLOW_LIB)/scan_stitch.tcl)
+    $(wildcard $(FLOW_LIB)/scan_stitch.tcl) $(wildcard $(FLOW_LIB)/spares.tcl)
 
 $(BUILD)/sums/place.sum: $(BUILD)/2_floorplan.odb FORCE
 	$(call stage_sum,$(PLACE_INPUTS),$(LAYOUT))
@@ -119,4 +119,3 @@ include flow/grade_9600_lp.mk
 ci:
 	scripts/ci.sh
 
-include grade_9600_lp/bench.mk

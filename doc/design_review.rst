@@ -277,3 +277,60 @@ G3  S   A 64-byte write whose twins' last    A directed run of that case in both
                                                                                                              table's 12; no
                                                                                                              retiming was needed
 === === ==================================== ==================================== ========================== ======================
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1's power recovery was reviewed before its RTL was
+written (rows P1 to P3), and the RTL gates of the plan were reviewed again, by
+a reviewer who had written none of it, before the patch was written (rows P4
+to P13). Each row gives the fault, its fix, what covers it and its state in
+the patch ``grade_9600_lp/power_gating.patch``.
+
+=== === ==================================== ==================================== ========================== ======================
+#   Sev Failing case                         Fix                                  Test or run                State
+=== === ==================================== ==================================== ========================== ======================
+P1  S   A gate on a bank's load condition    Every new gate's enable holds the    ``reset-alone-9600-lp``    RTL: every bench run
+        alone keeps the bank out of its      domain's registered reset and every  on RTL and netlist; an     and the start-up check
+        synchronous reset: AXI valids high   write to the bank; valid, pointer,   assertion beside each      pass with the reset
+        through a clk_mem reset, a credit    credit and configuration bits stay   reset bank; start-up on    assertions in; layout
+        count left at 0, ``TIMEOUT`` at      on free clocks otherwise.            RTL and netlist            runs open
+        software's value.
+P2  M   Gates on banks that load in every    Banks are ranked by idle share in    Run 18's table; power by   done: run 18
+        cycle save nothing and cost a gate   run 16's activity before any RTL     class in each later run
+        and a tree level.                    change.
+P3  M   Totals compared with different       The target is the standard-cell      README targets, release    done in the
+        figures per SRAM read as a miss.     figure; totals go at 4.5 mW per      record                     specification
+                                             SRAM (release 1.1: 132.73 mW).
+P4  S   The pending counts' planned enable   The enable is a superset built from  Covers-change assertions   passes in all 12 bench
+        is the ingress grant, about 40 ps    registers: the pair of a header at   in every bench run; setup  runs and the latency
+        late at a gate hung high in the      either queue head, of an aborted     slack of the gates at SS   run; slack open
+        tree.                                entry and of a sweep close.
+P5  S   A gate without its reset term passes A reset assertion beside each reset  Assertions in every bench  passes; each planted
+        the locked bench (bitmap, pending    bank that the reset does not         run; planted faults        fault caught by its
+        counts) and the start-up check       disable, and covers-change           (reset term and each write assertion
+        (valid flags, bitmap, owner flags).  assertions on every group.           term taken out)
+P6  M   The bitmap's planned enable passes   The enable takes the scanner's       Covers-change assertion    passes
+        the reserve pick, which is no        group in place of the reserve.
+        register decode.
+P7  M   Owner flags with 32 gates of their   They share the valid flags' gates,   Covers-change assertion    passes
+        own cost gates and tree branches,    which every owner write opens.
+        and the saving was misstated.
+P8  M   The record's enable is unknown at    ``!rst_n`` is in the enable.         Start-up on RTL            passes on RTL; netlist
+        the first reset edge.                                                                                open
+P9  M   The record registers were taken for  Enable ``div_head_valid``, no        ``test=divergence``,       passes, 117 records
+        a crossing, and a second enable term crossing rule: the log reads them    ``reset_cfg``, ``ahb``,    equal to release 2.0's
+        doubled their open share.            only under ``div_valid``.            ``fence``
+P10 M   The saving table mixed two meanings  Savings are restated with enable     Power by class of the      open: release 2.1's
+        of idle, and a gate costs more than  shares and measured gate costs.      release's runs             runs
+        1.4 uW.
+P11 M   The shared update-location           One group decode per port feeds the  Synthesis and sign-off     open
+        registers start the table's worst    flags and the gates.                 setup at SS
+        paths, and more loads slow them.
+P12 M   73 more gates load ``scan_en`` and   The shift-hold ECO round stays;      Sign-off shift slack at    open
+        about 1,850 newly gated registers    ``scan_en`` keeps its tree.          FF; scan shift through
+        add shift-hold cases at FF.                                               every chain
+P13 M   The specification's clock gating     The release 2.1 section states the   Specification              done
+        section says no gated group has a    rule for the new gates.
+        reset.
+=== === ==================================== ==================================== ========================== ======================

@@ -42,7 +42,7 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/sums/route.sum
 # touched nets
 ECO_INPUTS = $(BUILD)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/eco.tcl \
     $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/report.tcl $(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_route.tcl \
-    $(FLOW_LIB)/eco_shift.tcl
+    $(FLOW_LIB)/eco_shift.tcl $(wildcard $(FLOW_LIB)/vt_recover.tcl)
 
 $(BUILD)/sums/eco.sum: $(BUILD)/5_route.odb FORCE
 	$(call stage_sum,$(ECO_INPUTS),$(LAYOUT))

@@ -1,15 +1,18 @@
 # Floorplan and scan targets on the placed block
 # Runs in the layout tool with CHECK_DEF, CHECK_NETLIST and CHECK_CHAINS set beside the Makefile's exports.
+# CHECK_SPARES=1 asks for spare cells where the block settings name none.
 
-set ::passed 0
-set ::failed 0
+# The counters have names of their own, because the checks run at global
+# level and some set a variable called passed.
+set ::checks_passed 0
+set ::checks_failed 0
 
 proc result {name passed detail} {
   if {$passed} {
-    incr ::passed
+    incr ::checks_passed
     puts [format "PASS %-12s %s" $name $detail]
   } else {
-    incr ::failed
+    incr ::checks_failed
     puts [format "FAIL %-12s %s" $name $detail]
   }
 }
@@ -22,8 +25,8 @@ proc check {name body} {
 }
 
 proc finish {} {
-  puts "floorplan check: $::passed passed, $::failed failed"
-  exit [expr {$::failed == 0 ? 0 : 1}]
+  puts "floorplan check: $::checks_passed passed, $::checks_failed failed"
+  exit [expr {$::checks_failed == 0 ? 0 : 1}]
 }
 
 proc microns {value} {
@@ -504,6 +507,12 @@ check layers {
     [expr {[llength $faults] == 0 ? "signal $signal_layers, clock $clock_layers, VDD and VSS straps on M8 and M9" : [join $faults {; }]}]
 }
 
+# Spare cells are named spare_TYPE_COLUMN_ROW, and their flops stay off the
+# chains.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 # Scan chains
 # Each chain is traced from scan_in[i] through the flops' SI and QN pins, and
 # through any buffer or inverter, to scan_out[i].
@@ -581,6 +590,8 @@ proc driving_port {iterm} {
   return ""
 }
 
+set ::chained [dict create]
+set ::chains_traced 0
 check chains {
   set domain_of [dict create]
   foreach clock {clk_root clk_mem clk_cfg} {
@@ -605,7 +616,7 @@ check chains {
   set faults {}
   set scan_flops 0
   foreach inst $cells {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
       incr scan_flops
     }
   }
@@ -629,6 +640,7 @@ check chains {
         break
       }
       lappend order $object
+      dict set ::chained [$object getName] $chain
       incr inversions
       if {[llength $order] > $scan_flops} {
         lappend faults "chain $chain loops"
@@ -664,6 +676,8 @@ check chains {
     }
     incr chain
   }
+  set ::chains_traced 1
+  set ::chain_list $listed
   if {$chain == 0} {
     lappend faults "no scan_in ports"
   }
@@ -681,7 +695,7 @@ check chains {
   set enables 0
   foreach inst $cells {
     set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name] || [string match ICG* $master_name]} {
+    if {([string match SDFH* $master_name] || [string match ICG* $master_name]) && ![is_spare $inst]} {
       if {[driving_port [$inst findITerm SE]] ne "scan_en"} {
         lappend faults "SE of [$inst getName] is not on scan_en"
       }
@@ -696,6 +710,355 @@ check chains {
   }
   result chains [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] == 0 ? "$chain chains, $on_chains flops, longest $longest (400), each in one domain and as listed, $enables scan enables on scan_en" : "[llength $faults] faults: [join [lrange $faults 0 4] {; }]"}]
+}
+
+# Spare cells
+# Every grid point clear of the keep-outs by half a cluster holds one cluster
+# of each spare type and a tie-low cell, within one cluster length of the
+# point. Spares are checked where the design has any, or where the settings
+# name spare cells or CHECK_SPARES is 1, so that a base without them fails.
+proc counts_as_standard_cell {master} {
+  return [expr {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_FEEDTHRU}
+    && ![string match DECAP* [$master getName]] && ![string match FILL* [$master getName]]}]
+}
+
+proc centre_of {inst} {
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+# Distance from a point to the nearest entry of a bucket grid, searched ring
+# by ring until no farther ring can hold a nearer one
+proc nearest {buckets x y} {
+  upvar #0 $buckets bucket
+  lassign $::spare_grid columns rows pitch_x pitch_y origin_x origin_y
+  set column [expr {min($columns - 1, max(0, int(($x - $origin_x) / $pitch_x)))}]
+  set row [expr {min($rows - 1, max(0, int(($y - $origin_y) / $pitch_y)))}]
+  set step [expr {min($pitch_x, $pitch_y)}]
+  set best Inf
+  set reach [expr {max($columns, $rows)}]
+  for {set ring 0} {$ring <= $reach} {incr ring} {
+    for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+      set edge [expr {abs($i - $column) == $ring}]
+      for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j [expr {$edge ? 1 : 2 * max(1, $ring)}]} {
+        if {[info exists bucket($i,$j)]} {
+          foreach {px py} $bucket($i,$j) {
+            set distance [expr {hypot($px - $x, $py - $y)}]
+            if {$distance < $best} {
+              set best $distance
+            }
+          }
+        }
+      }
+    }
+    if {$best <= $ring * $step} {
+      break
+    }
+  }
+  return $best
+}
+
+set spares {}
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    lappend spares $inst
+  }
+}
+set spares_expected [expr {[info exists spare_cells] || ([info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) eq "1")}]
+if {[llength $spares] == 0 && $spares_expected} {
+  result spares 0 "no spare cells, though they are expected"
+} elseif {[llength $spares] > 0} {
+  # count by type, and the grid from the names
+  check spares {
+    set spare_faults {}
+    set clusters [dict create]
+    set spare_types {}
+    set columns 0
+    set rows 0
+    foreach inst $spares {
+      if {![regexp {^spare_([a-z0-9]+)_(\d+)_(\d+)$} [$inst getName] -> type column row]} {
+        lappend spare_faults "[$inst getName] is not named spare_TYPE_COLUMN_ROW"
+        continue
+      }
+      if {[dict exists $clusters "$column $row" $type]} {
+        lappend spare_faults "two spares $type at $column $row"
+      }
+      dict set clusters "$column $row" $type $inst
+      lappend spare_types $type
+      set columns [expr {max($columns, $column + 1)}]
+      set rows [expr {max($rows, $row + 1)}]
+    }
+    set spare_types [lsort -unique $spare_types]
+    set spare_masters [dict create]
+    if {[info exists spare_cells]} {
+      set spare_types {}
+      foreach {type master_name} [concat $spare_cells [list tielo $spare_tie_cell]] {
+        lappend spare_types $type
+        dict set spare_masters $type $master_name
+      }
+    }
+    set cluster_length 0
+    if {[dict size $spare_masters] > 0} {
+      dict for {type master_name} $spare_masters {
+        incr cluster_length [[$db findMaster $master_name] getWidth]
+      }
+    } else {
+      dict for {point members} $clusters {
+        set length 0
+        dict for {type inst} $members {
+          incr length [[$inst getMaster] getWidth]
+        }
+        set cluster_length [expr {max($cluster_length, $length)}]
+      }
+    }
+    lassign $core core_x0 core_y0 core_x1 core_y1
+    set pitch_x [expr {double($core_x1 - $core_x0) / max(1, $columns)}]
+    set pitch_y [expr {double($core_y1 - $core_y0) / max(1, $rows)}]
+    set ::spare_grid [list $columns $rows $pitch_x $pitch_y $core_x0 $core_y0]
+    set margin [expr {$cluster_length / 2}]
+    set grid_points [dict create]
+    for {set column 0} {$column < $columns} {incr column} {
+      for {set row 0} {$row < $rows} {incr row} {
+        set x [expr {round($core_x0 + ($column + 0.5) * $pitch_x)}]
+        set y [expr {round($core_y0 + ($row + 0.5) * $pitch_y)}]
+        set clear 1
+        foreach box $keepout_boxes {
+          lassign [grow $box $margin $margin $margin $margin] x0 y0 x1 y1
+          if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          dict set grid_points "$column $row" [list $x $y]
+          set ::grid_bucket($column,$row) [list $x $y]
+        }
+      }
+    }
+
+    set counts [dict create]
+    foreach type $spare_types {
+      dict set counts $type 0
+    }
+    dict for {point members} $clusters {
+      if {![dict exists $grid_points $point]} {
+        lappend spare_faults "a cluster at grid point $point, which is inside a keep-out"
+        continue
+      }
+      lassign [dict get $grid_points $point] grid_x grid_y
+      foreach type $spare_types {
+        if {![dict exists $members $type]} {
+          lappend spare_faults "no $type at grid point $point"
+        }
+      }
+      dict for {type inst} $members {
+        dict incr counts $type
+        if {$type ni $spare_types} {
+          lappend spare_faults "[$inst getName] is of no planned type"
+        } elseif {[dict exists $spare_masters $type] && [[$inst getMaster] getName] ne [dict get $spare_masters $type]} {
+          lappend spare_faults "[$inst getName] is a [[$inst getMaster] getName]"
+        }
+        if {![$inst isFixed]} {
+          lappend spare_faults "[$inst getName] is [$inst getPlacementStatus], not fixed"
+        }
+        lassign [centre_of $inst] x y
+        if {hypot($x - $grid_x, $y - $grid_y) > $cluster_length} {
+          lappend spare_faults [format "%s stands %.2f um from its grid point" [$inst getName] [microns [expr {hypot($x - $grid_x, $y - $grid_y)}]]]
+        }
+      }
+    }
+    dict for {point place} $grid_points {
+      if {![dict exists $clusters $point]} {
+        lappend spare_faults "no cluster at grid point $point"
+      }
+    }
+    set by_type [join [lmap {type count} $counts {expr {"$count $type"}}] ", "]
+    result spares [expr {[llength $spare_faults] == 0}] [expr {[llength $spare_faults] == 0 \
+      ? [format "count: %s in %d clusters, on every point of a %d x %d grid (%.2f x %.2f um) clear of the keep-outs, fixed within %.2f um of their points" \
+          $by_type [dict size $clusters] $columns $rows [microns $pitch_x] [microns $pitch_y] [microns $cluster_length]] \
+      : "count: $by_type; [llength $spare_faults] faults: [join [lrange $spare_faults 0 4] {; }]"}]
+  }
+
+  # share of the placed standard cells
+  check spares {
+    set placed 0
+    foreach inst [$block getInsts] {
+      if {![is_spare $inst] && [counts_as_standard_cell [$inst getMaster]]} {
+        incr placed
+      }
+    }
+    set share [expr {double([llength $spares]) / max(1, $placed)}]
+    result spares [expr {$share >= 0.008 && $share <= 0.015}] \
+      [format "share: %d spares over %d placed standard cells = %.2f%% (0.8 to 1.5)" [llength $spares] $placed [expr {100 * $share}]]
+  }
+
+  # off the scan chains
+  check spares {
+    if {!$::chains_traced} {
+      error "the chains were not traced"
+    }
+    set faults {}
+    set flops 0
+    set ends [dict create]
+    dict for {chain entry} $::chain_list {
+      dict set ends [lindex $entry 3] $chain
+      dict set ends [lindex $entry 4] $chain
+    }
+    foreach inst $spares {
+      set name [$inst getName]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr flops
+      }
+      if {[dict exists $::chained $name]} {
+        lappend faults "$name is on chain [dict get $::chained $name]"
+      } elseif {[dict exists $ends $name]} {
+        lappend faults "$name ends chain [dict get $ends $name] in the chain list"
+      }
+    }
+    result spares [expr {[llength $faults] == 0}] [expr {[llength $faults] == 0 \
+      ? "scan: none of the $flops spare flops is on the [dict size $::chain_list] chains or in the chain list" \
+      : "scan: [llength $faults] faults: [join [lrange $faults 0 4] {; }]"}]
+  }
+
+  # inputs tied, outputs open
+  # Where the settings name a clock source for the spare flops, their clock
+  # pins must be clocked instead of tied.
+  check spares {
+    set faults {}
+    set inputs 0
+    set outputs 0
+    set clocked_spares 0
+    set spare_clock_names [dict create]
+    set spare_clocks [expr {[info exists spare_clock_source] && $spare_clock_source ne ""}]
+    set spare_domain [dict create]
+    if {$spare_clocks} {
+      foreach clock {clk_root clk_mem clk_cfg} {
+        foreach register [all_registers -cells -clock [get_clocks $clock]] {
+          dict set spare_domain [[sta::sta_to_db_inst $register] getName] $clock
+        }
+      }
+    }
+    foreach inst $spares {
+      set name [$inst getName]
+      regexp {_(\d+_\d+)$} $name -> point
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set pin "$name/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && $spare_clocks} {
+          if {[dict exists $spare_domain $name]} {
+            incr clocked_spares
+            dict set spare_clock_names [dict get $spare_domain $name] 1
+          } else {
+            lappend faults "$pin has no clock"
+          }
+        } elseif {[$iterm isInputSignal]} {
+          incr inputs
+          set driver ""
+          if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+              }
+            }
+          }
+          if {$driver eq "" || [[$driver getMaster] getType] ne "CORE_TIELOW" || [$driver getName] ne "spare_tielo_$point"} {
+            lappend faults "$pin is not on the tie-low cell of its cluster"
+          }
+        } elseif {[$iterm isOutputSignal]} {
+          if {[[$inst getMaster] getType] eq "CORE_TIELOW"} {
+            if {$net ne "NULL"} {
+              foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst && [[$other getInst] getName] ni [lmap type $spare_types {expr {"spare_${type}_$point"}}]} {
+                  lappend faults "$pin also drives [[$other getInst] getName]"
+                }
+              }
+              if {[llength [$net getBTerms]] > 0} {
+                lappend faults "$pin also drives a port"
+              }
+            }
+            continue
+          }
+          incr outputs
+          if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            lappend faults "$pin drives [$net getName]"
+          }
+        }
+      }
+    }
+    result spares [expr {[llength $faults] == 0}] [expr {[llength $faults] == 0 \
+      ? "ties: $inputs inputs on their cluster's tie-low cell,[expr {$spare_clocks ? " $clocked_spares flop clocks on [join [dict keys $spare_clock_names] {, }]," : ""}] $outputs outputs open" \
+      : "ties: [llength $faults] faults: [join [lrange $faults 0 4] {; }]"}]
+  }
+
+  # reach
+  # The core outside the keep-outs is sampled every micron. No point may lie
+  # more than a cluster length farther from a spare of any type than from the
+  # nearest grid point that holds a cluster, which bounds the largest distance
+  # by the grid's own plus that length.
+  check spares {
+    foreach type $spare_types {
+      array unset ::spare_bucket_$type
+    }
+    foreach inst $spares {
+      if {[regexp {^spare_([a-z0-9]+)_\d+_\d+$} [$inst getName] -> type] && $type in $spare_types} {
+        lassign [centre_of $inst] x y
+        set column [expr {min($columns - 1, max(0, int(($x - $core_x0) / $pitch_x)))}]
+        set row [expr {min($rows - 1, max(0, int(($y - $core_y0) / $pitch_y)))}]
+        lappend ::spare_bucket_${type}($column,$row) $x $y
+      }
+    }
+    set largest [dict create]
+    foreach type $spare_types {
+      dict set largest $type 0.0
+    }
+    set grid_largest 0.0
+    set excess 0.0
+    set worst ""
+    set worst_type ""
+    set samples 0
+    set step $::dbu
+    for {set x [expr {$core_x0 + $step / 2}]} {$x < $core_x1} {incr x $step} {
+      for {set y [expr {$core_y0 + $step / 2}]} {$y < $core_y1} {incr y $step} {
+        set inside 0
+        foreach box $keepout_boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {$inside} {
+          continue
+        }
+        incr samples
+        set grid_distance [nearest ::grid_bucket $x $y]
+        set grid_largest [expr {max($grid_largest, $grid_distance)}]
+        foreach type $spare_types {
+          set distance [nearest ::spare_bucket_$type $x $y]
+          if {$distance > [dict get $largest $type]} {
+            dict set largest $type $distance
+          }
+          if {$distance - $grid_distance > $excess} {
+            set excess [expr {$distance - $grid_distance}]
+            set worst_type $type
+            set worst [format "%s at (%.1f, %.1f) um" $type [microns $x] [microns $y]]
+          }
+        }
+      }
+    }
+    set bound [expr {$grid_largest + $cluster_length}]
+    set farthest [tcl::mathfunc::max {*}[dict values $largest]]
+    set by_type [join [lmap {type distance} $largest {expr {$distance == Inf ? "$type none" : [format "%s %.1f" $type [microns $distance]]}}] ", "]
+    set reached [expr {$samples > 0 && $excess <= $cluster_length}]
+    result spares $reached [format "reach: largest distance %s (%s), bound %.1f um (grid %.1f um, %.1f um in open core, plus a cluster length %.2f um), %s, %d points at 1 um" \
+      [expr {$farthest == Inf ? "unbounded" : [format "%.1f um" [microns $farthest]]}] $by_type \
+      [microns $bound] [microns $grid_largest] [microns [expr {hypot($pitch_x, $pitch_y) / 2}]] [microns $cluster_length] \
+      [expr {$reached ? "no point farther than that length beyond its grid distance" \
+        : $excess == Inf ? "no $worst_type at all" : [format "%.1f um beyond its grid distance for %s" [microns $excess] $worst]}] $samples]
+  }
 }
 
 finish

@@ -12,10 +12,14 @@ check-floorplan: $(FLOORPLAN_DEF)
 	CHECK_DEF=$(FLOORPLAN_DEF) $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl
 
 # Every bad case must make its own check fail; the check's name is the second
-# word of the case's name.
+# word of the case's name. The spare cases edit spare cells, so they run only
+# on a level whose settings name them.
+FLOORPLAN_CASES = $(filter-out tests/cases/floorplan_spares_%,$(wildcard tests/cases/floorplan_*.sed)) \
+    $(if $(shell grep -s '^set spare_cells' $(BLOCK_DIR)/setup.tcl),$(wildcard tests/cases/floorplan_spares_*.sed))
+
 check-floorplan-cases: $(BUILD)/3_place.def
 	@mkdir -p $(BUILD)/cases
-	@for edit in tests/cases/floorplan_*.sed; do \
+	@for edit in $(FLOORPLAN_CASES); do \
 	    name=$$(basename $$edit .sed); \
 	    check=$$(echo $$name | cut -d_ -f2); \
 	    def=$(BUILD)/3_place.def; \

@@ -73,6 +73,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40
 unset_dont_use $clock_buffers
 set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr half
+# A register's clock energy is flat from 20 to 80 ps of slew at its clock pin,
+# so the leaves aim at a slower edge than the libraries' pace and each drives
+# more registers. The builder holds the aim to twice that pace (53.9 ps).
+set_max_transition 70 -clock_path [all_clocks]
 
 # trunk rule
 # The port net and the mux output carry every clock of the block, so they get

@@ -1,6 +1,9 @@
 # ADRIFT-REC ECO settings
 
-set eco_setup_margin 5
+# The final extraction read the reset path from rst_cfg_n into the
+# divergence log's gates 5.4 ps below the ECO stage's own figure, so the
+# release keeps 10 ps here.
+set eco_setup_margin 10
 set eco_hold_margin 3
 
 # hold ends that repair leaves, each mended with a delay cell ahead of the pin
@@ -17,3 +20,10 @@ set eco_hold_pins {}
 set eco_port_buffer_cells {rst_cfg_n BUFx6f_ASAP7_75t_SL}
 set eco_electrical_free_ports {scan_en}
 set eco_slew_margin 20
+
+# threshold voltage by slack
+# Cells step to a slower flavour where their worst setup slack keeps 12 ps,
+# which covers the 2.4 ps by which the flow read the grade's reset path above
+# the sign-off figure, and 20 ps more for the step itself.
+set eco_vt_margin 12
+set eco_vt_reserve 20

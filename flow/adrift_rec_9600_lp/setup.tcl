@@ -39,11 +39,14 @@ set dont_use_cells {
 # run shows. The gates are RVT here and become SLVT with the tree.
 set clock_gating_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R}
 set clock_gating_min_bits 8
-# Banks behind a gate of the RTL that keep their enable multiplexer get no
-# second gate, which would add a level to their branch of the tree.
+# Banks behind a gate of the RTL get no second gate, which would add a level
+# to their branch of the tree: those that keep their enable multiplexer, and
+# the release's own gated banks.
 set clock_gating_except {
     u_ingress0/g_store* u_ingress1/g_store* u_compare_merge/g_lane*
     u_match_table/ew_* u_match_table/cl_* u_match_table/oe_slot*
+    u_match_table/valid_flag* u_match_table/owner_flag* u_payload_buffer/bitmap*
+    u_pacing/pending* u_compare_merge/div_*
 }
 set activity_scope adrift_rec_tb.dut
 set power_weight 1
@@ -87,3 +90,24 @@ set pin_layer_vertical M5
 # placement
 set placement_density 0.62
 set density_limit 0.65
+
+# spare cells
+# One cluster of each type stands on each point of a grid over the core. The
+# library has no two-input multiplexer, so AO22 stands in for it, with the
+# cluster's inverter on the select. A spare flop with its clock tied low is an
+# unclocked register, which check_setup lists, so the spare flops hang on the
+# root clock net.
+set spare_cells {
+    inv INVx1_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R
+    oai22 OAI22x1_ASAP7_75t_R
+    xor2 XOR2x1_ASAP7_75t_R
+    ao22 AO22x1_ASAP7_75t_R
+    buf BUFx2_ASAP7_75t_R
+    sdfh SDFHx1_ASAP7_75t_R
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_share 0.011
+set spare_clock_source *u_root_mux*u_mux

@@ -52,6 +52,11 @@ if {[info exists eco_electrical_free_ports]} {
 }
 repair_timing -setup -setup_margin $eco_setup_margin -few_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+# A block may give the setup slack beyond a margin to power, by slower
+# flavours of the same footprint, which need no new wires.
+if {[info exists eco_vt_margin]} {
+    source $::env(FLOW_LIB)/vt_recover.tcl
+}
 
 legalize_new_cells $before
 reroute_touched_nets $before

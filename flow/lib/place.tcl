@@ -17,6 +17,11 @@ if {[file exists $scan_stitch]} {
     global_placement -incremental -timing_driven -density $placement_density
 }
 
+# spare cells, after the chains so that none joins one
+if {[info exists spare_cells]} {
+    source $::env(FLOW_LIB)/spares.tcl
+}
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports

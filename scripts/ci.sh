@@ -62,6 +62,7 @@ mkdir -p build/ci
 # Release 1.1's patched sources are made once here, since both its own checks
 # and the speed grade's copy start from them in parallel.
 make eco-source > build/ci/eco-source.log 2>&1 || true
+make grade-source > build/ci/grade-source.log 2>&1 || true
 ( step signoff-function signoff run "$config" --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-function -j "$function_jobs" > build/ci/signoff-function.out ) &
 function_pid=$!
@@ -83,6 +84,22 @@ eco_pid=$!
         --out build/signoff/ci-grade-early -j "$layout_jobs"
 ) > build/ci/grade.out &
 grade_pid=$!
+
+# release 2.1: its lock and design checks on its patched sources, its flow
+# through placement with the spare cells, the early sign-off of its
+# constraints on that placement, its floorplan check with the spares and their
+# bad inputs, and the reset-alone bench's bad inputs on its RTL
+(
+    step lp-function sh -c "make lp-source && signoff run signoff/adrift_rec_9600_lp.toml --only lock,design \
+        --out build/signoff/ci-lp -j $grade_jobs"
+    step lp-place $layout_make place-9600-lp
+    step lp-early signoff run signoff/adrift_rec_9600_lp.toml --early build/adrift_rec_9600_lp/3_place.def \
+        --out build/signoff/ci-lp-early -j "$layout_jobs"
+    step lp-floorplan $layout_make lp-run-check-floorplan
+    step lp-floorplan-bad-inputs $layout_make lp-run-check-floorplan-cases
+    step lp-reset-alone-bad-inputs $layout_make reset-alone-9600-lp-bad
+) > build/ci/lp.out &
+lp_pid=$!
 
 # synthesis, floorplan, scan swap, placement and scan stitch
 step flow-place $layout_make place
@@ -128,6 +145,20 @@ if [ $((grade_passed + grade_open + grade_failed)) -ne 3 ]; then
     failures="$failures grade"
 elif [ "$grade_failed" -ne 0 ]; then
     failures="$failures grade"
+fi
+wait "$lp_pid"
+cat build/ci/lp.out
+lp_passed=$(grep -c '^PASS ' build/ci/lp.out)
+lp_open=$(grep -c '^OPEN ' build/ci/lp.out)
+lp_failed=$(grep -c '^FAIL ' build/ci/lp.out)
+passed=$((passed + lp_passed))
+open=$((open + lp_open))
+failed=$((failed + lp_failed))
+if [ $((lp_passed + lp_open + lp_failed)) -ne 6 ]; then
+    failed=$((failed + 1))
+    failures="$failures lp"
+elif [ "$lp_failed" -ne 0 ]; then
+    failures="$failures lp"
 fi
 wait "$function_pid"
 cat build/ci/signoff-function.out

@@ -262,6 +262,8 @@ def main():
     def kind(name, cell):
         if cell.startswith(('TAPCELL', 'FILLER', 'DECAP')):
             return 'physical cells (taps, fill, decap)'
+        if name.startswith('spare_'):
+            return 'spare cells'
         if cell.startswith('TIE'):
             return 'tie cells'
         if cell.startswith('fakeram'):
@@ -326,6 +328,8 @@ def main():
     # banks
     banks = collections.OrderedDict()
     for name in sorted(flop_gate):
+        if name.startswith('spare_'):
+            continue
         base, bit = bank_of(name)
         bank = banks.setdefault(base, {'bits': 0, 'gates': set(), 'domain': set(), 'enable': False,
                                        'reset': False, 'mw': 0.0, 'leaf': 0.0, 'clk_on': [], 'q': []})

@@ -27,3 +27,8 @@ set eco_slew_margin 20
 # the sign-off figure, and 20 ps more for the step itself.
 set eco_vt_margin 12
 set eco_vt_reserve 20
+
+# The tree builder sized the divergence log's entry gates up to ICGx6p67DC,
+# whose 63 ps setup left the path from rst_cfg_n into them 2 to 5 ps short.
+# ICGx2 drives a gate's five tree buffers with 40 ps of setup.
+set eco_cell_masters {u_divergence_log.g_entry*.u_gate.u_icg ICGx2_ASAP7_75t_SL}

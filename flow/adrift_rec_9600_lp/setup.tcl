@@ -95,8 +95,10 @@ set density_limit 0.65
 # One cluster of each type stands on each point of a grid over the core. The
 # library has no two-input multiplexer, so AO22 stands in for it, with the
 # cluster's inverter on the select. A spare flop with its clock tied low is an
-# unclocked register, which check_setup lists, so the spare flops hang on the
-# root clock net.
+# unclocked register, which check_setup lists, so the spare flops hang behind
+# the divergence record's gate, which opens only while a divergence record
+# waits, and their clocks rest in normal operation. A fix that uses one moves
+# its clock pin to a leaf net nearby.
 set spare_cells {
     inv INVx1_ASAP7_75t_R
     nand2 NAND2x1_ASAP7_75t_R
@@ -110,4 +112,4 @@ set spare_cells {
 }
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_share 0.011
-set spare_clock_source *u_root_mux*u_mux
+set spare_clock_source *u_compare_merge.u_record_gate.u_icg

@@ -36,6 +36,19 @@ if {[info exists eco_port_buffer_cells]} {
         puts "eco: pin buffer [$buffer getName] of $port is now $master"
     }
 }
+# A block may name cells that take another master of the same function.
+if {[info exists eco_cell_masters]} {
+    foreach {pattern master} $eco_cell_masters {
+        set cells [get_cells $pattern]
+        if {[llength $cells] == 0} {
+            error "eco: no cell matches $pattern"
+        }
+        foreach cell $cells {
+            replace_cell $cell $master
+        }
+        puts "eco: [llength $cells] cells of $pattern are now $master"
+    }
+}
 # Ports under case analysis carry constants, whose nets the timer gives no
 # slew, so a block may free them for the electrical repair alone.
 if {[info exists eco_electrical_free_ports]} {

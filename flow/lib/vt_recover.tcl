@@ -63,7 +63,7 @@ proc vt_step {from to margin reserve} {
         if {$twin eq "NULL"} {
             continue
         }
-        $inst swapMaster $twin
+        replace_cell [get_cells [$inst getName]] [$twin getName]
         lappend stepped [list $inst $original]
     }
     set swapped [llength $stepped]
@@ -74,7 +74,7 @@ proc vt_step {from to margin reserve} {
         foreach entry $stepped {
             lassign $entry inst original
             if {[vt_output_slack $inst] < $margin} {
-                $inst swapMaster $original
+                replace_cell [get_cells [$inst getName]] [$original getName]
                 incr back
             } else {
                 lappend kept $entry

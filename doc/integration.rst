@@ -272,3 +272,63 @@ for release 1.1 fires 11% sooner, so it is multiplied by 0.938 / 0.833 and
 rounded up (the reset value of 256 becomes 289 for the same 15.37 us). The
 latency bound of 12 root cycles is 10.0 ns, which the safety case's
 fault-detection time takes in place of 11.3 ns.
+
+Release 2.1
+-----------
+
+Release 2.1 is speed grade 9600 with its standard-cell power recovered. Its
+function, its cycle behaviour at every port, its clocks and constraints, the
+outline, the pins and their order are release 2.0's, so a top that holds
+release 2.0 takes it without a change beyond the new views. Its targets are in
+the specification, section Release 2.1. ``make grade-9600-lp`` builds it in
+``build/adrift_rec_9600_lp`` and writes its hand-off set into
+``build/adrift_rec_9600_lp/views``, with the file names and the manifest of
+the Views section above. The GDS, netlist, parasitics and timing models are
+new, so a top takes the whole set and mixes none of it with release 2.0's.
+``make lp-run-check-views`` checks the models against the routed block, and
+the crossing report is the document Clock arrival at crossing registers of
+release 2.1.
+
+Power on the workload at TT, from the sign-off command's instance table, by
+class (run 20 for release 2.1, run 16 for release 2.0, both at 4.5 mW for
+each SRAM in the limits):
+
+================================== ============ ============
+Class                              Release 2.0  Release 2.1
+================================== ============ ============
+flip-flops on a free clock         14.71 mW     11.27 mW
+flip-flops behind a clock gate     6.52 mW      6.81 mW
+clock buffers and inverters        10.12 mW     7.97 mW
+clock gates                        0.44 mW      0.76 mW
+rebuffers                          6.67 mW      5.51 mW
+hold buffers                       0.87 mW      0.91 mW
+port buffers                       1.35 mW      1.28 mW
+logic and other repair cells       8.48 mW      8.41 mW
+spare cells                        none         0.001 mW
+standard cells                     49.14 mW     42.92 mW
+SRAMs, Liberty and limits          94.89 mW     95.03 mW
+================================== ============ ============
+
+The SRAM figures are estimates, because the SRAM views are typical only and
+draw their clock energy whether the SRAM is enabled or not. At the same
+4.5 mW per SRAM, release 1.1 reads 132.73 mW in all. Release 2.1's
+standard-cell figure misses the specification's 41.8 mW by 1.1 mW, which
+the README lists as open.
+
+The base layout carries 1,200 spare cells for metal-only fixes, in 120
+clusters of ten cells set side by side in one row: an inverter (INVx1),
+NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1, AO22x1 in place of a two-input
+multiplexer, BUFx2, a scan flip-flop (SDFHx1) and the tie-low cell that holds
+all their inputs, all RVT. The clusters stand on the points of a grid of 16
+columns and 12 rows, 16.61 um by 15.82 um, counted from the core's lower left
+corner (the point of column c and row r lies at ((c + 0.5) x 16.61, (r + 0.5)
+x 15.82) um in core coordinates), where a point is clear of the SRAMs and their
+keep-outs, and each cluster lies within 4.81 um of its point. No point of the
+core outside the keep-outs is more than 55.8 um from a spare of each type.
+Each cell is named ``spare_<type>_<column>_<row>`` with type inv, nand2, nor2,
+aoi22, oai22, xor2, ao22, buf, sdfh or tielo, so that an ECO script finds the
+nearest one by name and location. The cells are fixed. Their outputs are
+open, and the flip-flops are on no scan chain and clocked behind the
+divergence record's gate, which is closed in normal operation; a fix that
+uses one moves its clock pin to a leaf net nearby and clears its tie. The
+floorplan check counts them by type and measures their reach.

@@ -897,6 +897,33 @@ stays as it is. A new gate's enable is the load condition or the domain's
 registered reset or any other write to the bank (review row P1). Registers
 that capture a crossing stay on free clocks, as before.
 
+**RTL gates.** Where a bank holds but its load condition is spread over
+several writes, the release's patch gates it in groups from registers. The
+match table's valid flags and owner flags share 32 gates, one for each way and
+16 locations, opened in reset and by any flag write to the group. The
+free-slot bitmap has 32 gates, one for each bank and 16 slots, opened in
+reset, by the scanner's current group and by the three freeing writes. The
+pending counts have 8 gates, one for each copy and four pairs, opened in reset
+and by a superset of their updates built from registers (a header at either
+queue head, an aborted open entry and a sweep close of the copy), since the
+exact update passes the ingress grant. The divergence record in compare_merge
+has one gate, opened in reset and while the record queue has an entry. These
+73 gates and synthesis's 82 bring the block to 451 gates. Every new gate's
+enable holds the domain's registered reset, unlike the gates of the clock
+gating section above, whose groups have no reset. Assertions beside each bank
+check that the gate is open whenever the bank's value would change and that
+the reset clears the bank.
+
+**Spare cells.** The base layout carries 1,200 spare cells, about 1% of its
+placed standard cells, in 120 clusters of one inverter, NAND2, NOR2, AOI22,
+OAI22, XOR2, AO22 (the library has no two-input multiplexer), buffer, scan
+flip-flop and tie-low cell, on a grid of 16.6 x 15.8 um over the core clear of
+the SRAMs and their keep-outs. Inputs are tied low, outputs are open, and the
+flip-flops are kept out of the scan chains and clocked behind the divergence
+record's gate, which is closed in normal operation, because a flip-flop with
+no clock fails the constraint checks. Each cell is named
+``spare_<type>_<column>_<row>``.
+
 **Resets.** A reset-alone run of each domain in mid-traffic, ``make
 reset-alone-9600-lp``, runs beside the directed latency run on the RTL and
 the netlist. During a clk_mem reset it asserts every AXI valid low, and in the

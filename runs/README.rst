@@ -45,6 +45,13 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 15-E  e8cb8b8    record run of the grade                 sign-off   +27.6  0      +7.9  n/a      0     n/a
 16    1ab70f6    release run of release 2.0              sign-off   +27.6  0      +7.9  n/a      0     n/a
 17    1ab70f6    release 1.1 signed off again            sign-off   +32.0  0      +4.3  0        0     n/a
+18    1ab70f6    release 2.0's power by class            analysis   n/a    n/a    n/a   n/a      n/a   n/a
+19-1  91b4601    2.1: gates inferred by synthesis        power      +10.2  0      n/a   n/a      n/a   n/a
+19-F  91b4601+   leaf slew aim, power-priced placement   power      +9.8   0      +9.9  n/a      n/a   n/a
+19-I  91b4601+   leaf slew aim, spare cells              power      +28.4  0      +8.4  n/a      n/a   n/a
+19-H  91b4601+   I, synthesis power weight 5             power      +34.6  0      +10.7 n/a      n/a   n/a
+19-3  180774e    RTL gates, threshold voltage by slack   power      -0.4   -0.4   +9.3  n/a      n/a   n/a
+19-8  cefab7f    smaller divergence log gates in ECO     GDS        +13.4  0      +9.0  n/a      n/a   n/a
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
@@ -57,7 +64,11 @@ does not report. From run 13 on (speed grade 9600, 0.833 ns), WNS and TNS
 are the worst setup slack and its total over all clocks at SS, since the
 grade's last misses were in clk_cfg; the 15-runs' overflow is the router's
 count after global routing (tracks over capacity on 35 gcell edges, none short
-of tracks), and the figures of runs 15-E to 17 are sign-off's own.
+of tracks), and the figures of runs 15-E to 17 are sign-off's own. The
+``power`` rows of run 19 are routed layouts of release 2.1 whose standard-cell
+power the sign-off command measured alone (``--only power,goals``); their
+slack and hold are the flow's final figures, and ``+`` marks block settings
+changed in a scratch copy.
 
 ======================================== ==============================
 Record                                   Runs
@@ -79,6 +90,8 @@ Record                                   Runs
 ``15-grade-9600-closure.rst``            15-A to 15-E
 ``16-release-2.0.rst``                   16
 ``17-release-1.1-at-2.0.rst``            17
+``18-release-2.0-power.rst``             18
+``19-release-2.1-recovery.rst``          19-1 to 19-8
 ======================================== ==============================
 
 ``signoff.csv`` holds the main figures of each sign-off configuration,

@@ -32,3 +32,7 @@ set eco_vt_reserve 20
 # whose 63 ps setup left the path from rst_cfg_n into them 2 to 5 ps short.
 # ICGx2 drives a gate's five tree buffers with 40 ps of setup.
 set eco_cell_masters {u_divergence_log.g_entry*.u_gate.u_icg ICGx2_ASAP7_75t_SL}
+
+# Run 20's hold repair left an HB2 delay cell driving an SRAM input net at
+# 330 ps of slew at SS, over the 320 ps limit, so slew is repaired again last.
+set eco_slew_after_hold 1

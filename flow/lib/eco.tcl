@@ -70,6 +70,11 @@ repair_timing -hold -hold_margin $eco_hold_margin
 if {[info exists eco_vt_margin]} {
     source $::env(FLOW_LIB)/vt_recover.tcl
 }
+# A block may repair slew once more after these, since a delay cell of the
+# hold repair can be left driving a long net.
+if {[info exists eco_slew_after_hold]} {
+    repair_design -slew_margin $eco_slew_margin
+}
 
 legalize_new_cells $before
 reroute_touched_nets $before

@@ -54,13 +54,18 @@ cts-9600-lp: $(LP_ACTIVITY)
 grade-9600-lp: $(LP_ACTIVITY)
 	$(LP_MAKE) finish views
 
-# sign-off of the release, whose frozen start is release 1.0.1's layout, with
-# the directed latency run, the reset-alone runs and the power by class after
-# the own checks
-LP_CHECKS := $(SIGNOFF_CHECKS) lp-latency lp-reset-alone lp-power-classes
+# sign-off of the release, whose frozen start is release 1.0.1's layout, then
+# the directed latency run, the reset-alone runs and the power by class. These
+# run from the top, where RTL names the plain sources and LP_RTL the copy.
+LP_CHECKS := lp-latency lp-reset-alone lp-power-classes
 
 signoff-9600-lp: $(BUILD)/6_final.def $(LP_ACTIVITY)
-	$(LP_MAKE) signoff-block SIGNOFF_CHECKS="$(LP_CHECKS)"
+	@status=0; $(LP_MAKE) signoff-block || status=1; \
+	for check in $(LP_CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check || { status=1; echo "FAIL $$check"; }; \
+	done; \
+	exit $$status
 
 # each domain's reset alone in mid-traffic, on the release's RTL and netlist
 RESET_ALONE_SOURCE := $(LP_SOURCE)
@@ -68,21 +73,18 @@ RESET_ALONE_NETLIST := $(LP_BUILD)/6_final.v
 RESET_ALONE_DIR := $(LP_BUILD)/reset_alone
 include grade_9600_lp/bench.mk
 
-# These run inside the release's build, where RTL and BUILD name its own copy.
 .PHONY: lp-latency lp-reset-alone lp-power-classes
-lp-latency:
-	$(MAKE) --no-print-directory latency-9600 GRADE_RTL="$(RTL)" GRADE_NETLIST=$(BUILD)/6_final.v \
-	    GRADE_LATENCY_DIR=$(BUILD)/latency
+lp-latency: $(LP_SOURCE)/design.json
+	$(MAKE) --no-print-directory latency-9600 GRADE_RTL="$(LP_RTL)" GRADE_NETLIST=$(LP_BUILD)/6_final.v \
+	    GRADE_LATENCY_DIR=$(LP_BUILD)/latency
 
-lp-reset-alone:
-	$(MAKE) --no-print-directory reset-alone-9600-lp RESET_ALONE_RTL="$(RTL)" \
-	    RESET_ALONE_NETLIST=$(BUILD)/6_final.v RESET_ALONE_DIR=$(BUILD)/reset_alone
+lp-reset-alone: reset-alone-9600-lp
 
 LP_POWER_RUN ?= build/signoff/$(LP)
-lp-power-classes: $(BUILD)/6_final.v
-	$(PYTHON) scripts/power_classes.py --netlist $(BUILD)/6_final.v \
+lp-power-classes:
+	$(PYTHON) scripts/power_classes.py --netlist $(LP_POWER_RUN)/layout/final.v \
 	    --instances $(LP_POWER_RUN)/power/instances.tsv --activity $(LP_POWER_RUN)/activity/activity.tcl \
-	    --vcd $(SYNTH_ACTIVITY) --out $(BUILD)/reports/power_classes --summary
+	    --vcd $(LP_ACTIVITY) --out $(LP_BUILD)/reports/power_classes --summary
 
 # any other target in the release's build, for example make lp-run-check-clocks
 lp-run-%: $(LP_ACTIVITY)

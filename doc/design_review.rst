@@ -269,13 +269,12 @@ G2  S   The buffer's reserve and             The specification and integration  
         the tiles' stagger is set in time:   ``TIMEOUT`` units and the read       sections; README weak      cycles stays a weak
         383 cycles at 16 pairs are 319 ns    slots' cover in ns at 0.833 ns.      points                     point
         at the grade's clock.
-G3  S   A 64-byte write whose twins' last    A directed run of that case in both  ``make latency-9600``      passes on the RTL and
-        flits arrive in one cycle, in the    clk_mem phases, on the RTL and the   (120 writes, RTL and       run 16's netlist: 10
-        adverse clk_mem phase, is put at 12  netlist, before any retiming.        netlist)                   cycles on a clk_mem
-        cycles; the bench's worst was 11.                                                                    edge, 11 between
-                                                                                                             edges, against the
-                                                                                                             table's 12; no
-                                                                                                             retiming was needed
+G3  S   A 64-byte write whose twins' last    The specification and the interface  ``make latency-9600``      closed in the
+        flits arrive in one cycle, in the    document give the design's 10 or 11  (120 writes, RTL and       documents; the run
+        adverse clk_mem phase, is put at 12  cycles for it, and a directed run    netlist)                   passes on the RTL and
+        cycles; the bench's worst was 11.    covers the case in both clk_mem                                 run 16's netlist: 10
+                                             phases.                                                         cycles on a clk_mem
+                                                                                                             edge, 11 between
 === === ==================================== ==================================== ========================== ======================
 
 Release 2.1 review

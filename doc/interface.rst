@@ -107,7 +107,8 @@ Response packets
 ============ ========== ====================================================
 Bits         Field      Meaning
 ============ ========== ====================================================
-[3:0]        opcode     9 READ_DATA, 10 WRITE_RESP
+[3:0]        opcode     9 READ_DATA (also for a request with another
+                        opcode), 10 WRITE_RESP
 [9:4]        pair       from the request
 [15:10]      id         from the request
 [17:16]      len        data flits that follow: the request's len for a read
@@ -179,7 +180,8 @@ that is already higher.
 
 The mesh must keep this promise, counted at our port: after the first
 cycle in which ``mesh_stall{c}[p]`` is high at our output, at most K = 2 more
-packet headers of pair p on copy c arrive while it stays high. Packets already
+packet headers of pair p on copy c arrive while it stays high (the header
+sampled at the edge that ends that cycle is one of the K). Packets already
 under way finish.
 
 If a first copy finds no slot, its pair is fenced and the packet is answered
@@ -210,15 +212,16 @@ issued only with its response slot reserved.
 The latency bound is 12 root cycles. The bench counts root cycles from the root
 edge that samples the later copy's last flit of a packet at the request port to
 the first root edge at which ``axi_arvalid`` or ``axi_awvalid`` of the merged
-request is high. Without contention, and in both clk_mem phases, the counts are
-these:
+request is high. Without contention the counts are these, in both clk_mem
+phases and whether the two copies' last flits arrive apart or in one cycle:
 
-=============================================== ======= ===============
-Request                                         Read    64-byte write
-=============================================== ======= ===============
-later copy's last flit after the first copy's   8 or 9  10 or 11
-both copies' last flits in the same cycle       8 to 10 10 to 12
-=============================================== ======= ===============
+============== ===========
+Request        Root cycles
+============== ===========
+read           8 or 9
+32-byte write  9 or 10
+64-byte write  10 or 11
+============== ===========
 
 Registers
 ---------
@@ -226,8 +229,9 @@ Registers
 Registers are 32 bits wide at word offsets in ``cfg_haddr[11:0]``. Only 32-bit
 accesses (``cfg_hsize`` 2) to listed offsets are legal, and any other transfer
 addressed to us gets the two-cycle ``ERROR`` response. A write to a read-only
-register is ignored with OKAY. Every transfer that is not answered with ERROR
-completes with zero wait states, reads included.
+register is ignored with OKAY. Write-only registers and unused bits read as
+zero. Every transfer that is not answered with ERROR completes with zero wait
+states, reads included.
 
 ====== =================== ====== ================== ============================================
 Offset Name                Access Reset              Content
@@ -241,7 +245,8 @@ Offset Name                Access Reset              Content
                                                      1 to IDS
 0x010  ``SLOT_THRESHOLD``  RW     30 + 6 x NPAIRS    [9:0] free-slot threshold of the stalls
 0x014  ``STATUS``          RO     .                  [9:0] free payload slots,
-                                                     [16] ``div_sync`` error, [17] log overflow
+                                                     [16] ``div_sync`` error, cleared by a
+                                                     root reset, [17] log overflow
 0x018  ``FENCE_LO``        RO     0                  fence state of pairs 0 to 31
 0x01C  ``FENCE_HI``        RO     0                  fence state of pairs 32 to 47
 0x020  ``FENCE_CLEAR_LO``  WO     .                  a 1 asks for the clear of pairs 0 to 31
@@ -286,6 +291,10 @@ Kind              Copy                            Address
 HEADER_MISMATCH   the trailing copy               the trailing copy's header
 DATA_MISMATCH     the trailing copy               the trailing copy's header
 TIMEOUT           the copy whose request waited   the waiting request's header
+                  (an open first copy that its
+                  twin has claimed times out
+                  from its own arrival, and the
+                  record names the twin's copy)
 ID_REUSE          the copy that reused the ID     the header of its second request
 MALFORMED         the copy that sent the packet   the packet's header (bits [63:24]
                                                   as received)
@@ -298,7 +307,8 @@ for the data flits) times 8 plus the 32-bit word within the flit.
 ``LOG_HEAD3`` and ``LOG_HEAD4`` hold copy 0's and copy 1's word there. For the
 kinds other than HEADER_MISMATCH and DATA_MISMATCH the index and both words are
 zero. A pair out of range is recorded with its pair field as received, and no
-fence is raised for it.
+fence is raised for it. A MALFORMED record is written also for a pair that is
+already fenced.
 
 A divergence fences its pair. The fenced pair's waiting first copies are
 answered with ``CHECK_ERROR`` on their own links within one sweep of the match
@@ -306,9 +316,10 @@ table, and a first copy whose twin is missing is answered within the timeout
 plus one sweep. The timeout counts from the request's arrival in units of 64
 root cycles, so it fires between ``TIMEOUT`` x 64 and (``TIMEOUT`` + 1) x 64
 cycles after it. One sweep takes 256 cycles, plus 5 cycles for each stored
-entry that it visits and 2 more for each entry that it times out. The cycles
-spent on a stored entry are counted only when its way has no match read or
-entry write.
+entry that it visits and 2 more for each entry that it times out, and a pair
+fenced during the sweep adds ``IDS`` cycles and 5 for each of its stored
+entries. The cycles spent on a stored entry are counted only when its way has
+no match read or entry write.
 
 A ``FENCE_CLEAR`` bit is held until every ID of the pair balances between the
 copies, and never takes effect while the pair is unbalanced because one copy
@@ -328,11 +339,9 @@ Case                                       Outcome
 ========================================== ==========================================
 Headers of one key on both links in one    link 0 is the first copy, link 1 matches
 cycle                                      it
-Two merged writes to one address           issued in release order (the order in
-                                           which their later tails compared equal)
-                                           on different AW IDs; AXI does not order
-                                           them, so the value that memory keeps is
-                                           free
+Two merged writes to one address           order free: they are issued on different
+                                           AW IDs, which AXI does not order, so the
+                                           value that memory keeps is free
 A merged read and a merged write to one    order free: the read returns the data from
 address                                    before or after the write
 Two merged reads to one address            order free
@@ -357,8 +366,8 @@ Resets seen at the ports
 Reset           During the reset                       After it ends
 =============== ====================================== ====================================
 ``rst_root_n``  request flits ignored, no credit       both links start with full credits;
-                pulses, no response flits, stall       a request flit in the first cycle
-                outputs low; outstanding AXI           is accepted and handled normally;
+                pulses, no response flits, stall       request flits are accepted and
+                outputs low; outstanding AXI           handled normally (see below);
                 transactions complete and their        a merged read or write waits for
                 responses are dropped; an issued AW    any old response still owed on its
                 and its W beat stay in the output      AXI ID, up to one memory latency
@@ -375,6 +384,11 @@ Reset           During the reset                       After it ends
                 low; traffic runs; a transfer to us    are served normally
                 is held with ``cfg_hreadyout`` low
 =============== ====================================== ====================================
+
+**Root reset timing.** Take edge A as the first root edge that samples
+``rst_root_n`` low and edge B as the first that samples it high. The credit
+pulses, response flits and stalls are quiet from the edge after A. A request
+flit sampled at the edge after B is accepted and handled normally.
 
 **Mem reset timing.** Take edge A as the clk_mem edge that samples ``rst_mem_n``
 low and edge B as the one that samples it high. Every AXI valid and ready
@@ -401,13 +415,14 @@ reset that is long against the queue's 16 entries answers all of them
 ``rst_cfg_n`` is low, at the pin or at its entry register, is held with
 ``cfg_hreadyout`` low. Its two-cycle ``ERROR`` starts in the first clk_cfg
 cycle after the pin is sampled high, and a held write is not performed. The
-entry register takes the pin one clk_cfg edge late, so an address phase
-sampled at the first clk_cfg edge after ``rst_cfg_n`` rises is held and
-answered with ERROR in the same way. The first address phase that is served is
-the one sampled at the next edge, one clk_cfg cycle after the pin rises.
-Divergence records raised during the reset wait in the four-entry root queue
-and enter the log after it, and records beyond those four are lost and set the
-overflow bits.
+entry register takes the pin one clk_cfg edge late, so an address phase sampled
+at the first clk_cfg edge after ``rst_cfg_n`` rises gets one wait state
+(``cfg_hreadyout`` low, ``cfg_hresp`` OKAY) and then the two-cycle ERROR. The
+first address phase that is served is the one sampled at the next edge, one
+clk_cfg cycle after the pin rises. ``cfg_irq`` is low from the clk_cfg edge
+after the one that first samples ``rst_cfg_n`` low. Divergence records raised
+during the reset wait in the four-entry root queue and enter the log after it,
+and records beyond those four are lost and set the overflow bits.
 
 The chip's part of the root reset is binding. ``rst_root_n`` stays asserted,
 and the tiles send nothing new to this channel, until every earlier request and

@@ -25,7 +25,9 @@ owned by the other copy means the header is the twin of a waiting first copy,
 so its flits are read against the stored ones and compared.
 
 When the tail of the later copy compares equal, the merged packet goes east on
-the release stream. The gearbox packs two merged flits into one 512-bit beat and
+the release stream. Finished packets of the two links take turns on it, so two
+packets can reach AXI in another order than the one in which their tails
+compared equal. The gearbox packs two merged flits into one 512-bit beat and
 issues it on the AXI4 port. Read data comes back into the response buffer and
 leaves on both response links in the same cycle. Write responses take the same
 way without data.
@@ -114,8 +116,9 @@ queue drains at one read per clk_mem cycle, so a run of one read from each of
 up to 32 pairs, arriving one a cycle, needs 16 entries. At more than 32 pairs
 a run needs ``NPAIRS`` / 2 entries, and with the 16 entries kept the workload
 measured 949 flits per 1000 cycles at 40 pairs and 916 at 48, so the goal of
-1000 holds only up to 32 pairs. Reads keep their order, and a later write can reach AXI
-ahead of an earlier read, which the port contract leaves free.
+1000 holds only up to 32 pairs. Reads keep their order on the release stream,
+and a later write can reach AXI ahead of an earlier read, which the port
+contract leaves free.
 
 When the leading copy differs from pair to pair, both links can carry trailing
 flits in the same cycle, and their two compare reads fall in one bank about half
@@ -163,10 +166,8 @@ or 9. The write is later because the release stream carries one 256-bit flit
 per cycle and AW waits for its complete W beat. Reads keep three cycles of
 margin and writes one.
 
-Twins whose last flits arrive in the same cycle take one cycle more. The
-trailing flit cannot leave its queue before the first copy's flit has a slot
-(rule 5 below), so it reaches the payload stage one cycle late. A 64-byte write
-then just meets the bound in the adverse clk_mem phase.
+Twins whose last flits arrive in the same cycle take as many cycles as twins
+whose last flits arrive apart, in both clk_mem phases.
 
 A data flit goes from the queue head straight into the payload stage when the
 match stage ahead of it is empty. This matters when the first copy's tail is
@@ -279,7 +280,8 @@ rule, as a functional ECO (see Release 1.1 below).
 
 The mesh keeps a promise counted at our port: after the first cycle in which
 ``mesh_stall{c}[p]`` is high at our output, at most K = 2 more packets of pair
-p on copy c arrive while it stays high.
+p on copy c arrive while it stays high (the header sampled at the edge that
+ends that cycle is one of the K).
 
 The threshold must hold every flit that can still need a slot once the free
 count has fallen below it. We count these flits.
@@ -372,6 +374,8 @@ each ID how many more answers one copy has had than the other. The drained
 entries count, and so does every new request. An ID balances again when the
 other copy catches up. A copy that gets four answers more than the other on
 one ID marks the pair unbalanced, because the balance holds at most three.
+An answer to a request whose ID is out of range is counted under the ID as
+received, so its pair then clears only by force.
 
 Software asks for a fence clear through ``FENCE_CLEAR``. The clear takes effect
 at the end of the first cycle in which every ID of the pair balances between the
@@ -385,7 +389,8 @@ The balances of all fenced pairs share one table of 16 entries in ``pacing``,
 one entry for each pair and ID that does not balance. An answer that finds the
 table full marks its pair unbalanced, so a pair with more than 16 such IDs, or
 a fence that meets the entries of other fenced pairs in a full table, can only
-be cleared by force.
+be cleared by force. A marked pair keeps its entries, and takes entries for its
+later answers, until it is forced.
 
 The requested clear is meant for a pair whose tiles software has stopped at the
 same point of their program. A pair whose leading copy has run four requests
@@ -416,6 +421,8 @@ The sweep acts only on an entry whose stored flag is set, and it checks the
 flags again in the cycle it acts. So it never times out an entry that a twin
 header has claimed, nor an open entry whose SRAM location still holds an
 older, closed entry. An open entry is timed from its own open-entry register.
+An open entry that times out is answered at once, and its later flits are
+dropped.
 
 When a pair is fenced, the sweep leaves its pointers and walks the pair's IDs,
 one per cycle, closing each stored entry of the pair in the same way. An open
@@ -821,23 +828,17 @@ Note that the released bench sets the copy lag and the memory latency in
 cycles, not in ns, so it cannot see a stagger or a latency that is fixed in
 time. This is a listed weak point of the grade.
 
-**Latency.** The bound stays 12 root cycles, now 10.0 ns, so the safety
-case's fault-detection time is shorter in ns by the same 11%. The pipeline
-table and its text (Pipeline and latency) put a 64-byte write whose twins'
-last flits arrive in the same cycle at 12 cycles in the adverse clk_mem phase,
-where it just meets the bound. The design takes 10 and 11 cycles for it, as
-for twins whose last flits arrive apart, and the interface document allows 10
-to 12. The released bench's worst case is 11, so it cannot show that this
-write stays within the bound. The grade therefore has a directed run,
-``make latency-9600``, on its RTL and final netlist. It sends 120 writes, 108
-of them with the last flits in one cycle (nine flit timings, either copy
-first, at each of the four root edges of a clk_cfg cycle) and 12 with the
-last flits apart for reference. It passes when every write keeps the
-interface document's counts and both clk_mem phases are measured. On the RTL and netlist
-of run 14 it measured 10 cycles with the last flits on a clk_mem edge (the
-phase that the table puts at 12) and 11 between edges. Any retiming for the
-grade must keep this run passing, and its review must work this case through
-(review row G3).
+**Latency.** The bound stays 12 root cycles, now 10.0 ns, so the safety case's
+fault-detection time is shorter in ns by the same 11%. The 64-byte write whose
+twins' last flits arrive in the same cycle has a directed run, ``make
+latency-9600``, on the grade's RTL and final netlist. It sends 120 writes, 108
+of them with the last flits in one cycle (nine flit timings, either copy first,
+at each of the four root edges of a clk_cfg cycle) and 12 with the last flits
+apart for reference. It passes when every write keeps the interface document's
+counts and both clk_mem phases are measured. On the RTL and netlist of run 14
+it measured 10 cycles with the last flits on a clk_mem edge and 11 between
+edges. Any retiming for the grade must keep this run passing, and its review
+must work this case through (review row G3).
 
 Release 2.1
 -----------

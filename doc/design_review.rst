@@ -129,12 +129,12 @@ A2         S   Clock gates hang 80 to 110 ps      Queue entries load from their 
                launches misses the 80 ps crossing copy; a clock buffer goes in front
                limit by up to 30 ps at SS         of each remaining crossing gate
                                                   after the tree is built
-G1         S   Dropping the enable multiplexers   Ingress queue entries keep their     floorplan check in CI        passes, 52.0% at
-               of the planned exact groups takes  multiplexer behind the gate; the                                  102,781 cells (run 09)
-               synthesized utilization to about   outline stays frozen, so the check
-               51.6%, below the 52% floor of the  holds the sizing setting and reports
-               floorplan check, at the frozen     the figure beside the freeze
-               outline                            netlist's 53.9%
+G1         S   Dropping the enable multiplexers   Ingress queue entries keep their     floorplan check in CI, with  passes, 52.0% at
+               of the planned exact groups takes  multiplexer behind the gate; the     bad inputs that change the   102,793 cells (run 21)
+               synthesized utilization to about   outline stays frozen, and the check  netlist and the outline
+               51.6%, below the 52% floor of the  holds the settings' and the placed
+               floorplan check, at the frozen     core to it and the netlist to the
+               outline                            specification's band of 51% to 56%
 G2         S   Shift hold at FF is repaired by no A first ECO round repairs shift hold sign-off slack, shift at FF  met: shift hold +2.5
                stage, since every repair times    at the fast corner with the shift                                 ps at FF (run 09)
                the functional constraints; a      constraints loaded alone

@@ -612,6 +612,15 @@ utilization, not the outline. The RTL was frozen again at commit 71d75ce, after
 52.0% of the same core. A later RTL change needs a reason from a report, a
 review or a failing test.
 
+Every release's synthesized netlist must fill 51% to 56% of the frozen core,
+and the floorplan check holds it there, with the core of the flow settings and
+of the placed design equal to the frozen outline. The upper end keeps the
+density after global placement under its 65% limit. In run 09 the scan flops,
+taps and repair buffers made the placed cells 1.21 times the netlist's, 19,443
+um2 on 34,385 um2 of placeable area, so a netlist of more than 56.7% would
+place above 65%. The lower end lies three points under the 54% at which the
+outline was sized, and a netlist below it needs a new outline.
+
 .. code-block:: text
 
     north  [match]  [P P]  clock, cfg, log  [P P]   [resp 0]   |

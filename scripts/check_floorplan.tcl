@@ -176,11 +176,14 @@ check outline {
     [microns $die_width] [microns $die_height] $ratio $aspect]
 }
 
-# Utilization at the floorplan
-# The synthesized netlist is counted, before the scan flops and taps, because
-# that is what the core was sized from. The core was sized at 54% from the
-# netlist of the RTL freeze (53.9%), and the outline stays fixed since, so the
-# sizing setting is held to 54% and the figure of today's netlist is reported.
+# Utilization in the frozen outline
+# The outline was fixed at the first RTL freeze (specification, Floorplan), so
+# the core of the settings and of the placed design must be that outline, and
+# the synthesized netlist, before scan flops and taps, must fill it within the
+# specification's band of 51% to 56%.
+set frozen_core {265.734 189.810}
+set utilization_band {0.51 0.56}
+
 check utilization {
   set channel [open $::env(CHECK_NETLIST) r]
   set netlist [read $channel]
@@ -201,11 +204,18 @@ check utilization {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     incr counted
   }
-  set core_area [box_area $core]
-  set value [expr {$cell_area / $core_area}]
-  set passed [expr {$counted > 0 && abs($utilization - 0.54) <= 0.02}]
-  result utilization $passed [format "%d cells and macros %.0f um2 over core %.0f um2 = %.1f%% (53.9%% at freeze), setting %.1f%% (54 +- 2)" \
-    $counted [expr {$cell_area / $::dbu / $::dbu}] [expr {$core_area / $::dbu / $::dbu}] [expr {100 * $value}] [expr {100 * $utilization}]]
+  lassign $frozen_core frozen_width frozen_height
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  set placed_width [microns [expr {$core_x1 - $core_x0}]]
+  set placed_height [microns [expr {$core_y1 - $core_y0}]]
+  set setting_frozen [expr {abs($core_width - $frozen_width) < 0.0005 && abs($core_height - $frozen_height) < 0.0005}]
+  set placed_frozen [expr {abs($placed_width - $frozen_width) < 0.0005 && abs($placed_height - $frozen_height) < 0.0005}]
+  set value [expr {$cell_area / double($frozen_width * $frozen_height * $::dbu * $::dbu)}]
+  lassign $utilization_band low high
+  set passed [expr {$counted > 0 && $setting_frozen && $placed_frozen && $value >= $low && $value <= $high}]
+  result utilization $passed [format "%d cells and macros %.0f um2 = %.1f%% of the frozen core %.3f x %.3f um (%.0f to %.0f%%), setting core %.3f x %.3f, placed core %.3f x %.3f" \
+    $counted [expr {$cell_area / $::dbu / $::dbu}] [expr {100 * $value}] $frozen_width $frozen_height \
+    [expr {100 * $low}] [expr {100 * $high}] $core_width $core_height $placed_width $placed_height]
 }
 
 # Density over the placeable area

@@ -4,12 +4,12 @@
 # An ECO's build checks its final layout against the release's chains.
 FLOORPLAN_DEF ?= $(BUILD)/3_place.def
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
-FLOORPLAN_CHECK = CHECK_NETLIST=$(BUILD)/1_synth.v CHECK_CHAINS=$(SCAN_CHAINS) $(LAYOUT)
+FLOORPLAN_CHECK = CHECK_CHAINS=$(SCAN_CHAINS) $(LAYOUT)
 
 .PHONY: check-floorplan check-floorplan-cases scan-shift scan-shift-cut
 
 check-floorplan: $(FLOORPLAN_DEF)
-	CHECK_DEF=$(FLOORPLAN_DEF) $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl
+	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_NETLIST=$(BUILD)/1_synth.v $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl
 
 # Every bad case must make its own check fail; the check's name is the second
 # word of the case's name. The spare cases edit spare cells, so they run only
@@ -23,12 +23,14 @@ check-floorplan-cases: $(BUILD)/3_place.def
 	    name=$$(basename $$edit .sed); \
 	    check=$$(echo $$name | cut -d_ -f2); \
 	    def=$(BUILD)/3_place.def; \
+	    netlist=$(BUILD)/1_synth.v; \
 	    block=$(BLOCK_DIR); \
 	    case $$name in \
 	    *.def) def=$(BUILD)/cases/$$name; sed -f $$edit $(BUILD)/3_place.def > $$def ;; \
+	    *.netlist) netlist=$(BUILD)/cases/$$name.v; sed -f $$edit $(BUILD)/1_synth.v > $$netlist ;; \
 	    *.setup) block=$(BUILD)/cases/$$name; mkdir -p $$block; sed -f $$edit $(BLOCK_DIR)/setup.tcl > $$block/setup.tcl ;; \
 	    esac; \
-	    if CHECK_DEF=$$def BLOCK_DIR=$$block $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl > $(BUILD)/cases/$$name.log 2>&1; then \
+	    if CHECK_DEF=$$def CHECK_NETLIST=$$netlist BLOCK_DIR=$$block $(FLOORPLAN_CHECK) scripts/check_floorplan.tcl > $(BUILD)/cases/$$name.log 2>&1; then \
 	        echo "$$name: the check passed a bad input"; exit 1; \
 	    fi; \
 	    grep "^FAIL $$check " $(BUILD)/cases/$$name.log || { echo "$$name: $$check did not fail"; exit 1; }; \

@@ -36,7 +36,6 @@ set dont_use_cells {
 # The core outline is fixed at RTL freeze. It was sized from the frozen RTL's
 # synthesized cells and macros (27,171 um2) at 54% utilization and 1.4:1, on
 # the row height and site width.
-set utilization 0.54
 set aspect 1.4
 set core_width 265.734
 set core_height 189.81

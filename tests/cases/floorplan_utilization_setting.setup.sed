@@ -1,1 +1,0 @@
-s/^set utilization 0.54$/set utilization 0.60/

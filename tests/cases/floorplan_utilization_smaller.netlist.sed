@@ -1,0 +1,1 @@
+/^  DFFHQNx1_ASAP7_75t_R /,/^  );$/d

@@ -113,6 +113,9 @@ include flow/grade_9600.mk
 # release 2.1, speed grade 9600 with its power recovered, from release 2.0's sources
 include flow/grade_9600_lp.mk
 
+# release 1.2, release 1.1 with five defects repaired, laid out again
+include flow/release_1_2.mk
+
 .PHONY: ci
 
 # landing checks

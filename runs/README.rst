@@ -54,6 +54,7 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 19-8  cefab7f    smaller divergence log gates in ECO     GDS        +13.4  0      +9.0  n/a      n/a   n/a
 20    cefab7f    whole sign-off of release 2.1 (lp8)     sign-off   +10.4  0      +3.5  n/a      0     n/a
 21    6933804    floorplan check's utilization item      placement  n/a    n/a    n/a   n/a      n/a   26,219
+22    n/a        defect runs on release 1.1's RTL        bench      n/a    n/a    n/a   n/a      n/a   n/a
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
@@ -96,6 +97,7 @@ Record                                   Runs
 ``19-release-2.1-recovery.rst``          19-1 to 19-8
 ``20-release-2.1-whole-signoff.rst``     20
 ``21-floorplan-utilization.rst``         21
+``22-release-1.1-defect-runs.rst``       22
 ======================================== ==============================
 
 ``signoff.csv`` holds the main figures of each sign-off configuration,

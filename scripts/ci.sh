@@ -57,12 +57,33 @@ step() {
     grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF ' "$log" | sed 's/^/    /' || true
 }
 
+# A group of steps that ran in the background: its lines, and its counts added
+# to the totals. A group that printed fewer verdicts than it has steps fails.
+tally() {
+    local out=build/ci/$1.out
+    local group_passed group_open group_failed
+    cat "$out"
+    group_passed=$(grep -c '^PASS ' "$out")
+    group_open=$(grep -c '^OPEN ' "$out")
+    group_failed=$(grep -c '^FAIL ' "$out")
+    passed=$((passed + group_passed))
+    open=$((open + group_open))
+    failed=$((failed + group_failed))
+    if [ $((group_passed + group_open + group_failed)) -ne "$2" ]; then
+        failed=$((failed + 1))
+        failures="$failures $1"
+    elif [ "$group_failed" -ne 0 ]; then
+        failures="$failures $1"
+    fi
+}
+
 # function: lock, design rules, every bench run on the RTL, mutants and coverage
 mkdir -p build/ci
-# Release 1.1's patched sources are made once here, since both its own checks
-# and the speed grade's copy start from them in parallel.
+# Release 1.1's patched sources are made once here, since its own checks, the
+# speed grade's copy and release 1.2's copy start from them in parallel.
 make eco-source > build/ci/eco-source.log 2>&1 || true
 make grade-source > build/ci/grade-source.log 2>&1 || true
+make source-1.2 > build/ci/source-1.2.log 2>&1 || true
 ( step signoff-function signoff run "$config" --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-function -j "$function_jobs" > build/ci/signoff-function.out ) &
 function_pid=$!
@@ -101,6 +122,20 @@ grade_pid=$!
 ) > build/ci/lp.out &
 lp_pid=$!
 
+# release 1.2: its lock, design and bench checks on the repaired sources, the
+# directed runs of the repairs on its RTL and on release 1.1's, its flow
+# through placement and the early sign-off of its constraints on that placement
+(
+    step r12-function sh -c "make source-1.2 && signoff run signoff/adrift_rec_1_2.toml --only lock,design,bench \
+        --out build/signoff/ci-r12 -j $grade_jobs"
+    step r12-repairs make repairs-1.2
+    step r12-repairs-on-1.1 make repairs-on-1.1
+    step r12-place $layout_make place-1.2
+    step r12-early signoff run signoff/adrift_rec_1_2.toml --early build/adrift_rec_1_2/3_place.def \
+        --out build/signoff/ci-r12-early -j "$layout_jobs"
+) > build/ci/r12.out &
+r12_pid=$!
+
 # synthesis, floorplan, scan swap, placement and scan stitch
 step flow-place $layout_make place
 
@@ -133,33 +168,11 @@ case "$(head -1 build/ci/eco-function.out)" in
     *) failed=$((failed + 1)); failures="$failures eco-function" ;;
 esac
 wait "$grade_pid"
-cat build/ci/grade.out
-grade_passed=$(grep -c '^PASS ' build/ci/grade.out)
-grade_open=$(grep -c '^OPEN ' build/ci/grade.out)
-grade_failed=$(grep -c '^FAIL ' build/ci/grade.out)
-passed=$((passed + grade_passed))
-open=$((open + grade_open))
-failed=$((failed + grade_failed))
-if [ $((grade_passed + grade_open + grade_failed)) -ne 3 ]; then
-    failed=$((failed + 1))
-    failures="$failures grade"
-elif [ "$grade_failed" -ne 0 ]; then
-    failures="$failures grade"
-fi
+tally grade 3
 wait "$lp_pid"
-cat build/ci/lp.out
-lp_passed=$(grep -c '^PASS ' build/ci/lp.out)
-lp_open=$(grep -c '^OPEN ' build/ci/lp.out)
-lp_failed=$(grep -c '^FAIL ' build/ci/lp.out)
-passed=$((passed + lp_passed))
-open=$((open + lp_open))
-failed=$((failed + lp_failed))
-if [ $((lp_passed + lp_open + lp_failed)) -ne 6 ]; then
-    failed=$((failed + 1))
-    failures="$failures lp"
-elif [ "$lp_failed" -ne 0 ]; then
-    failures="$failures lp"
-fi
+tally lp 6
+wait "$r12_pid"
+tally r12 5
 wait "$function_pid"
 cat build/ci/signoff-function.out
 case "$(head -1 build/ci/signoff-function.out)" in

@@ -1,0 +1,1 @@
+../adrift_rec_9600/floorplan.tcl

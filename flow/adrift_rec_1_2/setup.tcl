@@ -1,0 +1,1 @@
+../adrift_rec/setup.tcl

@@ -333,3 +333,66 @@ P13 M   The specification's clock gating     The release 2.1 section states the 
         section says no gated group has a    rule for the new gates.
         reset.
 === === ==================================== ==================================== ========================== ======================
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2's repairs, as the specification and interface state
+it, was reviewed by a reviewer who had written none of it, after the RTL was
+written and before the layout run. Each row gives the fault, its fix, what
+covers it and its state in ``release_1_2/defect_repairs.patch``.
+
+=== === ==================================== ==================================== ========================== ======================
+#   Sev Failing case                         Fix                                  Test or run                State
+=== === ==================================== ==================================== ========================== ======================
+R1  S   Below the threshold a pair that      none in release 1.2: a stall that    none yet: a reserve run    open; listed with
+        owns nothing is stalled on both      waits for a count to move always     in which the trailing      the other weak points
+        copies; once copy 0's K packets      lets one stall latency pass, and     copies overtake after      in the README
+        arrive, copy 1 owns fewer and goes   counting 6 packets a pair needs      catching up
+        on. If the mesh holds copy 0 back,   30 + 18 x NPAIRS, more than 512
+        copy 1 catches up and then brings    slots at 48 pairs
+        new first copies for a stall
+        latency and its K packets, about 10
+        flits a pair beyond the 6 counted.
+        At 16 pairs, 11 such pairs beside
+        5 that hold 387 slots need 557.
+R2  S   At 48 pairs a trailing copy that     none in release 1.2; the             none yet                   open; listed in the
+        brings one reordered first copy      specification states that such                                  README
+        below the threshold is stalled with  pairs wait for others to raise the
+        its leading copy, while 47 pairs     free count
+        taking turns as in R1 hold the free
+        count under it, so the pair waits
+        for the twin timeout and is fenced.
+R3  S   A fenced pair owns nothing after its A fenced pair keeps the rule of free ``test=clear_bound``,      fixed in the RTL
+        drain and was stalled on both copies slots above the threshold, so it is  ``test=fence``
+        below the threshold, so its requests not stalled for owning nothing
+        could not balance and the clear
+        waited while the slots stayed low.
+R4  S   An answer of a pair that moves from  none needed: the registered compare  assertion                  holds: the assertion
+        the match table's error stage into   of the error queues takes in the     ``queue_busy_covers_scan`` passes in every bench
+        an error queue is compared with      entries pushed in that cycle, so the in every bench run         run
+        neither the old nor the next         answer is seen in both cycles
+        checked pair.
+R5  M   The merge window after a mismatch    The header decision is made one      ``test=reuse_twin``;       holds: the window is
+        reads 1 or 2 cycles, but a header    cycle after the port, a mismatch is  merge window measured on   two cycles in the
+        decided in the mismatch's compare    compared two cycles later and its    the RTL at edges -2 to +6  measurement
+        cycle could still merge.             raise is seen one cycle after that,
+                                             so a header loaded 3 cycles after
+                                             the flit is decided against the
+                                             fence; the specification gives the
+                                             stages.
+R6  M   The stall latency lets three headers The interface says three, and        ``test=pacing``            fixed in the documents
+        through before the stall shows, not  limit + 3 + K
+        two, with K counted from the edge
+        that ends the first stalled cycle.
+R7  M   ``SLOT_THRESHOLD`` above 512 keeps   The interface gives its range of 0   none                       fixed in the documents
+        the free count below it for good,    to 512
+        so every idle pair stays stalled.
+R8  L   The interface's stall sentence can   reworded as in the specification     none                       fixed in the documents
+        be read two ways.
+R9  L   A clear asked for while the pair     within ``NPAIRS`` root cycles        ``test=clear_bound``       fixed in the documents
+        balances is said to take effect at
+        once, but pairs are checked in turn.
+R10 L   The lowest count follows the count   The specification counts from the    none                       fixed in the documents
+        one cycle late.                      cycle before the crossing
+=== === ==================================== ==================================== ========================== ======================

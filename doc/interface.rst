@@ -153,14 +153,26 @@ Pacing
 ------
 
 ``mesh_stall{c}[p]`` asks the mesh to hold back new packets of pair p on copy c.
-Copy c wants to stall when it owns ``PAIR_LIMIT`` or more waiting first copies
-of pair p, or when it owns at least one and the free payload slots are fewer
-than ``SLOT_THRESHOLD``. The stall is high when copy c wants to stall, unless
-the other copy wants to stall too and copy c owns fewer waiting first copies
-than the other, or as many and is copy 0. So the two stalls of a pair are
-never high together. The stall is a register that follows both pending counts
-in one cycle. Release 1.0 lacks the exception, so both copies of a pair that
-lead can stall together until the twin timeout.
+While the free payload slots are at least ``SLOT_THRESHOLD``, copy c wants to
+stall when it owns ``PAIR_LIMIT`` or more waiting first copies of pair p. The
+stall is high when copy c wants to stall, unless the other copy wants to stall
+too and copy c owns fewer waiting first copies than the other, or as many and
+is copy 0. So the two stalls of a pair are then never high together. Release
+1.0 lacks the exception, so both copies of a pair that lead can stall together
+until the twin timeout.
+
+While the free slots are fewer than ``SLOT_THRESHOLD``, the stall of copy c of
+a pair without a fence is low only when two things hold: copy c owns fewer
+waiting first copies than the other copy, or as many but not none and is copy
+0, and its count is the lowest it has had since the cycle before the free
+slots fell below the threshold. So a pair that owns nothing has both stalls
+high, and a copy that brings a new first copy of its own is stalled. A fenced
+pair keeps the rule above the threshold.
+Releases 1.1, 2.0 and 2.1 stall a copy below the threshold only when it owns a
+waiting first copy, and otherwise as above the threshold.
+
+The stall is a register that follows both pending counts and the free count in
+one cycle.
 
 Copy c owns a waiting first copy from the cycle its header leaves the ingress
 queue ahead of its twin's. When the flits do not wait in the queue, the stall
@@ -174,7 +186,7 @@ edge that loads that header into its port register. A flit that waits in its
 queue delays the stall by as many cycles.
 
 With the other copy wanting no stall, a copy's count can pass the limit in
-force by the headers that arrive during the stall latency (two) and the K
+force by the headers that arrive during the stall latency (three) and the K
 packets after it, and by more where ``PAIR_LIMIT`` is written below a count
 that is already higher.
 
@@ -188,8 +200,8 @@ If a first copy finds no slot, its pair is fenced and the packet is answered
 with ``CHECK_ERROR``, so the request links never stop for lack of a slot. The
 slot threshold keeps a slot for every first copy while the mesh keeps its
 promise and each pair has one leading copy. A pair whose copies both lead is
-not covered, and it can fill the buffer so that another pair's first copy
-finds no slot (see the specification's Pacing section).
+not wholly covered, and it can fill the buffer so that another pair's first
+copy finds no slot (see the specification's Pacing section).
 
 Memory port
 -----------
@@ -240,10 +252,11 @@ Offset Name                Access Reset              Content
                                   NPAIRS
 0x004  ``CTRL``            RW     0x00000001         [0] interrupt enable
 0x008  ``TIMEOUT``         RW     0x00000100         [15:0] twin timeout in units of 64 root
-                                                     cycles
+                                                     cycles, any value up to 0xFFFF
 0x00C  ``PAIR_LIMIT``      RW     IDS                [5:0] pending limit per pair and copy,
                                                      1 to IDS
-0x010  ``SLOT_THRESHOLD``  RW     30 + 6 x NPAIRS    [9:0] free-slot threshold of the stalls
+0x010  ``SLOT_THRESHOLD``  RW     30 + 6 x NPAIRS    [9:0] free-slot threshold of the stalls,
+                                                     0 to 512
 0x014  ``STATUS``          RO     .                  [9:0] free payload slots,
                                                      [16] ``div_sync`` error, cleared by a
                                                      root reset, [17] log overflow
@@ -315,7 +328,7 @@ answered with ``CHECK_ERROR`` on their own links within one sweep of the match
 table, and a first copy whose twin is missing is answered within the timeout
 plus one sweep. The timeout counts from the request's arrival in units of 64
 root cycles, so it fires between ``TIMEOUT`` x 64 and (``TIMEOUT`` + 1) x 64
-cycles after it. One sweep takes 256 cycles, plus 5 cycles for each stored
+cycles after it, for every value of ``TIMEOUT`` up to 0xFFFF. One sweep takes 256 cycles, plus 5 cycles for each stored
 entry that it visits and 2 more for each entry that it times out, and a pair
 fenced during the sweep adds ``IDS`` cycles and 5 for each of its stored
 entries. The cycles spent on a stored entry are counted only when its way has
@@ -326,7 +339,11 @@ copies, and never takes effect while the pair is unbalanced because one copy
 ran four requests ahead on an ID under the fence. The pairs are checked in turn,
 one per root cycle, so the clear takes effect within ``NPAIRS`` root cycles of
 the first cycle in which the pair balances, at the end of a cycle in which it
-still balances.
+still balances. Only the pair's own answers that are on their way hold it, not
+those of other pairs. At the port, a ``FENCE_LO`` or ``FENCE_HI`` read whose
+address phase starts ``NPAIRS`` + 8 root cycles or more after the data phase
+of the ``FENCE_CLEAR`` write shows the clear of a pair that balances, since
+each register crossing takes up to one clk_cfg cycle.
 A ``FENCE_FORCE`` bit clears the fence and its balance at once. Software uses it
 only after both tiles of the pair are reset and the mesh holds no request of
 the pair. Both have no effect on a pair without a fence.
@@ -349,7 +366,14 @@ Responses of different keys on one         order free
 response link
 The two copies of a merged response        both links in the same cycles
 Second request of a copy on a key that it  both of its requests get CHECK_ERROR,
-already owns                               logged as ID_REUSE
+already owns                               logged as ID_REUSE, and so does the
+                                           other copy's twin of the first, in the
+                                           same cycle as the second or later
+Another request of the pair, whose         merged or CHECK_ERROR, alike on both
+trailing header is loaded 1 or 2 root      copies; from 3 cycles on, CHECK_ERROR
+cycles after the flit that shows a
+divergence (neither waiting in its
+queue)
 Twin that arrives after its first copy     CHECK_ERROR, no second log record
 timed out
 Header of a pair in the cycle its fence    handled under the fence

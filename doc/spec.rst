@@ -235,14 +235,24 @@ Pacing
 ------
 
 Pacing keeps a pending count for each pair and copy, the number of waiting first
-copies that copy owns. A copy wants to stall when its count has reached
-``PAIR_LIMIT``, or is not zero while the free slots are fewer than
-``SLOT_THRESHOLD``. ``mesh_stall{c}[p]`` is a register fed from both counts of
-pair p and the registered free-slot count. It is high when copy c wants to
-stall, unless the other copy wants to stall too and copy c owns fewer first
-copies than the other, or as many and is copy 0. In staggered lockstep the
-trailing copy owns no first copy and never wants to stall, so the leading copy
-is stalled on its own count as in release 1.0.
+copies that copy owns. ``mesh_stall{c}[p]`` is a register fed from both
+counts of pair p and the registered free-slot count. While the free slots are
+at least ``SLOT_THRESHOLD``, a copy wants to stall when its count has reached
+``PAIR_LIMIT``, and its stall is high when it wants to stall, unless the other
+copy wants to stall too and copy c owns fewer first copies than the other, or
+as many and is copy 0. In staggered lockstep the trailing copy owns no first
+copy and never wants to stall, so the leading copy is stalled on its own count
+as in release 1.0.
+
+Below the threshold every copy of a pair without a fence is stalled except one
+that owns fewer first copies than the other, or as many but not none and is
+copy 0, and then only while its count is the lowest it has had since the cycle
+before the free count fell below the threshold. A fenced pair takes no slot
+and keeps the rule above the threshold, so that its requests can balance. A trailing copy that delivers twins therefore goes on, a pair that
+owns nothing is stalled on both copies, and a copy that brings a new first copy
+of its own is stalled after one stall latency. Each pair and copy keeps that
+lowest count in a register, which follows the count while the free slots are
+at least the threshold.
 
 Both copies of a pair lead when mesh reordering makes each of them deliver
 first copies of IDs whose twins the other still holds. Then exactly one copy
@@ -254,8 +264,8 @@ copy 1's first copies. Once copy 1's count falls below the limit, copy 1 no
 longer wants to stall, so copy 0 is stalled again and copy 1 goes on with IDs
 0 to 3. Every request matches.
 
-Both copies are never stalled together, and that keeps every pair moving. A
-tile waits only for responses, and both copies of a pair get each response
+Above the threshold both copies are never stalled together, and that keeps
+every pair moving. A tile waits only for responses, and both copies of a pair get each response
 in the same cycle. So when one copy has delivered all that its tile can issue
 and waits, the other copy's tile has issued nothing more, every first copy of
 the other copy has met its twin, and its count is zero, so it is not stalled.
@@ -272,6 +282,15 @@ first copies on both, so a pair whose copies both lead can own up to
 ``IDS`` first copies in all. In staggered lockstep with one reordered packet,
 the trailing copy owns one first copy and the leading copy owns more, so the
 trailing copy goes on and the leading copy stays stalled.
+
+Below the threshold a pair can wait on both copies until the free count
+rises again. In staggered lockstep such a pair owns nothing, and every slot
+belongs to a pair whose trailing copy goes on, so the twins keep freeing
+slots. A pair whose copies both lead, or whose trailing copy brought a first
+copy of its own below the threshold, holds twins that the other copy needs,
+and only other pairs can raise the free count for it. If such pairs hold more
+than 512 - ``SLOT_THRESHOLD`` slots together, no pair goes on, and they wait
+until the twin timeout fences them.
 
 Release 1.0 stalls a copy whenever it wants to stall. There, both copies of a
 pair that lead can stay stalled until the twin timeout fences the pair and
@@ -297,26 +316,41 @@ arriving before the stall is seen at our port: 2 cycles (free     4
 count register, stall register) on two links
 rest of a packet whose header came before the stall, 2 data       4
 flits per link
-K packets of 3 flits from each leading copy                      6 x ``NPAIRS``
+K packets of 3 flits from each pair, on its leading copy, or on   6 x ``NPAIRS``
+both copies with the same requests for a pair that owns nothing
 =============================================================== ================
 
 So ``SLOT_THRESHOLD`` = 30 + 6 x ``NPAIRS``. A copy already stalled at its
 pair limit is counted too, because its K packets may still be in the mesh.
+Every copy that could bring a first copy is stalled from the same free-count
+register, whether it owns first copies or not. A copy that owns nothing must
+stall too, because its first header would otherwise be counted only after the
+stall latency, and the headers behind it and its K packets would come on top
+of the reserve.
 
 The count rests on these assumptions. Each pair has one leading copy when the
 threshold is crossed, as in staggered lockstep. The mesh keeps its K promise at
 our port. A packet has at most three flits.
 
-A pair whose copies both lead is not covered. Its first copies take at most
-3 x ``IDS`` slots at any time, of which the reserve counts 6, so it can need up
-to 3 x ``IDS`` - 6 more (90 at 16 pairs, 18 at 48 pairs). With a few pairs
-affected, software can raise ``SLOT_THRESHOLD`` by that amount for each, at the
-cost of lag, but 512 slots cannot hold it for every pair. If the buffer runs
-out, the first copy that finds no slot fences its pair and is consumed with an
-error, so the ingress never blocks on the buffer. That pair need not be the
-one whose copies both led. A reserve kept at slot allocation for pairs that
-lead on both copies would close this gap, but it lies outside pacing and is
-not part of release 1.1.
+A pair whose copies both lead is held by the same stalls. Below the threshold
+each of its copies adds first copies only until its count rises above its
+lowest, and then for one stall latency and its K packets, that is at most 6
+packets or 18 flits a copy, more while its headers wait in the ingress queue.
+So such a pair can take up to 36 flits beyond its count at the crossing, where
+the reserve counts 6.
+
+The same stall latency leaves a gap for pairs in staggered lockstep too. A
+trailing copy that catches up while its leading copy is held back owns fewer
+and goes on, and once it has delivered every twin it can bring new first copies
+of its own for a stall latency and its K packets before its stall rises. The
+reserve does not count these, about 10 flits a pair with reads and writes
+mixed, and counting them would take more than 512 slots at 48 pairs. Such a
+pair, or one whose trailing copy brought a reordered first copy below the
+threshold, can also hold the free count under the threshold for a pair that
+waits on both copies, until the twin timeout fences it. Both stay open in
+release 1.2 (design review, rows R1 and R2). If the buffer then runs out, the first copy that finds
+no slot fences its pair and is consumed with an error, so the ingress never
+blocks on the buffer. That pair need not be the one whose copies both led.
 
 The largest copy lag that the buffer holds at full rate follows from the slot
 lifetime. In staggered lockstep the leading link brings one first-copy flit per
@@ -362,6 +396,20 @@ is answered with ``CHECK_ERROR`` once that request has arrived, the log records
 pair, ID, copy, kind, address and the first differing 32-bit word, and the pair
 is fenced.
 
+The header decision treats the pair as fenced from the cycle after the
+divergence is found, while its record is still on the way to the fence
+register, and a header that shows an ID reuse or a malformed header fences its
+pair for the other link's header in the same cycle. So a request that belongs
+to the divergence cannot merge, for example the waiting first copy of a reused
+ID, whose twin is answered with ``CHECK_ERROR`` whenever it arrives. The
+header decision sees divergences at the payload stage, at the compare stage,
+in the record's fence raise, at the close port and in the sweep. A header
+loaded into its port register at edge e is decided in the cycle after it, and
+a flit loaded at edge e is compared in cycle e + 3, whose raise the decision
+sees from cycle e + 4. So another request of the pair can still merge when its
+trailing header is loaded one or two root cycles after the flit that shows a
+data or header mismatch, and from three cycles on it gets ``CHECK_ERROR``.
+
 A fenced pair's waiting entries drain. Each is answered with an error on its
 own copy's link, its slots are freed and its owner's pending count falls. New
 requests of a fenced pair open no entry and are answered with ``CHECK_ERROR``
@@ -379,9 +427,16 @@ received, so its pair then clears only by force.
 
 Software asks for a fence clear through ``FENCE_CLEAR``. The clear takes effect
 at the end of the first cycle in which every ID of the pair balances between the
-copies, that is when no ID of the pair holds a balance and the pair is not
-unbalanced. A header classified in that cycle still sees the fence. A clear
-asked for while the pair is balanced takes effect at once. Because the balance
+copies, that is when no ID of the pair holds a balance, the pair is not
+unbalanced and no answer of the pair is decided and not yet counted. The pairs
+are checked in turn, one per root cycle, so the clear takes effect within
+``NPAIRS`` root cycles of the first cycle in which the pair balances, whatever
+the answers of other pairs wait for. Each source of answers compares its pair
+with the checked one: the match table's headers, error stage, closes and sweep
+in the same cycle, and the two error queues and answer registers against the
+pair checked in the next cycle, through a register. A header classified in that cycle still sees the fence. A clear
+asked for while the pair is balanced takes effect within ``NPAIRS`` root
+cycles. Because the balance
 is kept per ID, the next request of each copy on every ID is the twin of the
 other copy's, and a late request cannot fence the pair again.
 
@@ -406,7 +461,10 @@ Timeouts
 --------
 
 Each stored match entry carries a coarse arrival timestamp in units of 64 root
-cycles. The sweep keeps one pointer per way. A location without a stored entry
+cycles. The stamp and the coarse time are 17 bits wide, one more than
+``TIMEOUT``, so an entry's age never wraps within the timeout's range. At
+``TIMEOUT`` 0xFFFF an entry times out once its age exceeds 65,535 units, and
+the age would wrap only at 131,072 units. The sweep keeps one pointer per way. A location without a stored entry
 is passed in one cycle, both ways stepping together. A stored entry is picked
 and its location registered in one cycle, read at that registered location in
 a later cycle in which its way has no match read or entry write, checked over
@@ -697,6 +755,46 @@ takes fill out only where a new gate lands, legalizes the new gates with every
 other cell locked, routes the touched nets again and fills the gaps. Its
 sign-off configuration, ``signoff/adrift_rec_eco.toml``, holds the ports, pins,
 outline, clock tree and placement of release 1.0.1's final layout frozen.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with five repairs, each at its cause:
+
+======================================= ============================================
+Defect of release 1.1                   Repair
+======================================= ============================================
+``TIMEOUT`` 0xFFFF never fires, since a stamps and coarse time of 17 bits (Timeouts)
+16-bit age cannot exceed it
+a twin decided within three cycles of   the header decision fences the pair from the
+an ID reuse merges with the reusing     cycle after a divergence (Divergence and
+copy's own first copy                   fences)
+at 48 pairs, copies that own nothing    every copy stalls below the threshold, the
+when the free count crosses the         one that owns fewer only while its count
+threshold bring more than the reserve   stays at its lowest (Pacing)
+a pair whose copies both lead takes     the same stall rule
+turns below the threshold and empties
+the reserve
+a fence clear waits for other pairs'    the clear waits only for the pair's own
+answers                                 answers (Divergence and fences)
+======================================= ============================================
+
+The repairs add registers (the wider stamps, the lowest count of each pair and
+copy, and the busy register of the error queues), so release 1.2 is a new
+layout, not an ECO. It is built from a copy of release 1.1's patched sources
+with ``release_1_2/defect_repairs.patch`` on top, in
+``build/adrift_rec_1_2``, with release 1.0.1's block settings and outline and
+the pin table of release 1.0.1's floorplan. The patch also carries the bench's
+five directed runs (``test=timeout_max``, ``test=reuse_twin``,
+``test=reserve_idle_lead``, ``test=reserve_both_lead`` and
+``test=clear_bound``). The sign-off bench keeps its twelve runs, so make runs
+the directed ones at 16 and 48 pairs, and on release 1.1's RTL, where each run
+that shows a defect must fail. A 48-pair run takes a copy of the RTL whose top
+has 48 pairs. Its sign-off configuration, ``signoff/adrift_rec_1_2.toml``, has
+release 1.0.1's limits and holds the ports, pins, pin order and outline of
+release 1.0.1's layout frozen.
+
+Releases 2.0 and 2.1 carry release 1.1's RTL and so still have these defects.
 
 Speed grade 9600
 ----------------

@@ -33,6 +33,25 @@ ECO's routed block on all 5,046 port checks each (worst 9.7 ps pessimistic),
 and every clock figure below was unchanged. Figures below are those of release
 1.0.1 unless a line names release 1.1.
 
+Release 1.2
+-----------
+
+Release 1.2 changes what the mesh sees in two ways (the interface description,
+sections Pacing and Where requests meet). While the free payload slots are
+below ``SLOT_THRESHOLD``, a pair that owns nothing has both stall bits high,
+and only the copy that owns fewer waiting first copies, at its lowest count,
+goes on. After a divergence, a request of the same pair whose trailing header
+arrives three or more root cycles later is answered ``CHECK_ERROR``. The K
+promise is unchanged, and the router needs no change for either, since it must
+already hold a pair's packets while its stall is high.
+
+Release 1.2 is a new layout in release 1.0.1's outline, with the same pins and
+pin order, which the sign-off command's frozen check holds. Its hand-off set is
+in ``build/adrift_rec_1_2/views`` (``make release-1.2``), and a top takes all of
+it: GDS, abstract, timing models, netlist and parasitics. The clock figures of
+release 1.2 are in its run record (run 23) and its crossing report is
+``doc/crossings_1_2.rst``. Figures below are those of release 1.0.1.
+
 Views
 -----
 

@@ -54,7 +54,10 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 19-8  cefab7f    smaller divergence log gates in ECO     GDS        +13.4  0      +9.0  n/a      n/a   n/a
 20    cefab7f    whole sign-off of release 2.1 (lp8)     sign-off   +10.4  0      +3.5  n/a      0     n/a
 21    6933804    floorplan check's utilization item      placement  n/a    n/a    n/a   n/a      n/a   26,219
-22    n/a        defect runs on release 1.1's RTL        bench      n/a    n/a    n/a   n/a      n/a   n/a
+22    315d6d0    defect runs on release 1.1's RTL        bench      n/a    n/a    n/a   n/a      n/a   n/a
+23-A  315d6d0-   release 1.2, first stall rule only      GDS        +20.0  0      +3.3  n/a      n/a   n/a
+23-B  315d6d0-   release 1.2, lowest-count rule          GDS        +10.9  0      +10.7 n/a      n/a   n/a
+23-C  315d6d0    fenced pairs out of the rule            GDS        +24.3  0      +10.2 14       0     31,181
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
@@ -98,6 +101,7 @@ Record                                   Runs
 ``20-release-2.1-whole-signoff.rst``     20
 ``21-floorplan-utilization.rst``         21
 ``22-release-1.1-defect-runs.rst``       22
+``23-release-1.2.rst``                   23-A to 23-C, 23
 ======================================== ==============================
 
 ``signoff.csv`` holds the main figures of each sign-off configuration,

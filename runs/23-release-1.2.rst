@@ -1,0 +1,46 @@
+Run 23: release 1.2, layout and whole sign-off (record run)
+===========================================================
+
+Release 1.2 is release 1.1 with the five repairs of
+``release_1_2/defect_repairs.patch`` (specification, Release 1.2), laid out
+again with release 1.0.1's block settings in its outline and pins. Three
+layouts were built from the working tree on the way, each in about four
+minutes on 8 threads, with the flow's final slack at SS and FF:
+
+====== ================================================ ========= ========= ======================
+Layout RTL                                              Setup     Hold (FF) Sign-off, alone
+====== ================================================ ========= ========= ======================
+A      stall rule of the first draft (tie stall) only   +20.0 ps  +3.3 ps   not run
+B      all five repairs, lowest-count rule              +10.9 ps  +10.7 ps  slack +11.7 ps, hold
+                                                                            +9.0 ps, electrical
+                                                                            and frozen passed
+C      as B, with fenced pairs left out of the rule     +24.3 ps  +10.2 ps  slack +29.3 ps, hold
+       (commit 315d6d0)                                                     +7.2 ps, electrical
+                                                                            passed
+====== ================================================ ========= ========= ======================
+
+The first draft stalled both copies of a pair only on a tie below the
+threshold. The directed both-lead run still failed on it: the copy that owned
+fewer went on, passed the tie by the headers of the stall latency and its K
+packets, and the two copies took turns until ``NO_SLOT``. The rule of layouts B
+and C lets the copy that owns fewer go on only while its count is at its lowest
+since the crossing. The review of the plan (review rows R1 to R10) then found
+that a fenced pair was stalled on both copies below the threshold, which held
+its clear; fenced pairs keep the rule above the threshold from layout C on.
+
+Layout C's global routing ended with 14 tracks over capacity on 14 gcell
+edges, none short of tracks, and routed clean. Its utilization is 52.4% of the
+frozen core in the floorplan check, 103,944 cells and macros in the
+synthesized netlist.
+
+A first whole sign-off of layout C (``make signoff-1.2``) failed the mutation
+check, 24 of 30 mutants caught against a bar of 85%. Four survivors were new:
+a bit of copy 1's lowest count in the stall rule, the waiting flag of one
+entry of link 0's error queue that the fence clear reads, the reset value of
+one pair's unbalanced mark, and the record hand-off's drop flag in the
+configuration bridge. The bench then gained two checks in ``test=pacing`` and
+``test=fence`` (commit b371370), each seen to fail on a copy of the RTL with
+its mutant. The unbalanced mark's reset value shows at no port, since the mark
+is cleared in the first cycle after the reset unless the pair is fenced,
+which no request can reach by then. The run was stopped in its constraint
+audit, and its other checks had passed.

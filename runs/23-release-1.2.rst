@@ -45,28 +45,40 @@ is cleared in the first cycle after the reset unless the pair is fenced,
 which no request can reach by then. The run was stopped in its constraint
 audit, and its other checks had passed.
 
-A second whole sign-off of layout C with the new bench (``make signoff-1.2
-SIGNOFF_FLAGS=--record`` at commit b371370, in the working build) had passed
-every check that had ended when this record was written, 113 minutes after
-its start; its constraint audit and clock checks were still running, so the
-run has no verdict, no record row and no own checks after it:
+A second whole sign-off of layout C with the new bench, ``make signoff-1.2
+SIGNOFF_FLAGS=--record`` at commit b371370 in the working build, took 123
+minutes in the sign-off command, 120 of them in the constraint audit and the
+clock checks, and ended:
 
 .. code-block:: text
 
-    PASS  lock, size, structure, placement, crossings, design, frozen, lvs,
-          equiv, grid, parasitics, electrical (13 of 13), slack (36 of 36),
-          corners, bench (16 of 16), rtl, coverage, macros, gatesim (24 of 24),
-          drc, mutants, power, ir, routing
-    N/A   rebuilt, antenna
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        16 of 16 items passed
     PASS  mutants      2 of 2 items passed
             note: survivor 10, 19, 24, 28 (all) and 106 (control)
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  goals        4 of 4 items passed
+    figures: bench_merged_flits_per_kcycle=1000 bench_latency_cycles=11
+        synth_cells=1.0393e+05 die_area_um2=51428 power_mw=127.67
+        setup_slack_ns=0.02934 hold_slack_ns=0.007172
+    SIGNOFF PASS adrift_rec_1_2: 29 passed; not applicable: antenna, rebuilt,
+        levels, faults, record
 
-so 26 of the 30 mutants were caught. Survivors 19 and 24 are those of runs 10
+and wrote release 1.2's row into ``runs/signoff.csv``. Every other check
+passed too (lock, size, structure, placement, crossings, design, frozen,
+LVS, equivalence, grid, parasitics, corners, RTL, coverage, macros, gatesim,
+DRC, power, IR, routing, constrained and exceptions). Its own checks were
+still running when this record was written, so their verdict in this make run
+is not recorded.
+
+26 of the 30 mutants were caught. Survivors 19 and 24 are those of runs 10
 and 11, which change nothing seen at the ports. Survivor 28 is the reset value
 of one pair's unbalanced mark, and survivor 10 moves the record hand-off's
 drop flag to the other phases of the clk_cfg cycle; no bench run was written
-for either. In the first whole run, cut in the same audit, the own checks ran
-on the same layout and passed: skew 44.3, 36.5 and 40.6 ps and insertion
+for either. Before, in the make runs of the first whole sign-off, the own
+checks ran on the same layout and passed: skew 44.3, 36.5 and 40.6 ps and insertion
 342.0, 317.4 and 340.7 ps at SS on clk_root, clk_mem and clk_cfg, crossing
 differences up to 59.3 ps at SS and 39.0 ps at FF, the four timing models
 within 10 ps on 5,046 port checks each, SLVT 1.38% (1,794 of 129,786 cells),
@@ -74,5 +86,6 @@ start-up on the RTL and the netlist, and the floorplan check (utilization
 52.4%, density 57.3%, 80 chains of 31,069 flops), scan shift through all 80
 chains with no wrong bit, and the crossing report (``doc/crossings_1_2.rst``).
 These ran in two make runs that were stopped for the second sign-off, so they
-count as seen, not as the sign-off target's verdict. Release 1.2 is not signed off until one whole run
-ends in SIGNOFF PASS with every own check.
+count as seen, not as the verdict of run 23's make target. Release 1.2 counts
+as signed off once one make run gives SIGNOFF PASS with every own check after
+it, and as released after the release run on a clean clone.

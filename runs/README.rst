@@ -58,6 +58,7 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 23-A  315d6d0-   release 1.2, first stall rule only      GDS        +20.0  0      +3.3  n/a      n/a   n/a
 23-B  315d6d0-   release 1.2, lowest-count rule          GDS        +10.9  0      +10.7 n/a      n/a   n/a
 23-C  315d6d0    fenced pairs out of the rule            GDS        +24.3  0      +10.2 14       0     31,181
+23    b371370    record run of release 1.2               sign-off   +29.3  0      +7.2  14       0     n/a
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit

@@ -31,6 +31,22 @@ adrift_rec-eco,setup_slack_ns,0.032021
 adrift_rec-eco,synth_cells,102089
 adrift_rec-eco,timed_endpoints,129308
 adrift_rec-eco,wire_length_um,1.11339e+06
+adrift_rec_1_2,bench_cycles,4268
+adrift_rec_1_2,bench_latency_cycles,11
+adrift_rec_1_2,bench_merged_flits_per_kcycle,1000
+adrift_rec_1_2,bench_mixed_lead_flits_per_kcycle,878
+adrift_rec_1_2,cell_area_um2,20834.7
+adrift_rec_1_2,core_area_um2,50439
+adrift_rec_1_2,die_area_um2,51427.6
+adrift_rec_1_2,excepted_endpoints,0
+adrift_rec_1_2,exceptions,4
+adrift_rec_1_2,hold_slack_ns,0.007172
+adrift_rec_1_2,period_ns,0.938
+adrift_rec_1_2,power_mw,127.673
+adrift_rec_1_2,setup_slack_ns,0.02934
+adrift_rec_1_2,synth_cells,103932
+adrift_rec_1_2,timed_endpoints,130096
+adrift_rec_1_2,wire_length_um,1.14271e+06
 adrift_rec_9600,bench_cycles,4268
 adrift_rec_9600,bench_latency_cycles,11
 adrift_rec_9600,bench_merged_flits_per_kcycle,1000

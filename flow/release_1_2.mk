@@ -35,12 +35,15 @@ release-1.2: $(R12_SOURCE)/design.json
 	$(R12_MAKE) finish views
 
 # sign-off, whose frozen start is release 1.0.1's layout, then the short directed runs of the
-# repairs (make repairs-1.2-long runs the timeout at 0xFFFF)
+# repairs (make repairs-1.2-long runs the timeout at 0xFFFF) and the listed misses, which must
+# still fail
 signoff-1.2: $(BUILD)/6_final.def $(R12_SOURCE)/design.json
 	@status=0; \
 	$(R12_MAKE) signoff-block || status=1; \
-	echo "== repairs-1.2"; \
-	$(MAKE) --no-print-directory repairs-1.2 || { status=1; echo "FAIL repairs-1.2"; }; \
+	for runs in repairs-1.2 misses-1.2; do \
+	    echo "== $$runs"; \
+	    $(MAKE) --no-print-directory $$runs || { status=1; echo "FAIL $$runs"; }; \
+	done; \
 	exit $$status
 
 # the directed runs of the five repairs

@@ -123,13 +123,15 @@ grade_pid=$!
 lp_pid=$!
 
 # release 1.2: its lock, design and bench checks on the repaired sources, the
-# directed runs of the repairs on its RTL and on release 1.1's, its flow
-# through placement and the early sign-off of its constraints on that placement
+# directed runs of the repairs on its RTL and on release 1.1's, its listed
+# misses, its flow through placement and the early sign-off of its constraints
+# on that placement
 (
     step r12-function sh -c "make source-1.2 && signoff run signoff/adrift_rec_1_2.toml --only lock,design,bench \
         --out build/signoff/ci-r12 -j $grade_jobs"
     step r12-repairs make repairs-1.2
     step r12-repairs-on-1.1 make repairs-on-1.1
+    step r12-misses make misses-1.2
     step r12-place $layout_make place-1.2
     step r12-early signoff run signoff/adrift_rec_1_2.toml --early build/adrift_rec_1_2/3_place.def \
         --out build/signoff/ci-r12-early -j "$layout_jobs"
@@ -172,7 +174,7 @@ tally grade 3
 wait "$lp_pid"
 tally lp 6
 wait "$r12_pid"
-tally r12 5
+tally r12 6
 wait "$function_pid"
 cat build/ci/signoff-function.out
 case "$(head -1 build/ci/signoff-function.out)" in

@@ -345,22 +345,22 @@ covers it and its state in ``release_1_2/defect_repairs.patch``.
 === === ==================================== ==================================== ========================== ======================
 #   Sev Failing case                         Fix                                  Test or run                State
 === === ==================================== ==================================== ========================== ======================
-R1  S   Below the threshold a pair that      none in release 1.2: a stall that    none yet: a reserve run    open; listed with
-        owns nothing is stalled on both      waits for a count to move always     in which the trailing      the other weak points
-        copies; once copy 0's K packets      lets one stall latency pass, and     copies overtake after      in the README
-        arrive, copy 1 owns fewer and goes   counting 6 packets a pair needs      catching up
-        on. If the mesh holds copy 0 back,   30 + 18 x NPAIRS, more than 512
-        copy 1 catches up and then brings    slots at 48 pairs
-        new first copies for a stall
-        latency and its K packets, about 10
-        flits a pair beyond the 6 counted.
-        At 16 pairs, 11 such pairs beside
-        5 that hold 387 slots need 557.
-R2  S   At 48 pairs a trailing copy that     none in release 1.2; the             none yet                   open; listed in the
-        brings one reordered first copy      specification states that such                                  README
-        below the threshold is stalled with  pairs wait for others to raise the
-        its leading copy, while 47 pairs     free count
-        taking turns as in R1 hold the free
+R1  S   Below the threshold a pair that owns none in release 1.2: counting 11     ``test=reserve_overtake``  open; listed in
+        nothing is stalled on both copies;   more slots a pair needs 30 + 17 x    at 16 and 48 pairs: 4 and  ``signoff/pending``
+        once copy 0's K packets arrive, copy NPAIRS, more than 512 from 29 pairs. 8 NO_SLOT records on       and the README
+        1 owns fewer and goes on. If the     Of three stall rules tried (run 24,  release 1.2
+        mesh holds copy 0 back, copy 1       ``release_1_2/attempts``), two fence
+        catches up and then brings new first waiting pairs by timeout, and the
+        copies for a stall latency and its K third leaves the gap open where a
+        packets, about 10 flits a pair       pair's turn ends at its bound.
+        beyond the 6 counted. At 16 pairs,
+        11 such pairs beside 5 that hold 387
+        slots need 557.
+R2  S   At 48 pairs a trailing copy that     none in release 1.2; the             ``test=reserve_wait`` at   open; listed in
+        brings one reordered first copy      specification states that such pairs 48 pairs: TIMEOUT after    ``signoff/pending``
+        below the threshold is stalled with  wait for others to raise the free    16,579 cycles on release   and the README
+        its leading copy, while 47 pairs     count. The three stall rules of run  1.2
+        taking turns as in R1 hold the free  24 were tried here too.
         count under it, so the pair waits
         for the twin timeout and is fenced.
 R3  S   A fenced pair owns nothing after its A fenced pair keeps the rule of free ``test=clear_bound``,      fixed in the RTL

@@ -45,6 +45,15 @@ arrives three or more root cycles later is answered ``CHECK_ERROR``. The K
 promise is unchanged, and the router needs no change for either, since it must
 already hold a pair's packets while its stall is high.
 
+Two cases of the slot guarantee are open in release 1.2 (interface, Pacing).
+Where the mesh holds a pair's leading copy back while the free slots are below
+the threshold, the trailing copy can catch up and lead, and such pairs together
+can leave a first copy without a slot, which fences its pair with ``NO_SLOT``.
+At 48 pairs a pair that waits on both copies below the threshold can be fenced
+by its twin timeout. A chip whose mesh can hold one copy of a pair back while
+the other goes on, or whose tiles keep the buffer near full, should count on
+such fences of healthy pairs.
+
 Release 1.2 is a new layout in release 1.0.1's outline, with the same pins and
 pin order, which the sign-off command's frozen check holds. Its hand-off set is
 in ``build/adrift_rec_1_2/views`` (``make release-1.2``), and a top takes all of

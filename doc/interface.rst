@@ -198,10 +198,15 @@ under way finish.
 
 If a first copy finds no slot, its pair is fenced and the packet is answered
 with ``CHECK_ERROR``, so the request links never stop for lack of a slot. The
-slot threshold keeps a slot for every first copy while the mesh keeps its
-promise and each pair has one leading copy. A pair whose copies both lead is
-not wholly covered, and it can fill the buffer so that another pair's first
-copy finds no slot (see the specification's Pacing section).
+slot threshold is to keep a slot for every first copy while the mesh keeps its
+promise and each pair has one leading copy. Release 1.2 falls short of that
+where a trailing copy catches up while the mesh holds its leading copy back,
+and then leads: each such pair can bring about 11 slots of first copies that
+the threshold does not keep. A pair whose copies both lead is not wholly
+covered either, and both can fill the buffer so that another pair's first copy
+finds no slot. At 48 pairs a pair that waits on both copies below the
+threshold can wait until the twin timeout fences it (see the specification's
+Pacing section).
 
 Memory port
 -----------

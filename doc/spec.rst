@@ -339,18 +339,23 @@ packets or 18 flits a copy, more while its headers wait in the ingress queue.
 So such a pair can take up to 36 flits beyond its count at the crossing, where
 the reserve counts 6.
 
-The same stall latency leaves a gap for pairs in staggered lockstep too. A
-trailing copy that catches up while its leading copy is held back owns fewer
-and goes on, and once it has delivered every twin it can bring new first copies
-of its own for a stall latency and its K packets before its stall rises. The
-reserve does not count these, about 10 flits a pair with reads and writes
-mixed, and counting them would take more than 512 slots at 48 pairs. Such a
-pair, or one whose trailing copy brought a reordered first copy below the
-threshold, can also hold the free count under the threshold for a pair that
-waits on both copies, until the twin timeout fences it. Both stay open in
-release 1.2 (design review, rows R1 and R2). If the buffer then runs out, the first copy that finds
-no slot fences its pair and is consumed with an error, so the ingress never
-blocks on the buffer. That pair need not be the one whose copies both led.
+The same stall latency leaves a gap for pairs in staggered lockstep too, and
+release 1.2 does not keep the slot guarantee in that case (design review, row
+R1). A trailing copy that catches up while the mesh holds its leading copy back
+owns fewer and goes on, and once it has delivered every twin it brings new
+first copies of its own for a stall latency and its K packets before its stall
+rises. In ``test=reserve_overtake`` that is 5 packets or 11 slots a pair, with
+reads and writes mixed, none of which the reserve counts. Counting them for
+every pair would take 30 + 17 x ``NPAIRS`` slots, more than 512 from 29 pairs
+on. Such pairs can also hold the free count under the threshold for a pair
+whose trailing copy brought a reordered first copy below it, so that the pair
+waits on both copies until the twin timeout fences it (row R2,
+``test=reserve_wait`` at 48 pairs). Both runs fail on release 1.2 and stand as
+listed misses (``make misses-1.2``).
+
+If the buffer runs out, the first copy that finds no slot fences its pair and
+is consumed with an error, so the ingress never blocks on the buffer. That pair
+need not be the one whose copies both led or overtook.
 
 The largest copy lag that the buffer holds at full rate follows from the slot
 lifetime. In staggered lockstep the leading link brings one first-copy flit per
@@ -787,10 +792,16 @@ with ``release_1_2/defect_repairs.patch`` on top, in
 the pin table of release 1.0.1's floorplan. The patch also carries the bench's
 five directed runs (``test=timeout_max``, ``test=reuse_twin``,
 ``test=reserve_idle_lead``, ``test=reserve_both_lead`` and
-``test=clear_bound``). The sign-off bench keeps its twelve runs, so make runs
-the directed ones at 16 and 48 pairs, and on release 1.1's RTL, where each run
-that shows a defect must fail. A 48-pair run takes a copy of the RTL whose top
-has 48 pairs. Its sign-off configuration, ``signoff/adrift_rec_1_2.toml``, has
+``test=clear_bound``), a run of sustained traffic below the threshold
+(``test=reserve_stream``), and the two runs of the open reserve cases
+(``test=reserve_overtake`` and ``test=reserve_wait``, Pacing). The sign-off
+bench keeps its twelve runs, so make runs the directed ones at 16 and 48
+pairs, and on release 1.1's RTL, where each run that shows a defect must fail.
+The two runs of the open cases must fail on release 1.2 too. A 48-pair run
+takes a copy of the RTL whose top has 48 pairs. The stall rules tried against
+the open cases are patches on release 1.2's RTL in ``release_1_2/attempts``,
+and ``make reserve-attempts`` runs the reserve runs on each with the bench's
+watch of the stall rule turned off (``+stall_rule_watch=0``). Its sign-off configuration, ``signoff/adrift_rec_1_2.toml``, has
 release 1.0.1's limits and holds the ports, pins, pin order and outline of
 release 1.0.1's layout frozen.
 

@@ -103,6 +103,7 @@ Record                                   Runs
 ``21-floorplan-utilization.rst``         21
 ``22-release-1.1-defect-runs.rst``       22
 ``23-release-1.2.rst``                   23-A to 23-C, 23
+``24-release-1.2-reserve.rst``           24
 ======================================== ==============================
 
 ``signoff.csv`` holds the main figures of each sign-off configuration,

@@ -59,6 +59,8 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 23-B  315d6d0-   release 1.2, lowest-count rule          GDS        +10.9  0      +10.7 n/a      n/a   n/a
 23-C  315d6d0    fenced pairs out of the rule            GDS        +24.3  0      +10.2 14       0     31,181
 23    b371370    record run of release 1.2               sign-off   +29.3  0      +7.2  14       0     n/a
+24    8510d28    reserve runs, three stall rules         RTL sim    n/a    n/a    n/a   n/a      n/a   n/a
+25    8510d28    release run of release 1.2              sign-off   +29.3  0      +7.2  14       0     n/a
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
@@ -104,12 +106,14 @@ Record                                   Runs
 ``22-release-1.1-defect-runs.rst``       22
 ``23-release-1.2.rst``                   23-A to 23-C, 23
 ``24-release-1.2-reserve.rst``           24
+``25-release-1.2-release.rst``           25
 ======================================== ==============================
 
 ``signoff.csv`` holds the main figures of each sign-off configuration,
 written by the sign-off command under ``SIGNOFF_FLAGS=--record``: run 09's for
 release 1.0 (``adrift_rec``), which run 10 matched, and run 11's for
 release 1.1 (``adrift_rec-eco``), and run 15-E's for speed grade 9600
-(``adrift_rec_9600``). Later whole runs are
+(``adrift_rec_9600``), and run 23's for release 1.2 (``adrift_rec_1_2``),
+which run 25 matched. Later whole runs are
 compared with it, and a change that moves the figures renews it the same way,
 before the release run.

@@ -116,6 +116,9 @@ include flow/grade_9600_lp.mk
 # release 1.2, release 1.1 with five defects repaired, laid out again
 include flow/release_1_2.mk
 
+# release 1.3, release 1.2 with the stall rule below the slot threshold repaired
+include flow/release_1_3.mk
+
 .PHONY: ci
 
 # landing checks

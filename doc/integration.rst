@@ -45,14 +45,9 @@ arrives three or more root cycles later is answered ``CHECK_ERROR``. The K
 promise is unchanged, and the router needs no change for either, since it must
 already hold a pair's packets while its stall is high.
 
-Two cases of the slot guarantee are open in release 1.2 (interface, Pacing).
-Where the mesh holds a pair's leading copy back while the free slots are below
-the threshold, the trailing copy can catch up and lead, and such pairs together
-can leave a first copy without a slot, which fences its pair with ``NO_SLOT``.
-At 48 pairs a pair that waits on both copies below the threshold can be fenced
-by its twin timeout. A chip whose mesh can hold one copy of a pair back while
-the other goes on, or whose tiles keep the buffer near full, should count on
-such fences of healthy pairs.
+Release 1.2's stall rule can keep both stall bits of a pair high while each
+copy owns a first copy that the other needs, until its twin timeout fences the
+pair. Release 1.3 replaces it.
 
 Release 1.2 is a new layout in release 1.0.1's outline, with the same pins and
 pin order, which the sign-off command's frozen check holds. Its hand-off set is
@@ -60,6 +55,33 @@ in ``build/adrift_rec_1_2/views`` (``make release-1.2``), and a top takes all of
 it: GDS, abstract, timing models, netlist and parasitics. The clock figures of
 release 1.2 are in its run record (run 23) and its crossing report is
 ``doc/crossings_1_2.rst``. Figures below are those of release 1.0.1.
+
+Release 1.3
+-----------
+
+Release 1.3 changes only the stall bits below ``SLOT_THRESHOLD`` and the
+threshold's reset value (the interface description, sections Pacing and
+Registers). A trailing copy that delivers twins is stalled a few first copies
+short of catching up, and a pair whose two stall bits are high gets a turn
+within ceil((``NPAIRS`` - 1) / ``TURNS``) x 256 + ``NPAIRS`` root cycles, in
+which one of its stall bits is low. The reset value of ``SLOT_THRESHOLD`` rises
+from 126 to 222 at 16 pairs, so the buffer holds a copy lag of 287 root cycles
+at full rate without stalls, where it held 383. The K promise is unchanged, and
+the router needs no change, since it must already hold a pair's packets while
+its stall is high and may deliver them in any order. ``TIMEOUT`` must cover
+the copy lag, the wait for a turn and one turn (interface, Pacing), 70 units or
+more at 16 pairs with a lag of 349 cycles, where its reset value is 256.
+
+A chip whose mesh can hold one copy of a pair back for more than 256 root cycles
+while the other goes on, or whose pairs' copies both lead at once, can still
+see a first copy without a slot, which fences its pair with ``NO_SLOT``
+(interface, Pacing).
+
+Release 1.3 is a new layout in release 1.0.1's outline, with the same pins and
+pin order, which the sign-off command's frozen check holds. Its hand-off set is
+in ``build/adrift_rec_1_3/views`` (``make release-1.3``), and a top takes all of
+it. Its clock figures are in its run record (run 26) and its crossing report is
+``doc/crossings_1_3.rst``.
 
 Views
 -----

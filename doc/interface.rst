@@ -162,17 +162,42 @@ is copy 0. So the two stalls of a pair are then never high together. Release
 until the twin timeout.
 
 While the free slots are fewer than ``SLOT_THRESHOLD``, the stall of copy c of
-a pair without a fence is low only when two things hold: copy c owns fewer
-waiting first copies than the other copy, or as many but not none and is copy
-0, and its count is the lowest it has had since the cycle before the free
-slots fell below the threshold. So a pair that owns nothing has both stalls
-high, and a copy that brings a new first copy of its own is stalled. A fenced
-pair keeps the rule above the threshold.
-Releases 1.1, 2.0 and 2.1 stall a copy below the threshold only when it owns a
-waiting first copy, and otherwise as above the threshold.
+a pair without a fence is low outside a turn only when two things hold: the
+other copy owns more waiting first copies than copy c plus its margin, and the
+count of copy c is the lowest it has had since the cycle before the free slots
+fell below the threshold. The margin is 5 headers plus the flits of copy c's
+request link that wait in our port register and queue (0 to 8). So a trailing
+copy that delivers twins stops while the leading copy still owns first copies,
+and a copy that owns as many as the other, or nothing, or brings a first copy
+of its own, is stalled.
 
-The stall is a register that follows both pending counts and the free count in
-one cycle.
+A pair whose two stalls are high waits for a turn when it owns a waiting first
+copy, and also when it owns none while the free slots are at least the reset
+value of ``SLOT_THRESHOLD``. Up to ``TURNS`` pairs hold a turn at a time, one
+for each 16 pairs (``TURNS`` is 1 at 16 pairs, 2 at 32 and 3 at 48), and a
+waiting pair gets one within ceil((``NPAIRS`` - 1) / ``TURNS``) x 256 +
+``NPAIRS`` root cycles, in the order of a scan over the pairs. In its turn the
+stall of the copy that owns fewer waiting first copies is low, or of copy 0 on
+a tie, and the other stall is high. Both are high at a tie of none, unless the
+pair owned nothing when its turn began. The turn ends at the first of these:
+
+- the free slots are back at the threshold, or the pair is fenced;
+- both stalls have been high for 4 cycles, with both request queues empty or
+  no header of the pair counted for 6 cycles;
+- no header of the pair has been counted for 63 cycles, both queues are empty
+  and the pair owns no more waiting first copies than when its turn began;
+- the pair owned nothing when its turn began, owns nothing, and no header of
+  it has been counted for 15 cycles with both queues empty;
+- 256 cycles have passed since the turn began.
+
+A fenced pair keeps the rule above the threshold. Releases 1.1, 2.0 and 2.1
+stall a copy below the threshold only when it owns a waiting first copy, and
+otherwise as above the threshold. Release 1.2 has no margin and no turns, so
+there a pair whose copies each own a first copy that the other needs can keep
+both stalls high until the twin timeout.
+
+The stall is a register that follows both pending counts, the free count, the
+queued flits and the turns in one cycle.
 
 Copy c owns a waiting first copy from the cycle its header leaves the ingress
 queue ahead of its twin's. When the flits do not wait in the queue, the stall
@@ -199,14 +224,18 @@ under way finish.
 If a first copy finds no slot, its pair is fenced and the packet is answered
 with ``CHECK_ERROR``, so the request links never stop for lack of a slot. The
 slot threshold is to keep a slot for every first copy while the mesh keeps its
-promise and each pair has one leading copy. Release 1.2 falls short of that
-where a trailing copy catches up while the mesh holds its leading copy back,
-and then leads: each such pair can bring about 11 slots of first copies that
-the threshold does not keep. A pair whose copies both lead is not wholly
-covered either, and both can fill the buffer so that another pair's first copy
-finds no slot. At 48 pairs a pair that waits on both copies below the
-threshold can wait until the twin timeout fences it (see the specification's
-Pacing section).
+promise and each pair has one leading copy, whose twins the trailing copy
+delivers after it. Its reset value counts the pairs in their turns. It does not
+keep a slot for every first copy where a turn ends at its bound, nor where
+both copies of many pairs lead at once, and at 48 pairs the K packets on both
+copies of every pair exceed the buffer (see the specification's Pacing
+section).
+
+A pair that waits for its turn keeps its first copies waiting, so ``TIMEOUT``
+x 64 must exceed the copy lag, the wait for a turn and one turn, that is the
+lag plus ceil((``NPAIRS`` - 1) / ``TURNS``) x 256 + ``NPAIRS`` + 256 root
+cycles, or a pair that only waits for its turn can be fenced. At 16 pairs with a
+lag of 349 cycles that is a ``TIMEOUT`` of 70 or more.
 
 Memory port
 -----------
@@ -260,8 +289,8 @@ Offset Name                Access Reset              Content
                                                      cycles, any value up to 0xFFFF
 0x00C  ``PAIR_LIMIT``      RW     IDS                [5:0] pending limit per pair and copy,
                                                      1 to IDS
-0x010  ``SLOT_THRESHOLD``  RW     30 + 6 x NPAIRS    [9:0] free-slot threshold of the stalls,
-                                                     0 to 512
+0x010  ``SLOT_THRESHOLD``  RW     30 + 6 x NPAIRS +  [9:0] free-slot threshold of the stalls,
+                                  3 x IDS x TURNS    0 to 512
 0x014  ``STATUS``          RO     .                  [9:0] free payload slots,
                                                      [16] ``div_sync`` error, cleared by a
                                                      root reset, [17] log overflow

@@ -236,23 +236,14 @@ Pacing
 
 Pacing keeps a pending count for each pair and copy, the number of waiting first
 copies that copy owns. ``mesh_stall{c}[p]`` is a register fed from both
-counts of pair p and the registered free-slot count. While the free slots are
+counts of pair p and the registered free-slot count, and below the threshold
+also from the flits queued on copy c's link and the turns. While the free slots are
 at least ``SLOT_THRESHOLD``, a copy wants to stall when its count has reached
 ``PAIR_LIMIT``, and its stall is high when it wants to stall, unless the other
 copy wants to stall too and copy c owns fewer first copies than the other, or
 as many and is copy 0. In staggered lockstep the trailing copy owns no first
 copy and never wants to stall, so the leading copy is stalled on its own count
 as in release 1.0.
-
-Below the threshold every copy of a pair without a fence is stalled except one
-that owns fewer first copies than the other, or as many but not none and is
-copy 0, and then only while its count is the lowest it has had since the cycle
-before the free count fell below the threshold. A fenced pair takes no slot
-and keeps the rule above the threshold, so that its requests can balance. A trailing copy that delivers twins therefore goes on, a pair that
-owns nothing is stalled on both copies, and a copy that brings a new first copy
-of its own is stalled after one stall latency. Each pair and copy keeps that
-lowest count in a register, which follows the count while the free slots are
-at least the threshold.
 
 Both copies of a pair lead when mesh reordering makes each of them deliver
 first copies of IDs whose twins the other still holds. Then exactly one copy
@@ -283,14 +274,67 @@ first copies on both, so a pair whose copies both lead can own up to
 the trailing copy owns one first copy and the leading copy owns more, so the
 trailing copy goes on and the leading copy stays stalled.
 
-Below the threshold a pair can wait on both copies until the free count
-rises again. In staggered lockstep such a pair owns nothing, and every slot
-belongs to a pair whose trailing copy goes on, so the twins keep freeing
-slots. A pair whose copies both lead, or whose trailing copy brought a first
-copy of its own below the threshold, holds twins that the other copy needs,
-and only other pairs can raise the free count for it. If such pairs hold more
-than 512 - ``SLOT_THRESHOLD`` slots together, no pair goes on, and they wait
-until the twin timeout fences them.
+Below the threshold a pair without a fence is paced so that it brings no new
+first copies, except for the few pairs that hold a turn. Outside a turn, copy c
+goes on only while the other copy owns more first copies than its own count
+plus its margin, and its count is the lowest it has had since the cycle before
+the free count fell below the threshold. The margin is the flits of copy c's
+request link that wait in the port register and the ingress queue (0 to 8,
+bounded by the credits) plus 5 headers. Of those headers one is sampled at the
+edge that raises the stall and K = 2 come after it, and the other two are kept
+in hand. So a trailing copy that
+delivers twins goes on, and it stops while the leading copy still owns a first
+copy for each of its headers that can still arrive, so it never catches up and
+never brings a first copy of its own. A copy that owns as many as the other, or
+nothing, or has brought a first copy of its own below the threshold, is
+stalled. Each pair and copy keeps its lowest count in a register, which
+follows the count while the free slots are at least the threshold. A fenced
+pair takes no slot and keeps the rule above the threshold, so that its requests
+can balance.
+
+That rule leaves some pairs stalled on both copies with first copies waiting:
+a pair whose trailing copy stopped at its margin, a pair whose trailing copy
+delivered a reordered packet ahead of its twin, and a pair whose copies both
+lead. Each holds twins that the other copy needs, so it waits for a turn. Up to
+``TURNS`` pairs hold a turn at a time, one for each 16 pairs (one at 16 pairs,
+three at 48). While a turn is free, a scan visits one pair per cycle and gives
+the turn to the visited pair if it waits. While every turn is held, the scan
+stays where it is, so the waiting pairs get their turns in order. In its turn
+the copy of the pair that owns fewer first copies goes on, copy 0 on a tie,
+and the other copy is stalled. So the copy that holds the twins of more of the
+other's first copies delivers them, and when it passes the other copy's count
+the other copy goes on, as above the threshold. A pair that drains to none on
+both copies is stalled on both.
+
+A turn ends at the first of these events:
+
+- the free count is back at the threshold;
+- the pair is fenced;
+- both stalls of the pair have been high for 4 cycles, with both ingress
+  queues empty or no header of the pair counted for 6 cycles, so the pair has
+  drained;
+- the pair has counted no header for 63 cycles, both queues are empty, and it
+  owns no more first copies than when its turn began, so its mesh holds it
+  back;
+- 256 cycles have passed since the turn began.
+
+A waiting pair therefore gets a turn within ceil((``NPAIRS`` - 1) /
+``TURNS``) x 256 + ``NPAIRS`` cycles (3,856 at 16 pairs, 4,128 at 32 and 4,144
+at 48), below the twin timeout at its reset value (16,384 cycles), and its
+copy that goes on holds the twins that the other copy waits for. A pair that
+owns nothing waits for a turn too while the free count is at least the reset
+value of ``SLOT_THRESHOLD``, so that a pair cannot wait without end when
+``SLOT_THRESHOLD`` is written near 512 and other pairs keep the free count
+just below it. In such a turn copy 0 goes on at a tie of none, and the turn
+also ends when the pair has owned nothing and counted no header for 15 cycles.
+
+For example, with ``SLOT_THRESHOLD`` at 500, copy 0 of a pair delivers the
+64-byte writes with IDs 0 to 4 and the free count falls to 497. Copy 1's mesh
+delivers ID 5 first, so copy 0 owns five first copies and copy 1 owns one. Copy
+1 is stalled by its margin and copy 0 because it owns more, so the pair waits.
+In its turn copy 1 goes on and delivers IDs 0 to 4, which merge. Copy 0 then
+owns none, fewer than copy 1, so it goes on with ID 5, and all six requests
+merge.
 
 Release 1.0 stalls a copy whenever it wants to stall. There, both copies of a
 pair that lead can stay stalled until the twin timeout fences the pair and
@@ -318,44 +362,40 @@ rest of a packet whose header came before the stall, 2 data       4
 flits per link
 K packets of 3 flits from each pair, on its leading copy, or on   6 x ``NPAIRS``
 both copies with the same requests for a pair that owns nothing
+first copies that the pairs in their turns can bring, up to       3 x ``IDS`` x
+every ID of each pair, 3 flits each                               ``TURNS``
 =============================================================== ================
 
-So ``SLOT_THRESHOLD`` = 30 + 6 x ``NPAIRS``. A copy already stalled at its
-pair limit is counted too, because its K packets may still be in the mesh.
-Every copy that could bring a first copy is stalled from the same free-count
-register, whether it owns first copies or not. A copy that owns nothing must
-stall too, because its first header would otherwise be counted only after the
-stall latency, and the headers behind it and its K packets would come on top
-of the reserve.
+So ``SLOT_THRESHOLD`` = 30 + 6 x ``NPAIRS`` + 3 x ``IDS`` x ``TURNS``, which
+is 222 at 16 pairs, 318 at 32 and 390 at 48. A copy already stalled at its pair
+limit is counted too, because its K packets may still be in the mesh. Every
+copy that could bring a first copy is stalled from the same free-count
+register, whether it owns first copies or not.
 
 The count rests on these assumptions. Each pair has one leading copy when the
-threshold is crossed, as in staggered lockstep. The mesh keeps its K promise at
-our port. A packet has at most three flits.
+threshold is crossed, and the trailing copy's packets arrive after their twins,
+as in staggered lockstep. The mesh keeps its K promise at our port. A packet has
+at most three flits. A turn ends with its pair owning no more first copies than
+at the start of the turn.
 
-A pair whose copies both lead is held by the same stalls. Below the threshold
-each of its copies adds first copies only until its count rises above its
-lowest, and then for one stall latency and its K packets, that is at most 6
-packets or 18 flits a copy, more while its headers wait in the ingress queue.
-So such a pair can take up to 36 flits beyond its count at the crossing, where
-the reserve counts 6.
+These cases are not counted, and in them a first copy can find no slot:
 
-The same stall latency leaves a gap for pairs in staggered lockstep too, and
-release 1.2 does not keep the slot guarantee in that case (design review, row
-R1). A trailing copy that catches up while the mesh holds its leading copy back
-owns fewer and goes on, and once it has delivered every twin it brings new
-first copies of its own for a stall latency and its K packets before its stall
-rises. In ``test=reserve_overtake`` that is 5 packets or 11 slots a pair, with
-reads and writes mixed, none of which the reserve counts. Counting them for
-every pair would take 30 + 17 x ``NPAIRS`` slots, more than 512 from 29 pairs
-on. Such pairs can also hold the free count under the threshold for a pair
-whose trailing copy brought a reordered first copy below it, so that the pair
-waits on both copies until the twin timeout fences it (row R2,
-``test=reserve_wait`` at 48 pairs). Both runs fail on release 1.2 and stand as
-listed misses (``make misses-1.2``).
+- A turn that ends at its bound leaves the first copies that the pair brought
+  in it. Where the mesh holds the pair's other copy back, that is one stall
+  latency and the K packets of the copy that went on, 6 packets or 18 flits, more
+  while its headers wait in the ingress queue. Where both copies of the pair
+  lead in the turn, it can be every ID that the pair did not own at the start
+  of the turn, up to 3 x ``IDS`` flits. These first copies keep their slots
+  until the pair's next turn, and later turns of other pairs can add theirs.
+- Pairs whose copies both lead outside a turn can bring K packets on each copy,
+  6 flits a pair more than the count. At 48 pairs the K packets on both copies
+  of every pair come to 576 flits, more than the 512 slots, so there no stall
+  rule can keep a slot for every first copy when every pair's copies lead at
+  once.
 
 If the buffer runs out, the first copy that finds no slot fences its pair and
 is consumed with an error, so the ingress never blocks on the buffer. That pair
-need not be the one whose copies both led or overtook.
+need not be the one whose copies both led.
 
 The largest copy lag that the buffer holds at full rate follows from the slot
 lifetime. In staggered lockstep the leading link brings one first-copy flit per
@@ -366,17 +406,17 @@ The pair limit also bounds the lag. At full rate a link brings half a packet per
 cycle, so with A active pairs sharing it each pair owns lag / (2 A) entries, and
 the lag may reach 2 x ``IDS`` x A before ``PAIR_LIMIT`` stalls a pair.
 
-========== ===== ================ ================= ================= ===========================
-``NPAIRS`` IDS   SLOT_THRESHOLD   Lag by slots      Lag by slots (ns) Lag by pair limit, all pairs
-                                  (root cycles)                       active (root cycles)
-========== ===== ================ ================= ================= ===========================
-16         32    126              383               359               1024
-32         16    222              287               269               1024
-48         8     318              191               179               768
-========== ===== ================ ================= ================= ===========================
+========== ===== ====== ================ ================= ================= ===========================
+``NPAIRS`` IDS   TURNS  SLOT_THRESHOLD   Lag by slots      Lag by slots (ns) Lag by pair limit, all pairs
+                                         (root cycles)                       active (root cycles)
+========== ===== ====== ================ ================= ================= ===========================
+16         32    1      222              287               269               1024
+32         16    2      318              191               179               1024
+48         8     3      390              119               112               768
+========== ===== ====== ================ ================= ================= ===========================
 
 With every pair active the slots limit the lag. With few pairs active the pair
-limit comes first, for example below 9 active pairs at 32 pairs. The reset value
+limit comes first, for example below 6 active pairs at 32 pairs. The reset value
 of ``SLOT_THRESHOLD`` is the table's value for the synthesized ``NPAIRS``.
 
 Divergence and fences
@@ -776,7 +816,7 @@ an ID reuse merges with the reusing     cycle after a divergence (Divergence and
 copy's own first copy                   fences)
 at 48 pairs, copies that own nothing    every copy stalls below the threshold, the
 when the free count crosses the         one that owns fewer only while its count
-threshold bring more than the reserve   stays at its lowest (Pacing)
+threshold bring more than the reserve   stays at its lowest
 a pair whose copies both lead takes     the same stall rule
 turns below the threshold and empties
 the reserve
@@ -793,19 +833,51 @@ the pin table of release 1.0.1's floorplan. The patch also carries the bench's
 five directed runs (``test=timeout_max``, ``test=reuse_twin``,
 ``test=reserve_idle_lead``, ``test=reserve_both_lead`` and
 ``test=clear_bound``), a run of sustained traffic below the threshold
-(``test=reserve_stream``), and the two runs of the open reserve cases
-(``test=reserve_overtake`` and ``test=reserve_wait``, Pacing). The sign-off
-bench keeps its twelve runs, so make runs the directed ones at 16 and 48
-pairs, and on release 1.1's RTL, where each run that shows a defect must fail.
-The two runs of the open cases must fail on release 1.2 too. A 48-pair run
-takes a copy of the RTL whose top has 48 pairs. The stall rules tried against
-the open cases are patches on release 1.2's RTL in ``release_1_2/attempts``,
-and ``make reserve-attempts`` runs the reserve runs on each with the bench's
-watch of the stall rule turned off (``+stall_rule_watch=0``). Its sign-off configuration, ``signoff/adrift_rec_1_2.toml``, has
+(``test=reserve_stream``), and the runs ``test=reserve_overtake`` and
+``test=reserve_wait``. The sign-off bench keeps its twelve runs, so make runs
+the directed ones at 16 and 48 pairs, and on release 1.1's RTL, where each run
+that shows a defect must fail. A 48-pair run takes a copy of the RTL whose top
+has 48 pairs. Its sign-off configuration, ``signoff/adrift_rec_1_2.toml``, has
 release 1.0.1's limits and holds the ports, pins, pin order and outline of
 release 1.0.1's layout frozen.
 
-Releases 2.0 and 2.1 carry release 1.1's RTL and so still have these defects.
+Release 1.2's stall rule stalls both copies of a pair below the threshold when
+neither owns fewer at its lowest count, so such a pair waits until other pairs
+raise the free count or the twin timeout fences it, and a trailing copy that
+catches up while its leading copy is held back brings first copies that its
+reserve of 30 + 6 x ``NPAIRS`` does not count. Release 1.3 repairs that. The
+three stall rules tried against those cases on release 1.2's RTL are patches in
+``release_1_2/attempts``, and ``make reserve-attempts`` runs the reserve runs
+on each with the bench's watch of the stall rule turned off
+(``+stall_rule_watch=0``).
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the stall rule below the threshold and the
+reserve of the Pacing section: the margin, the turns of waiting pairs and the
+reset value of ``SLOT_THRESHOLD``, 30 + 6 x ``NPAIRS`` + 3 x ``IDS`` x
+``TURNS`` (222 at 16 pairs, from 126). The rule adds registers (the turns and
+the scan), and the margin reads the flit count of each ingress queue, so
+release 1.3 is a new layout. It is built from a copy of release 1.2's sources
+with ``release_1_3/stall_turn.patch`` on top, in ``build/adrift_rec_1_3``,
+with release 1.2's block settings, outline and pin table, and its sign-off
+configuration, ``signoff/adrift_rec_1_3.toml``, has release 1.0.1's limits and
+holds the ports, pins, pin order and outline of release 1.0.1's layout frozen.
+
+The patch also carries the bench's runs of the rule: ``test=hold_both`` (a
+pair whose copies each own a first copy that the other needs, under a
+threshold of 500) and ``test=lockstep_reorder`` (staggered lockstep of every
+pair, the leading copy's mesh reordering, with ``+lockstep_mix=1`` the leading
+copy drawn per pair and both meshes reordering, and ``+seed=N``), and the
+bench's watch of the new rule. ``make repairs-1.3`` runs these, the reserve
+runs and release 1.2's directed runs on release 1.3's RTL at 16 and 48 pairs,
+and ``make repairs-on-1.2`` runs the same bench on release 1.2's RTL, where
+``hold_both``, ``reserve_overtake``, ``reserve_wait`` and the listed seeds of
+``lockstep_reorder`` must fail.
+
+Releases 2.0 and 2.1 carry release 1.1's RTL and so still have the five
+defects that release 1.2 repairs.
 
 Speed grade 9600
 ----------------
@@ -1061,17 +1133,22 @@ built at -O2 -mcx16). Both models are sized to finish within five minutes.
 Model                       Checks                                  Result
 =========================== ======================================= ================
 protocol (message level)    deadlock, loss, duplication, answer     no error,
-                            order, slot and credit overflow,        12,628,178 states
-                            exactly-once answers, pending counts    in 141 s
+                            order, slot and credit overflow,        16,883,777 states
+                            exactly-once answers, pending counts    in 260 s
                             and their sum per pair, both copies of
-                            a pair never stalled together, no false
-                            divergence, fence clear at the end
+                            a pair never stalled together above
+                            the threshold, at most one turn, a
+                            pair in its turn with a copy going on
+protocol with the release   the same, expected to deadlock          deadlock after
+1.2 rule below the                                                  1,921,020 states
+threshold (``make                                                   in 96 s (one
+model-release-1.2``)                                                thread)
 protocol with the release   the same except the stall check,        deadlock (C6) after
-1.0 rule (run by ``make``   expected to deadlock                    263,835 states in
-``model-release-1.0``)                                              2 s
+1.0 rule (run by ``make``   expected to deadlock                    126,395 states in
+``model-release-1.0``)                                              1 s
 pipeline (cycle by cycle)   one access per bank and way per cycle,  no error,
                             twin order, open entries, length        1,740,552 states
-                            mismatch, slot leaks and double frees,  in 119 s
+                            mismatch, slot leaks and double frees,  in 125 s
                             sweep on stale entries, exactly-once
                             answers, drain within 12 cycles
 =========================== ======================================= ================
@@ -1083,12 +1160,31 @@ pair run the same program in order and reuse an ID only after its answer. Pair
 0 has three IDs and a pair limit of 1, so each copy can lead on its own IDs
 (copy 0 on ID 0 while copy 1 leads on ID 1). The mesh holds two packets per pair
 and copy, and a stalled copy's packets stay in it once K have arrived. The
-constant ``FEWER_GOES_ON_RULE`` selects the stall rule of release 1.1 (true,
-used by ``make model``) or release 1.0 (false). A run has either no fault or one
+constant ``FEWER_GOES_ON_RULE`` selects the stall rule above the threshold of
+release 1.1 (true, used by ``make model``) or release 1.0 (false), and
+``LOW_RULE_RELEASE`` the rule below it: 13, the rule of the Pacing section
+(used by ``make model``), 12, release 1.2's, or 11, the plain rule of releases
+1.0 and 1.1. Below the threshold the model's stall follows the counts in the
+same step, so its margin is K plus the headers in the copy's ingress queue. It
+has one turn, which any waiting pair may take while it is free, since the scan
+is not modelled. The turn ends at the threshold or at a fence, and otherwise
+may end at any time once a packet of its pair has been delivered in it, which
+stands for the bounds of 63 and 256 cycles. Without a delivery it may end only
+when no copy that goes on has a packet of the pair in the mesh, and such a pair
+is not granted again until another rule fires, so that grants and ends cannot
+cycle and hide a deadlock. Six covers require every branch of the rule to be
+reached. A run has either no fault or one
 injected fault: a corrupted copy, an ID reused while waiting, or a twin timeout.
 Without a fault there is no timeout, so a pair that is stuck shows as a
 deadlock. Software may ask for a clear at any time, and may force one once the
 pair has nothing outstanding.
+
+Under release 1.2's rule the model deadlocks with both copies of pair 0
+stalled below the threshold, each owning the first copy whose twin the other
+holds (copy 0 owns ID 0 and holds ID 1, copy 1 owns ID 1 and holds ID 0), which
+is the case of ``test=hold_both``. With the grant of the turn taken out of the
+new rule by hand, the model deadlocks after 132,561 states, so the check sees a
+missing turn.
 
 As in the hardware, the pending counts hold only waiting first copies. Under a
 fence a waiting entry leaves its owner's count when it drains, and the
@@ -1099,14 +1195,16 @@ counts at zero, and the model checks that no entry is still waiting then.
 
 To fit the time the model leaves out the resets, memory errors, AXI IDs and
 malformed packets. Pair 0 issues four requests per copy (IDs 0, 1, 2 and then 0
-again), so only ID 0 is reused. With both rounds on all three IDs the release
-1.1 run passed 28 million states without an error but did not finish within
-five minutes. Pair 1 is background traffic of two reads per copy on one ID
-without faults, K is 1, a request link holds two flits, and the threshold is
-two of four slots rather than the derived value, so that ``NO_SLOT`` is
-reached. The stall follows the counts in the same step rather than one cycle
-later, which K at our port covers. In a run without faults the ``TIMEOUT``
-fence of release 1.0 is not modelled, and its deadlock is reported instead.
+again), so only ID 0 is reused. Pair 1 is background traffic of one read per
+copy on one ID without faults, K is 1, a request link holds two flits, and the
+threshold is two of four slots rather than the derived value, so that
+``NO_SLOT`` is reached. The model also leaves out the turn of a pair that owns
+nothing, which needs the free count at the reset threshold, the scan order and
+the cycle bounds. With two background reads the run of the new rule passed
+40.8 million states without an error but did not finish within five minutes,
+and the run takes 260 of its 300 seconds. In a run without
+faults the ``TIMEOUT`` fence of release 1.0 is not modelled, and its deadlock
+is reported instead.
 
 The pipeline model has both links, the queue, match, payload and compare
 stages, the flags, open-entry registers, match SRAM, two payload banks of two
@@ -1124,6 +1222,8 @@ The models settled these decisions, which the sections above state:
 - A first copy with no slot is consumed with an error and fences its pair.
 - Of two copies of a pair that both want to stall, one goes on (release 1.1),
   since release 1.0's stall on the own count alone deadlocks (C6).
+- Below the threshold a pair stalled on both copies gets a turn (release 1.3),
+  since release 1.2's rule deadlocks there (C7).
 - The sweep selects and acts only on stored entries and rechecks the flags.
 - A compare read waits one cycle when the write's other bank is full.
 - With rule 5, a trailing flit reaches the payload stage at least one cycle
@@ -1162,4 +1262,11 @@ C6  protocol  Stall on the own count alone (release 1.0):      ``test=pacing``
               holds the twin that the other waits for, and
               no rule can fire.                                (both-lead cases,
                                                                release 1.1)
+C7  protocol  Release 1.2's rule below the threshold: copy 1   ``test=hold_both``
+              delivers ID 1 and, as its K packet, ID 2, copy
+              0 delivers ID 0 and the free count falls below
+              the threshold with the counts at 1 and 1. Copy 0
+              is above its lowest count and copy 1 loses the
+              tie, so both stall, each holding the twin that
+              the other waits for.
 === ========= ================================================ ==================

@@ -11,9 +11,10 @@ const
   K: 1;                -- packets that may still arrive after a stall rises
   PAIR_LIMIT: 1;       -- below NIDS so that both copies of a pair can lead
   FEWER_GOES_ON_RULE: true;  -- release 1.1 stall rule, false for release 1.0
+  LOW_RULE_RELEASE: 13;      -- rule below the threshold: 11 (also 1.0), 12 or 13
   THRESHOLD: 2;        -- below the derived value so that NO_SLOT is reached
   STEPS: 4;            -- requests per copy of pair 0, ID 0 is used twice
-  BACKGROUND_STEPS: 2; -- reads per copy of pair 1
+  BACKGROUND_STEPS: 1; -- reads per copy of pair 1
   MESH_SIZE: NPAIRS * MESH_CAP;
 
 type
@@ -78,6 +79,13 @@ var
   pending: array [pair_t] of array [copy_t] of 0..NIDS;
   stall: array [pair_t] of array [copy_t] of boolean;
   since_stall: array [pair_t] of array [copy_t] of 0..K;
+  lowest: array [pair_t] of array [copy_t] of 0..NIDS;
+
+  -- turn below the threshold
+  turn: array [pair_t] of boolean;
+  turn_with_first_copies: array [pair_t] of boolean;
+  turn_delivered: array [pair_t] of boolean;
+  turn_passed: array [pair_t] of boolean;
 
   -- fences
   fence: array [pair_t] of boolean;
@@ -214,10 +222,15 @@ begin
   answer_count[copy] := answer_count[copy] + 1;
 end;
 
+function low(): boolean;
+begin
+  return free_slots < THRESHOLD;
+end;
+
 function wants_stall(pair: pair_t; copy: copy_t): boolean;
 begin
   return pending[pair][copy] >= PAIR_LIMIT
-         | (pending[pair][copy] > 0 & free_slots < THRESHOLD);
+         | (LOW_RULE_RELEASE = 11 & pending[pair][copy] > 0 & low());
 end;
 
 -- the copy with fewer first copies goes on, copy 0 on a tie
@@ -227,20 +240,91 @@ begin
          | (pending[pair][copy] = pending[pair][other(copy)] & copy = 0);
 end;
 
+function goes_on_release_1_2(pair: pair_t; copy: copy_t): boolean;
+var count: 0..NIDS;
+begin
+  count := pending[pair][copy];
+  return (count < pending[pair][other(copy)]
+          | (count = pending[pair][other(copy)] & count > 0 & copy = 0))
+         & count <= lowest[pair][copy];
+end;
+
+-- The stall here follows the counts in the same step, so of the RTL's margin
+-- only K and the headers that sit in the ingress queue are left. Headers of
+-- every pair are counted, as the RTL counts the whole link.
+function margin(copy: copy_t): 0..K + CREDITS;
+begin
+  return K + queue_count[copy];
+end;
+
+function goes_on_outside_turn(pair: pair_t; copy: copy_t): boolean;
+begin
+  return pending[pair][other(copy)] > pending[pair][copy] + margin(copy)
+         & pending[pair][copy] <= lowest[pair][copy];
+end;
+
+-- a pair that was drained to 0 against 0 in its turn is stalled on both copies
+function goes_on_in_turn(pair: pair_t; copy: copy_t): boolean;
+begin
+  if pending[pair][copy] = pending[pair][other(copy)] then
+    return copy = 0 & (pending[pair][copy] > 0 | !turn_with_first_copies[pair]);
+  end;
+  return pending[pair][copy] < pending[pair][other(copy)];
+end;
+
+procedure end_turn(pair: pair_t);
+begin
+  turn[pair] := false;
+  undefine turn_with_first_copies[pair];
+  undefine turn_delivered[pair];
+end;
+
 procedure update_stall();
 var raised: boolean;
 begin
   for pair: pair_t do
+    if LOW_RULE_RELEASE != 11 then
+      for copy: copy_t do
+        if !low() | pending[pair][copy] < lowest[pair][copy] then
+          lowest[pair][copy] := pending[pair][copy];
+        end;
+      end;
+    end;
+
+    if turn[pair] & (!low() | fence[pair]) then
+      end_turn(pair);
+    end;
+
     for copy: copy_t do
-      raised := wants_stall(pair, copy);
-      if FEWER_GOES_ON_RULE & wants_stall(pair, other(copy)) & goes_on(pair, copy) then
-        raised := false;
+      if LOW_RULE_RELEASE != 11 & low() & !fence[pair] then
+        if LOW_RULE_RELEASE = 12 then
+          raised := !goes_on_release_1_2(pair, copy);
+        elsif turn[pair] then
+          raised := !goes_on_in_turn(pair, copy);
+        else
+          raised := !goes_on_outside_turn(pair, copy);
+        end;
+      else
+        raised := wants_stall(pair, copy);
+        if FEWER_GOES_ON_RULE & wants_stall(pair, other(copy)) & goes_on(pair, copy) then
+          raised := false;
+        end;
       end;
       if !raised then
         since_stall[pair][copy] := 0;
       end;
       stall[pair][copy] := raised;
     end;
+  end;
+end;
+
+-- A turn that ended without a delivery is not granted again until some other
+-- rule fires. Otherwise grants and ends could cycle forever and hide a deadlock
+-- from the stuck check.
+procedure note_progress();
+begin
+  for pair: pair_t do
+    turn_passed[pair] := false;
   end;
 end;
 
@@ -255,6 +339,7 @@ begin
   add_to_mesh(copy, request);
   outstanding[pair][copy][request.id] := outstanding[pair][copy][request.id] + 1;
   step[pair][copy] := step[pair][copy] + 1;
+  note_progress();
 end;
 
 procedure free_key(pair: pair_t; id: id_t);
@@ -387,6 +472,7 @@ begin
   end;
 
   pop_queue(copy);
+  note_progress();
   update_stall();
 end;
 
@@ -399,11 +485,20 @@ begin
     faulted[pair] := false;
     fence[pair] := false;
     unbalanced[pair] := false;
+    turn[pair] := false;
+    turn_passed[pair] := false;
+    undefine turn_with_first_copies[pair];
+    undefine turn_delivered[pair];
     for copy: copy_t do
       step[pair][copy] := 0;
       pending[pair][copy] := 0;
       stall[pair][copy] := false;
       since_stall[pair][copy] := 0;
+      if LOW_RULE_RELEASE = 11 then
+        undefine lowest[pair][copy];
+      else
+        lowest[pair][copy] := 0;
+      end;
       for id: id_t do
         outstanding[pair][copy][id] := 0;
       end;
@@ -482,6 +577,9 @@ ruleset copy: copy_t; index: mesh_index_t do
     if stall[packet.pair][copy] then
       since_stall[packet.pair][copy] := since_stall[packet.pair][copy] + 1;
     end;
+    if turn[packet.pair] then
+      turn_delivered[packet.pair] := true;
+    end;
     for position: mesh_index_t do
       if position >= index & position < mesh_count[copy] - 1 then
         mesh[copy][position] := mesh[copy][position + 1];
@@ -489,6 +587,8 @@ ruleset copy: copy_t; index: mesh_index_t do
     end;
     mesh_count[copy] := mesh_count[copy] - 1;
     undefine mesh[copy][mesh_count[copy]];
+    note_progress();
+    update_stall();
   end;
 end;
 
@@ -517,6 +617,7 @@ ruleset pair: pair_t; id: id_t do
     keys[pair][id].state := MARK;
     undefine keys[pair][id].request;
     fence[pair] := true;
+    note_progress();
     update_stall();
   end;
 
@@ -536,6 +637,7 @@ ruleset pair: pair_t; id: id_t do
       keys[pair][id].state := MARK;
       undefine keys[pair][id].request;
     end;
+    note_progress();
     update_stall();
   end;
 end;
@@ -548,6 +650,8 @@ ruleset pair: pair_t do
   ==>
   begin
     fence[pair] := false;
+    note_progress();
+    update_stall();
   end;
 
   -- software resets both tiles of the pair once nothing of it is in flight, and
@@ -572,6 +676,42 @@ ruleset pair: pair_t do
     fence[pair] := false;
     unbalanced[pair] := false;
     faulted[pair] := false;
+    note_progress();
+    update_stall();
+  end;
+end;
+
+-- The scan is left out, so any waiting pair may get a free turn. A pair that
+-- owns nothing is never granted, because the threshold stays at its reset value.
+ruleset pair: pair_t do
+  rule "turn granted"
+    LOW_RULE_RELEASE = 13
+    & low() & !fence[pair] & stall[pair][0] & stall[pair][1]
+    & pending[pair][0] + pending[pair][1] > 0
+    & !turn_passed[pair]
+    & forall holder: pair_t do !turn[holder] end
+  ==>
+  begin
+    turn[pair] := true;
+    turn_with_first_copies[pair] := pending[pair][0] + pending[pair][1] > 0;
+    turn_delivered[pair] := false;
+    update_stall();
+  end;
+
+  -- The time limits of a turn become one rule: it may end at any time once a
+  -- packet of the pair was delivered in it, which takes 256 cycles as enough
+  -- for the mesh to bring one. Without that delivery it ends only when no copy
+  -- of the pair goes on with a packet left in the mesh.
+  rule "turn ends"
+    turn[pair]
+    & (turn_delivered[pair]
+       | forall copy: copy_t do stall[pair][copy] | in_mesh(pair, copy) = 0 end)
+  ==>
+  begin
+    if !turn_delivered[pair] then
+      turn_passed[pair] := true;
+    end;
+    end_turn(pair);
     update_stall();
   end;
 end;
@@ -591,6 +731,7 @@ ruleset index: mem_index_t do
     end;
     memory_count := memory_count - 1;
     undefine memory[memory_count];
+    note_progress();
   end;
 end;
 
@@ -624,6 +765,7 @@ ruleset copy: copy_t; index: rsp_index_t do
     end;
     answer_count[copy] := answer_count[copy] - 1;
     undefine answers[copy][answer_count[copy]];
+    note_progress();
   end;
 end;
 
@@ -663,9 +805,26 @@ invariant "pending counts match the keys"
 invariant "a pair owns at most one first copy per ID"
   forall pair: pair_t do pending[pair][0] + pending[pair][1] <= NIDS end;
 
-invariant "the two copies of a pair are never stalled together"
+invariant "above the threshold the two copies of a pair are never stalled together"
   FEWER_GOES_ON_RULE
-  -> forall pair: pair_t do !(stall[pair][0] & stall[pair][1]) end;
+  -> forall pair: pair_t do
+       (LOW_RULE_RELEASE = 11 | !low() | fence[pair])
+       -> !(stall[pair][0] & stall[pair][1])
+     end;
+
+invariant "at most one pair holds the turn"
+  forall pair: pair_t do forall holder: pair_t do
+    (turn[pair] & turn[holder]) -> pair = holder
+  end end;
+
+invariant "a turn is held only below the threshold and without a fence"
+  forall pair: pair_t do turn[pair] -> (low() & !fence[pair]) end;
+
+invariant "in its turn one copy of a pair that owns a first copy goes on"
+  forall pair: pair_t do
+    (turn[pair] & pending[pair][0] + pending[pair][1] > 0)
+    -> !(stall[pair][0] & stall[pair][1])
+  end;
 
 invariant "balance marks only under a fence"
   forall pair: pair_t do forall id: id_t do
@@ -683,3 +842,27 @@ invariant "a requested clear can take effect at the end unless the pair is unbal
        | (pending[pair][0] = 0 & pending[pair][1] = 0
           & forall id: id_t do keys[pair][id].state = FREE end)
      end;
+
+-- the runs reach every branch of the stall rule below the threshold
+cover "the free count falls below the threshold"
+  low();
+
+cover "both copies of a pair own first copies below the threshold"
+  exists pair: pair_t do
+    low() & !fence[pair] & pending[pair][0] > 0 & pending[pair][1] > 0
+  end;
+
+cover "a copy goes on below the threshold outside a turn"
+  exists pair: pair_t do exists copy: copy_t do
+    LOW_RULE_RELEASE != 11 & low() & !fence[pair] & !turn[pair] & !stall[pair][copy]
+  end end;
+
+cover "pair 0 holds the turn"
+  LOW_RULE_RELEASE != 13 | turn[0];
+
+cover "pair 1 holds the turn"
+  LOW_RULE_RELEASE != 13 | turn[1];
+
+cover "a pair drained in its turn"
+  LOW_RULE_RELEASE != 13
+  | exists pair: pair_t do turn[pair] & stall[pair][0] & stall[pair][1] end;

@@ -345,22 +345,22 @@ covers it and its state in ``release_1_2/defect_repairs.patch``.
 === === ==================================== ==================================== ========================== ======================
 #   Sev Failing case                         Fix                                  Test or run                State
 === === ==================================== ==================================== ========================== ======================
-R1  S   Below the threshold a pair that owns none in release 1.2: counting 11     ``test=reserve_overtake``  open; listed in
-        nothing is stalled on both copies;   more slots a pair needs 30 + 17 x    at 16 and 48 pairs: 4 and  ``signoff/pending``
-        once copy 0's K packets arrive, copy NPAIRS, more than 512 from 29 pairs. 8 NO_SLOT records on       and the README
-        1 owns fewer and goes on. If the     Of three stall rules tried (run 24,  release 1.2
-        mesh holds copy 0 back, copy 1       ``release_1_2/attempts``), two fence
-        catches up and then brings new first waiting pairs by timeout, and the
-        copies for a stall latency and its K third leaves the gap open where a
-        packets, about 10 flits a pair       pair's turn ends at its bound.
+R1  S   Below the threshold a pair that owns none in release 1.2; release 1.3     ``test=reserve_overtake``  fixed in release 1.3
+        nothing is stalled on both copies;   stops a trailing copy a margin short at 16 and 48 pairs: passes (run 26); a turn that
+        once copy 0's K packets arrive, copy of catching up, and a pair waits for on release 1.3, fails on   ends at its bound
+        1 owns fewer and goes on. If the     a turn to drain, which the reserve   release 1.2 (``make``      stays uncounted (T1)
+        mesh holds copy 0 back, copy 1       counts (specification, Pacing)       ``repairs-on-1.2``)
+        catches up and then brings new first
+        copies for a stall latency and its K
+        packets, about 10 flits a pair
         beyond the 6 counted. At 16 pairs,
         11 such pairs beside 5 that hold 387
         slots need 557.
-R2  S   At 48 pairs a trailing copy that     none in release 1.2; the             ``test=reserve_wait`` at   open; listed in
-        brings one reordered first copy      specification states that such pairs 48 pairs: TIMEOUT after    ``signoff/pending``
-        below the threshold is stalled with  wait for others to raise the free    16,579 cycles on release   and the README
-        its leading copy, while 47 pairs     count. The three stall rules of run  1.2
-        taking turns as in R1 hold the free  24 were tried here too.
+R2  S   At 48 pairs a trailing copy that     none in release 1.2; release 1.3     ``test=reserve_wait`` at   fixed in release 1.3
+        brings one reordered first copy      gives a pair stalled on both copies  48 pairs: passes on        (run 26)
+        below the threshold is stalled with  a turn within ceil((``NPAIRS`` - 1)  release 1.3, fails on
+        its leading copy, while 47 pairs     / ``TURNS``) x 256 + ``NPAIRS``      release 1.2
+        taking turns as in R1 hold the free  cycles
         count under it, so the pair waits
         for the twin timeout and is fenced.
 R3  S   A fenced pair owns nothing after its A fenced pair keeps the rule of free ``test=clear_bound``,      fixed in the RTL
@@ -396,3 +396,39 @@ R9  L   A clear asked for while the pair     within ``NPAIRS`` root cycles      
 R10 L   The lowest count follows the count   The specification counts from the    none                       fixed in the documents
         one cycle late.                      cycle before the crossing
 === === ==================================== ==================================== ========================== ======================
+
+Release 1.3 review
+------------------
+
+The stall rule of release 1.3 below the slot threshold, as the specification
+(Pacing) and the interface (Pacing, Registers) state it, was reviewed against
+the RTL by an engineer who had written none of it, before the record run. Its
+probes ran on the RTL with the bench's outcome checks.
+
+=== === ==================================== ==================================== ========================== ======================
+#   Sev Failing case                         Fix                                  Test or run                State
+=== === ==================================== ==================================== ========================== ======================
+T1  M   A turn that ends at its bound leaves the documents give its size: every   a probe at 16 pairs with   open; listed in the
+        more first copies than the stated 6  ID that the pair did not own at the  both copies of every pair  specification (Pacing)
+        packets when both copies of the pair start of the turn, 3 x ``IDS``       leading on disjoint IDs:   and the README
+        lead in the turn: at 16 pairs a turn flits, with the mesh holding a copy  a turn ended owning 28
+        ended owning 28 first copies after   back or not. A drain phase after the first copies after 6,
+        starting with 6, and each such turn  bound was not added.                 free count down to 68, no
+        adds up to 96 slots outside the                                           ``NO_SLOT``; not in the
+        reserve.                                                                  bench
+T2  M   The interface's lowest safe          The interface gives ``TIMEOUT`` x 64 none                       fixed in the documents
+        ``TIMEOUT`` counted only the wait    above the copy lag, the wait for a
+        for a turn, so at 48 pairs its 65    turn and one turn (70 units at 16
+        units left 16 to 80 cycles for the   pairs with a lag of 349 cycles)
+        copy lag and the turn itself.
+T3  L   The margin's queue term was given as the documents give 0 to 8            none                       fixed in the documents
+        0 to 10 flits; the credits hold it
+        at 8.
+T4  L   The margin's derivation counted two  The documents and the RTL comment    none                       fixed in the documents;
+        headers between the queue and the    give one header sampled at the edge                             the margin stays 5
+        counts, which the RTL does not have, that raises the stall, K = 2 after
+        so the margin is 2 larger than it    it, and two kept in hand
+        needs to be and a trailing copy
+        stops earlier than it must.
+=== === ==================================== ==================================== ========================== ======================
+

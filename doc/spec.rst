@@ -1141,8 +1141,8 @@ protocol (message level)    deadlock, loss, duplication, answer     no error,
                             pair in its turn with a copy going on
 protocol with the release   the same, expected to deadlock          deadlock after
 1.2 rule below the                                                  1,921,020 states
-threshold (``make                                                   in 96 s (one
-model-release-1.2``)                                                thread)
+threshold (run by ``make``                                          in 96 s (one
+``model-release-1.2``)                                              thread)
 protocol with the release   the same except the stall check,        deadlock (C6) after
 1.0 rule (run by ``make``   expected to deadlock                    126,395 states in
 ``model-release-1.0``)                                              1 s

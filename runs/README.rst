@@ -61,6 +61,8 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 23    b371370    record run of release 1.2               sign-off   +29.3  0      +7.2  14       0     n/a
 24    8510d28    reserve runs, three stall rules         RTL sim    n/a    n/a    n/a   n/a      n/a   n/a
 25    8510d28    release run of release 1.2              sign-off   +29.3  0      +7.2  14       0     n/a
+26-C  7800046    release 1.3: margin and turns           GDS        +25.2  0      +9.5  19       0     n/a
+26    7800046    record run of release 1.3               sign-off   +19.9  0      +9.0  19       0     n/a
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
@@ -114,6 +116,6 @@ written by the sign-off command under ``SIGNOFF_FLAGS=--record``: run 09's for
 release 1.0 (``adrift_rec``), which run 10 matched, and run 11's for
 release 1.1 (``adrift_rec-eco``), and run 15-E's for speed grade 9600
 (``adrift_rec_9600``), and run 23's for release 1.2 (``adrift_rec_1_2``),
-which run 25 matched. Later whole runs are
+which run 25 matched, and run 26's for release 1.3 (``adrift_rec_1_3``). Later whole runs are
 compared with it, and a change that moves the figures renews it the same way,
 before the release run.

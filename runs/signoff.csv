@@ -47,6 +47,22 @@ adrift_rec_1_2,setup_slack_ns,0.02934
 adrift_rec_1_2,synth_cells,103932
 adrift_rec_1_2,timed_endpoints,130096
 adrift_rec_1_2,wire_length_um,1.14271e+06
+adrift_rec_1_3,bench_cycles,4268
+adrift_rec_1_3,bench_latency_cycles,11
+adrift_rec_1_3,bench_merged_flits_per_kcycle,1000
+adrift_rec_1_3,bench_mixed_lead_flits_per_kcycle,878
+adrift_rec_1_3,cell_area_um2,21047.5
+adrift_rec_1_3,core_area_um2,50439
+adrift_rec_1_3,die_area_um2,51427.6
+adrift_rec_1_3,excepted_endpoints,0
+adrift_rec_1_3,exceptions,4
+adrift_rec_1_3,hold_slack_ns,0.00904
+adrift_rec_1_3,period_ns,0.938
+adrift_rec_1_3,power_mw,128.558
+adrift_rec_1_3,setup_slack_ns,0.019851
+adrift_rec_1_3,synth_cells,103434
+adrift_rec_1_3,timed_endpoints,130248
+adrift_rec_1_3,wire_length_um,1.15321e+06
 adrift_rec_9600,bench_cycles,4268
 adrift_rec_9600,bench_latency_cycles,11
 adrift_rec_9600,bench_merged_flits_per_kcycle,1000

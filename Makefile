@@ -119,6 +119,10 @@ include flow/release_1_2.mk
 # release 1.3, release 1.2 with the stall rule below the slot threshold repaired
 include flow/release_1_3.mk
 
+# release 1.4, release 1.3 with the pair limit shared out, turns held while their pair owes and
+# the owner's copy in the records of a linked first copy
+include flow/release_1_4.mk
+
 .PHONY: ci
 
 # landing checks

@@ -2,7 +2,7 @@
 
 MODEL_SOURCE_DIR ?= model
 MODEL_BUILD_DIR ?= build/model
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 8
 MODEL_TIME_LIMIT ?= 300
 MODEL_NAMES := protocol pipeline
 
@@ -33,7 +33,7 @@ model-release-1.0: $(MODEL_BUILD_DIR)/protocol_release_1_0.log
 $(MODEL_BUILD_DIR)/protocol_release_1_0.m: $(MODEL_SOURCE_DIR)/protocol.m
 	@mkdir -p $(MODEL_BUILD_DIR)
 	sed -e 's/^\( *FEWER_GOES_ON_RULE:\) true;/\1 false;/' \
-	    -e 's/^\( *LOW_RULE_RELEASE:\) 13;/\1 11;/' $< > $@
+	    -e 's/^\( *LOW_RULE_RELEASE:\) 14;/\1 11;/' $< > $@
 	grep -q "FEWER_GOES_ON_RULE: false;" $@
 	grep -q "LOW_RULE_RELEASE: 11;" $@
 
@@ -52,7 +52,7 @@ model-release-1.2: $(MODEL_BUILD_DIR)/protocol_release_1_2.log
 
 $(MODEL_BUILD_DIR)/protocol_release_1_2.m: $(MODEL_SOURCE_DIR)/protocol.m
 	@mkdir -p $(MODEL_BUILD_DIR)
-	sed 's/^\( *LOW_RULE_RELEASE:\) 13;/\1 12;/' $< > $@
+	sed 's/^\( *LOW_RULE_RELEASE:\) 14;/\1 12;/' $< > $@
 	grep -q "LOW_RULE_RELEASE: 12;" $@
 
 # one thread, so that the search is breadth first and the trace is a shortest one

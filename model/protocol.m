@@ -11,7 +11,7 @@ const
   K: 1;                -- packets that may still arrive after a stall rises
   PAIR_LIMIT: 1;       -- below NIDS so that both copies of a pair can lead
   FEWER_GOES_ON_RULE: true;  -- release 1.1 stall rule, false for release 1.0
-  LOW_RULE_RELEASE: 13;      -- rule below the threshold: 11 (also 1.0), 12 or 13
+  LOW_RULE_RELEASE: 14;      -- rule below the threshold: 11 (also 1.0), 12, 13 or 14
   THRESHOLD: 2;        -- below the derived value so that NO_SLOT is reached
   STEPS: 4;            -- requests per copy of pair 0, ID 0 is used twice
   BACKGROUND_STEPS: 1; -- reads per copy of pair 1
@@ -86,6 +86,9 @@ var
   turn_with_first_copies: array [pair_t] of boolean;
   turn_delivered: array [pair_t] of boolean;
   turn_passed: array [pair_t] of boolean;
+  turn_total: array [pair_t] of 0..2 * NIDS;
+  turn_past: array [pair_t] of boolean;
+  turn_low: array [pair_t] of array [copy_t] of 0..NIDS;
 
   -- fences
   fence: array [pair_t] of boolean;
@@ -277,6 +280,9 @@ begin
   turn[pair] := false;
   undefine turn_with_first_copies[pair];
   undefine turn_delivered[pair];
+  undefine turn_total[pair];
+  undefine turn_past[pair];
+  undefine turn_low[pair];
 end;
 
 procedure update_stall();
@@ -291,8 +297,17 @@ begin
       end;
     end;
 
-    if turn[pair] & (!low() | fence[pair]) then
+    if turn[pair] & (!low() | (fence[pair] & (LOW_RULE_RELEASE = 13
+                                             | pending[pair][0] + pending[pair][1] <= turn_total[pair]))) then
       end_turn(pair);
+    end;
+
+    if turn[pair] & LOW_RULE_RELEASE = 14 & turn_past[pair] then
+      for copy: copy_t do
+        if pending[pair][copy] < turn_low[pair][copy] then
+          turn_low[pair][copy] := pending[pair][copy];
+        end;
+      end;
     end;
 
     for copy: copy_t do
@@ -300,7 +315,8 @@ begin
         if LOW_RULE_RELEASE = 12 then
           raised := !goes_on_release_1_2(pair, copy);
         elsif turn[pair] then
-          raised := !goes_on_in_turn(pair, copy);
+          raised := !goes_on_in_turn(pair, copy)
+                    | (LOW_RULE_RELEASE = 14 & turn_past[pair] & pending[pair][copy] > turn_low[pair][copy]);
         else
           raised := !goes_on_outside_turn(pair, copy);
         end;
@@ -489,6 +505,9 @@ begin
     turn_passed[pair] := false;
     undefine turn_with_first_copies[pair];
     undefine turn_delivered[pair];
+    undefine turn_total[pair];
+    undefine turn_past[pair];
+    undefine turn_low[pair];
     for copy: copy_t do
       step[pair][copy] := 0;
       pending[pair][copy] := 0;
@@ -685,7 +704,7 @@ end;
 -- owns nothing is never granted, because the threshold stays at its reset value.
 ruleset pair: pair_t do
   rule "turn granted"
-    LOW_RULE_RELEASE = 13
+    LOW_RULE_RELEASE >= 13
     & low() & !fence[pair] & stall[pair][0] & stall[pair][1]
     & pending[pair][0] + pending[pair][1] > 0
     & !turn_passed[pair]
@@ -695,23 +714,50 @@ ruleset pair: pair_t do
     turn[pair] := true;
     turn_with_first_copies[pair] := pending[pair][0] + pending[pair][1] > 0;
     turn_delivered[pair] := false;
+    turn_total[pair] := pending[pair][0] + pending[pair][1];
+    if LOW_RULE_RELEASE = 14 then
+      turn_past[pair] := false;
+    end;
     update_stall();
   end;
 
   -- The time limits of a turn become one rule: it may end at any time once a
   -- packet of the pair was delivered in it, which takes 256 cycles as enough
   -- for the mesh to bring one. Without that delivery it ends only when no copy
-  -- of the pair goes on with a packet left in the mesh.
+  -- of the pair goes on with a packet left in the mesh. From release 1.4 both
+  -- limits end a turn only while its pair owns no more first copies than at
+  -- the grant, and a turn also ends when both copies of its pair are stalled.
   rule "turn ends"
     turn[pair]
-    & (turn_delivered[pair]
-       | forall copy: copy_t do stall[pair][copy] | in_mesh(pair, copy) = 0 end)
+    & (LOW_RULE_RELEASE = 13
+       & (turn_delivered[pair]
+          | forall copy: copy_t do stall[pair][copy] | in_mesh(pair, copy) = 0 end)
+       | LOW_RULE_RELEASE = 14
+         & (stall[pair][0] & stall[pair][1]
+            | pending[pair][0] + pending[pair][1] <= turn_total[pair]
+              & (turn_delivered[pair]
+                 | forall copy: copy_t do stall[pair][copy] | in_mesh(pair, copy) = 0 end)))
   ==>
   begin
     if !turn_delivered[pair] then
       turn_passed[pair] := true;
     end;
     end_turn(pair);
+    update_stall();
+  end;
+
+  -- From release 1.4 a turn whose pair owes first copies at its time limit is
+  -- held, and from then on a copy of the pair goes on only at its lowest count
+  -- since the limit.
+  rule "turn reaches its time limit"
+    LOW_RULE_RELEASE = 14 & turn[pair] & turn_delivered[pair] & !turn_past[pair]
+    & pending[pair][0] + pending[pair][1] > turn_total[pair]
+  ==>
+  begin
+    turn_past[pair] := true;
+    for copy: copy_t do
+      turn_low[pair][copy] := pending[pair][copy];
+    end;
     update_stall();
   end;
 end;
@@ -817,12 +863,16 @@ invariant "at most one pair holds the turn"
     (turn[pair] & turn[holder]) -> pair = holder
   end end;
 
-invariant "a turn is held only below the threshold and without a fence"
-  forall pair: pair_t do turn[pair] -> (low() & !fence[pair]) end;
-
-invariant "in its turn one copy of a pair that owns a first copy goes on"
+invariant "a turn is held only below the threshold, and with a fence only while its pair owes"
   forall pair: pair_t do
-    (turn[pair] & pending[pair][0] + pending[pair][1] > 0)
+    turn[pair]
+    -> (low() & (!fence[pair]
+                 | LOW_RULE_RELEASE = 14 & pending[pair][0] + pending[pair][1] > turn_total[pair]))
+  end;
+
+invariant "in its turn one copy of a pair that owns a first copy goes on, until the turn is held"
+  forall pair: pair_t do
+    (turn[pair] & pending[pair][0] + pending[pair][1] > 0 & !(LOW_RULE_RELEASE = 14 & turn_past[pair]))
     -> !(stall[pair][0] & stall[pair][1])
   end;
 
@@ -858,11 +908,15 @@ cover "a copy goes on below the threshold outside a turn"
   end end;
 
 cover "pair 0 holds the turn"
-  LOW_RULE_RELEASE != 13 | turn[0];
+  LOW_RULE_RELEASE < 13 | turn[0];
 
 cover "pair 1 holds the turn"
-  LOW_RULE_RELEASE != 13 | turn[1];
+  LOW_RULE_RELEASE < 13 | turn[1];
+
+cover "a turn is held past its time limit while its pair owes first copies"
+  LOW_RULE_RELEASE < 14
+  | exists pair: pair_t do turn[pair] & turn_past[pair] end;
 
 cover "a pair drained in its turn"
-  LOW_RULE_RELEASE != 13
+  LOW_RULE_RELEASE < 13
   | exists pair: pair_t do turn[pair] & stall[pair][0] & stall[pair][1] end;

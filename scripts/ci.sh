@@ -17,8 +17,9 @@ grade_jobs=2
 layout_jobs=2
 layout_threads=4
 layout_make="make THREADS=$layout_threads"
-# the lockstep runs of release 1.3 on four seeds, where its sign-off runs twelve
+# the lockstep runs of releases 1.3 and 1.4 on four seeds, where their sign-off runs twelve
 r13_seeds="1 2 3 4"
+r14_seeds="1 2 3 4"
 passed=0
 failed=0
 open=0
@@ -83,11 +84,12 @@ tally() {
 mkdir -p build/ci
 # Release 1.1's patched sources are made once here, since its own checks, the
 # speed grade's copy and release 1.2's copy start from them in parallel, and
-# release 1.3's copy starts from release 1.2's.
+# each later release's copy starts from the one before.
 make eco-source > build/ci/eco-source.log 2>&1 || true
 make grade-source > build/ci/grade-source.log 2>&1 || true
 make source-1.2 > build/ci/source-1.2.log 2>&1 || true
 make source-1.3 > build/ci/source-1.3.log 2>&1 || true
+make source-1.4 > build/ci/source-1.4.log 2>&1 || true
 ( step signoff-function signoff run "$config" --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci-function -j "$function_jobs" > build/ci/signoff-function.out ) &
 function_pid=$!
@@ -136,20 +138,31 @@ lp_pid=$!
 ) > build/ci/r12.out &
 r12_pid=$!
 
-# release 1.3: its lock, design and bench checks on its sources, the directed
-# runs of the stall rule and the repairs on its RTL and on release 1.2's, its
-# flow through placement and the early sign-off of its constraints on that
-# placement
+# release 1.3: its lock, design and bench checks on its sources, and the
+# directed runs of the stall rule and the repairs on its RTL and on release
+# 1.2's
 (
     step r13-function sh -c "make source-1.3 && signoff run signoff/adrift_rec_1_3.toml --only lock,design,bench \
         --out build/signoff/ci-r13 -j $grade_jobs"
     step r13-repairs make repairs-1.3 R13_RUN_JOBS=2 R13_SEEDS="$r13_seeds"
     step r13-repairs-on-1.2 make repairs-on-1.2 R13_RUN_JOBS=2
-    step r13-place $layout_make place-1.3
-    step r13-early signoff run signoff/adrift_rec_1_3.toml --early build/adrift_rec_1_3/3_place.def \
-        --out build/signoff/ci-r13-early -j "$layout_jobs"
 ) > build/ci/r13.out &
 r13_pid=$!
+
+# release 1.4: its lock, design and bench checks on its sources, the directed
+# runs of its repairs and the earlier ones on its RTL and on release 1.3's,
+# its flow through placement and the early sign-off of its constraints on that
+# placement
+(
+    step r14-function sh -c "make source-1.4 && signoff run signoff/adrift_rec_1_4.toml --only lock,design,bench \
+        --out build/signoff/ci-r14 -j $grade_jobs"
+    step r14-repairs make repairs-1.4 R14_RUN_JOBS=2 R14_SEEDS="$r14_seeds"
+    step r14-repairs-on-1.3 make repairs-on-1.3 R14_RUN_JOBS=2
+    step r14-place $layout_make place-1.4
+    step r14-early signoff run signoff/adrift_rec_1_4.toml --early build/adrift_rec_1_4/3_place.def \
+        --out build/signoff/ci-r14-early -j "$layout_jobs"
+) > build/ci/r14.out &
+r14_pid=$!
 
 # synthesis, floorplan, scan swap, placement and scan stitch
 step flow-place $layout_make place
@@ -189,7 +202,9 @@ tally lp 6
 wait "$r12_pid"
 tally r12 3
 wait "$r13_pid"
-tally r13 5
+tally r13 3
+wait "$r14_pid"
+tally r14 5
 wait "$function_pid"
 cat build/ci/signoff-function.out
 case "$(head -1 build/ci/signoff-function.out)" in

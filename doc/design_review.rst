@@ -432,3 +432,53 @@ T4  L   The margin's derivation counted two  The documents and the RTL comment  
         stops earlier than it must.
 === === ==================================== ==================================== ========================== ======================
 
+
+Release 1.4 review
+------------------
+
+The repairs of release 1.4 (the pair limit's reset value, the held turn and
+the records of a linked first copy), as the specification (Pacing, Release
+1.4) and the interface (Pacing, Registers, Divergence records) stated them in
+their first draft, were reviewed by an engineer who had no part in them and
+read only the requirements and those documents. The rows give the findings and
+what the release does about each.
+
+=== === ==================================== ==================================== ========================== ======================
+#   Sev Failing case                         Fix                                  Test or run                State
+=== === ==================================== ==================================== ========================== ======================
+U1  H   A pair that streams in its turn      Past the 256-cycle bound a copy of   protocol model, rule 14    fixed in the RTL and
+        keeps more first copies than at the  the held pair goes on only at its    (cover of the held turn).  the documents; no bench
+        grant, so the held turn never ends   lowest count since the bound, and    A bench run built from     run shows it
+        and the waiting pairs are fenced by  the turn ends when both stalls are   the case passed on
+        ``TIMEOUT``. The ``TIMEOUT`` rule    high; the wait bound and the         release 1.3 too: its free
+        also counted 256 cycles a turn.      ``TIMEOUT`` rule count 256 cycles    count left the threshold
+                                             plus the lag a turn                  after 1,000 cycles, so no
+                                                                                  turn was held, and it was
+                                                                                  not kept
+U2  M   The hold compares first copies, not  none: the pacing sees counts, not    none                       open; stated in the
+        slots, so a turn can end with writes slots. The remainder is stated                                  specification (Pacing)
+        in place of reads that its pair      beside the reserve
+        owned at the grant
+U3  L   A fence ended a held turn before its A fenced pair's turn ends once its   none                       fixed in the RTL and
+        fence drain had closed what the turn count is back at the grant                                      the documents
+        brought
+U4  M   At 48 pairs one first copy a copy    The documents state the limit and    ``test=lockstep_rate`` at  fixed in the documents
+        is more than the share (144 flits    that only the alternating workload   48 pairs, 40 to 600 cycles
+        against 122), so traffic of mostly   stays above the threshold; no reset
+        64-byte writes still goes below the  value can mend it
+        threshold there
+U5  M   The held turn was not model-checked  The protocol model has rule 14, the  ``make model``             fixed; the pipeline
+        and the linked ``NO_SLOT`` path is   held turn and a cover of it. The                                model still leaves the
+        reached by neither model             pipeline model is unchanged                                     linked ``NO_SLOT`` out
+U6  M   The documents did not say what       The interface's table of where       ``test=no_slot_twin``,     fixed in the documents
+        happens to the twin of a linked      requests meet has the row: both      ``test=malformed_twin``
+        first copy that finds no slot or is  copies ``CHECK_ERROR``, one record
+        malformed                            for the first copy's link, the
+                                             twin's later flits dropped
+U7  L   The register table gave release      The interface names the earlier      none                       fixed in the documents
+        1.4's reset values alone, gave no    releases' reset values, the value of
+        rule for ``PAIR_LIMIT`` when         ``PAIR_LIMIT`` to write with a new
+        ``SLOT_THRESHOLD`` is written, and   threshold, and the stagger bound
+        did not say that the pair limit now
+        bounds the tiles' stagger
+=== === ==================================== ==================================== ========================== ======================

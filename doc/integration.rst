@@ -72,16 +72,37 @@ its stall is high and may deliver them in any order. ``TIMEOUT`` must cover
 the copy lag, the wait for a turn and one turn (interface, Pacing), 70 units or
 more at 16 pairs with a lag of 349 cycles, where its reset value is 256.
 
-A chip whose mesh can hold one copy of a pair back for more than 256 root cycles
-while the other goes on, or whose pairs' copies both lead at once, can still
-see a first copy without a slot, which fences its pair with ``NO_SLOT``
-(interface, Pacing).
+Release 1.3's turns end after 256 root cycles even where the pair's first
+copies brought in the turn still wait, so a mesh that holds one copy of a pair
+back while the other goes on can run the buffer out. Release 1.4 replaces it.
 
 Release 1.3 is a new layout in release 1.0.1's outline, with the same pins and
 pin order, which the sign-off command's frozen check holds. Its hand-off set is
 in ``build/adrift_rec_1_3/views`` (``make release-1.3``), and a top takes all of
 it. Its clock figures are in its run record (run 26) and its crossing report is
 ``doc/crossings_1_3.rst``.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the reset value of ``PAIR_LIMIT`` (6 at 16 pairs, where it
+was 32) and how long a turn lasts below ``SLOT_THRESHOLD`` (the interface
+description, sections Pacing and Registers), and its ``MALFORMED`` and
+``NO_SLOT`` records of a first copy that its twin had already reached name the
+first copy's own link (section Divergence records). In staggered lockstep the
+leading copy's stall bit is now high for much of the time, since the leading
+copy waits at its pair limit in the mesh and the free count stays above the
+threshold. The router needs no change, since it must already hold a pair's
+packets while its stall is high. A turn in which the pair brought first copies
+of its own lasts until their twins arrive, so a mesh that holds one copy of a
+pair back delays the pairs that wait for a turn by as long, and ``TIMEOUT``
+must cover that hold as well as the copy lag and the wait for a turn.
+
+Release 1.4 is a new layout in release 1.0.1's outline, with the same pins and
+pin order, which the sign-off command's frozen check holds. Its hand-off set is
+in ``build/adrift_rec_1_4/views`` (``make release-1.4``), and a top takes all of
+it. Its clock figures are in its run record (run 28) and its crossing report is
+``doc/crossings_1_4.rst``.
 
 Views
 -----

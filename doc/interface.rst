@@ -159,7 +159,10 @@ stall is high when copy c wants to stall, unless the other copy wants to stall
 too and copy c owns fewer waiting first copies than the other, or as many and
 is copy 0. So the two stalls of a pair are then never high together. Release
 1.0 lacks the exception, so both copies of a pair that lead can stall together
-until the twin timeout.
+until the twin timeout. The reset value of ``PAIR_LIMIT`` (6 at 16 pairs, 2 at
+32, 1 at 48) keeps staggered lockstep above the threshold. Software that
+raises ``SLOT_THRESHOLD`` keeps that by writing ``PAIR_LIMIT`` as max(1, (512 -
+``SLOT_THRESHOLD``) / (3 x ``NPAIRS``)). Release 1.3 reset it to ``IDS``.
 
 While the free slots are fewer than ``SLOT_THRESHOLD``, the stall of copy c of
 a pair without a fence is low outside a turn only when two things hold: the
@@ -175,20 +178,30 @@ A pair whose two stalls are high waits for a turn when it owns a waiting first
 copy, and also when it owns none while the free slots are at least the reset
 value of ``SLOT_THRESHOLD``. Up to ``TURNS`` pairs hold a turn at a time, one
 for each 16 pairs (``TURNS`` is 1 at 16 pairs, 2 at 32 and 3 at 48), and a
-waiting pair gets one within ceil((``NPAIRS`` - 1) / ``TURNS``) x 256 +
-``NPAIRS`` root cycles, in the order of a scan over the pairs. In its turn the
+waiting pair gets one in the order of a scan over the pairs, within
+ceil((``NPAIRS`` - 1) / ``TURNS``) x 256 + ``NPAIRS`` root cycles while no turn
+ahead of it lasts longer than 256 cycles. In its turn the
 stall of the copy that owns fewer waiting first copies is low, or of copy 0 on
 a tie, and the other stall is high. Both are high at a tie of none, unless the
 pair owned nothing when its turn began. The turn ends at the first of these:
 
-- the free slots are back at the threshold, or the pair is fenced;
+- the free slots are back at the threshold;
+- the pair is fenced and owns no more waiting first copies than when its turn
+  began;
 - both stalls have been high for 4 cycles, with both request queues empty or
   no header of the pair counted for 6 cycles;
 - no header of the pair has been counted for 63 cycles, both queues are empty
   and the pair owns no more waiting first copies than when its turn began;
 - the pair owned nothing when its turn began, owns nothing, and no header of
   it has been counted for 15 cycles with both queues empty;
-- 256 cycles have passed since the turn began.
+- 256 cycles have passed since the turn began, and the pair owns no more
+  waiting first copies than when its turn began.
+
+A turn in which the pair brought first copies of its own therefore lasts past
+256 cycles. From then on a copy of the pair goes on only while its count is the
+lowest it has had since the 256th cycle, so it brings no new first copy. The
+turn ends when the twins have come, or when both stalls are high as above
+(both copies have brought one). Release 1.3 ended every turn at 256 cycles.
 
 A fenced pair keeps the rule above the threshold. Releases 1.1, 2.0 and 2.1
 stall a copy below the threshold only when it owns a waiting first copy, and
@@ -225,17 +238,30 @@ If a first copy finds no slot, its pair is fenced and the packet is answered
 with ``CHECK_ERROR``, so the request links never stop for lack of a slot. The
 slot threshold is to keep a slot for every first copy while the mesh keeps its
 promise and each pair has one leading copy, whose twins the trailing copy
-delivers after it. Its reset value counts the pairs in their turns. It does not
-keep a slot for every first copy where a turn ends at its bound, nor where
-both copies of many pairs lead at once, and at 48 pairs the K packets on both
-copies of every pair exceed the buffer (see the specification's Pacing
-section).
+delivers after it. Its reset value counts the pairs in their turns. No stall
+rule keeps a slot for every first copy where both copies of many pairs lead at
+once or the mesh holds back the twins of many pairs at once, because the mesh
+may then deliver more first copies than the buffer holds (see the
+specification's Pacing section).
 
 A pair that waits for its turn keeps its first copies waiting, so ``TIMEOUT``
-x 64 must exceed the copy lag, the wait for a turn and one turn, that is the
-lag plus ceil((``NPAIRS`` - 1) / ``TURNS``) x 256 + ``NPAIRS`` + 256 root
-cycles, or a pair that only waits for its turn can be fenced. At 16 pairs with a
-lag of 349 cycles that is a ``TIMEOUT`` of 70 or more.
+x 64 must exceed the copy lag, the wait for a turn and one turn, or a pair that
+only waits for its turn can be fenced. A turn lasts at most 256 cycles plus the
+time that its pair's twins take to come, which is the copy lag where the mesh
+holds nothing back. The sum is then the lag plus ceil((``NPAIRS`` - 1) /
+``TURNS``) x (256 + lag) + ``NPAIRS`` + 256 + lag root cycles. At 16 pairs with a
+lag of 349 cycles that is 10,045 cycles, a ``TIMEOUT`` of 157 or more, and the
+reset value of 256 covers it. A mesh that holds a pair's twins back in its turn
+adds that hold to the wait of the pairs behind it.
+
+The pair limit also bounds the stagger of the tiles. In staggered lockstep the
+leading copy waits at its limit once the lag exceeds 2 x ``PAIR_LIMIT`` x A
+root cycles with A pairs active (192 at 16 pairs with all active), and its tile
+then waits for room in the mesh, so the tiles' stagger shrinks to that. A chip
+that relies on a larger stagger must raise ``PAIR_LIMIT``, at the cost of the
+rate at lags that take the free slots below the threshold. Releases 1.0 to 1.2,
+2.0 and 2.1 reset ``PAIR_LIMIT`` to ``IDS`` and ``SLOT_THRESHOLD`` to 30 + 6 x
+``NPAIRS``, and release 1.3 ``PAIR_LIMIT`` to ``IDS``.
 
 Memory port
 -----------
@@ -287,8 +313,10 @@ Offset Name                Access Reset              Content
 0x004  ``CTRL``            RW     0x00000001         [0] interrupt enable
 0x008  ``TIMEOUT``         RW     0x00000100         [15:0] twin timeout in units of 64 root
                                                      cycles, any value up to 0xFFFF
-0x00C  ``PAIR_LIMIT``      RW     IDS                [5:0] pending limit per pair and copy,
-                                                     1 to IDS
+0x00C  ``PAIR_LIMIT``      RW     max(1, (512 -      [5:0] pending limit per pair and copy,
+                                  SLOT_THRESHOLD     1 to IDS
+                                  reset) / (3 x
+                                  NPAIRS))
 0x010  ``SLOT_THRESHOLD``  RW     30 + 6 x NPAIRS +  [9:0] free-slot threshold of the stalls,
                                   3 x IDS x TURNS    0 to 512
 0x014  ``STATUS``          RO     .                  [9:0] free payload slots,
@@ -410,6 +438,10 @@ divergence (neither waiting in its
 queue)
 Twin that arrives after its first copy     CHECK_ERROR, no second log record
 timed out
+First copy that is malformed, or whose     both copies CHECK_ERROR and one
+flit finds no slot, after its twin's       ``MALFORMED`` or ``NO_SLOT`` record
+header has reached it                      naming the first copy's link; the
+                                           twin's later flits are dropped
 Header of a pair in the cycle its fence    handled under the fence
 clear takes effect
 Fence clear or force on a pair without a   no effect

@@ -104,6 +104,16 @@ write always goes to the bank that the read leaves free, so nothing is lost. The
 sustained workload runs this way and must reach 1000 merged data flits per
 1000 root cycles.
 
+The rate does not depend on the copy lag, because the pair limit holds the
+leading copy back in its mesh (Pacing). The bench's ``test=lockstep_rate`` run
+keeps the trailing tile a fixed lag behind the leading one and counts merged
+data flits over 16,000 root cycles after 1,500 of warm-up. Release 1.4 gave 1000
+per 1000 root cycles at every lag tried, from 4 to 600 cycles at 16 pairs and
+from 100 to 600 at 32, and 923 to 990 at 48 pairs over lags of 40 to 600 (``make
+repairs-1.4``, run 28). Release 1.3 let the free count fall below the threshold
+at some lags and gave 986 to 989 at 32 pairs for lags of 200 to 300 and 813 to
+895 at 48 pairs for lags of 130 to 170 and 375 to 500.
+
 The memory side takes one AR per clk_mem cycle, which is one read every second
 root cycle, while a write needs three root cycles of the release stream for its
 header and two data flits. Reads and writes alternate within each pair, but
@@ -245,6 +255,21 @@ as many and is copy 0. In staggered lockstep the trailing copy owns no first
 copy and never wants to stall, so the leading copy is stalled on its own count
 as in release 1.0.
 
+The reset value of ``PAIR_LIMIT`` shares the slots above the reset threshold
+among the pairs at three flits a first copy, max(1, floor((512 -
+``SLOT_THRESHOLD``) / (3 x ``NPAIRS``))): 6 at 16 pairs, 2 at 32 and 1 at 48.
+In staggered lockstep each leading copy then owns about its limit, so the free
+count stays above the threshold. At 48 pairs the floor of one first copy a copy
+is more than the share (144 flits of writes against 122 slots), so traffic of
+mostly 64-byte writes still goes below the threshold there, while the
+alternating workload stays above it. A leading copy at its limit waits in its mesh, its
+tile then waits for room in the mesh, and the trailing tile issues each request
+its lag after the leading tile did, so the lag is taken up in the tiles and the
+merged rate is set by the trailing copy, which is never stalled. Release 1.3
+reset ``PAIR_LIMIT`` to ``IDS``, so at 32 and 48 pairs lags of 130 to 300 root
+cycles took the free count below the threshold, where the margin and the turns
+carry the traffic more slowly (see Throughput).
+
 Both copies of a pair lead when mesh reordering makes each of them deliver
 first copies of IDs whose twins the other still holds. Then exactly one copy
 goes on, and it is the one that owns fewer first copies, since it holds the
@@ -309,19 +334,35 @@ both copies is stalled on both.
 A turn ends at the first of these events:
 
 - the free count is back at the threshold;
-- the pair is fenced;
+- the pair is fenced and owns no more first copies than when its turn began;
 - both stalls of the pair have been high for 4 cycles, with both ingress
   queues empty or no header of the pair counted for 6 cycles, so the pair has
   drained;
 - the pair has counted no header for 63 cycles, both queues are empty, and it
   owns no more first copies than when its turn began, so its mesh holds it
   back;
-- 256 cycles have passed since the turn began.
+- 256 cycles have passed since the turn began, and the pair owns no more first
+  copies than when its turn began.
 
-A waiting pair therefore gets a turn within ceil((``NPAIRS`` - 1) /
-``TURNS``) x 256 + ``NPAIRS`` cycles (3,856 at 16 pairs, 4,128 at 32 and 4,144
-at 48), below the twin timeout at its reset value (16,384 cycles), and its
-copy that goes on holds the twins that the other copy waits for. A pair that
+A turn in which the pair has brought first copies of its own is held past 256
+cycles until it owns no more than at the grant, that is until the twins of
+what it brought have come, so the slots that the reserve counts for one turn
+are free again before the next pair gets the turn. While it is held, a copy of
+the pair goes on only at its lowest count since the 256th cycle, so the pair
+brings no new first copies and a pair that streams cannot keep its turn. If
+both copies have then brought one, both stalls are high and the turn ends by
+the drain rule, leaving those few first copies, at most the stall latency and
+K packets on each copy. A fenced pair's turn ends once its fence drain has
+closed what it brought. Release 1.3 ended every turn
+at 256 cycles, and where the mesh held the twins back, each turn left its first
+copies in the buffer and the next turn added more, until the free count ran
+out. A turn lasts at most 256 cycles plus the time its pair's twins take to
+come, the copy lag where the mesh holds nothing back, so a waiting pair gets a
+turn within ceil((``NPAIRS`` - 1) / ``TURNS``) x (256 + lag) + ``NPAIRS``
+cycles, 9,091 at 16 pairs with a lag of 349 cycles, below the twin timeout at
+its reset value (16,384 cycles), and its copy that goes on holds the twins that
+the other copy waits for. A turn that the mesh holds back delays the pairs
+behind it by as long. A pair that
 owns nothing waits for a turn too while the free count is at least the reset
 value of ``SLOT_THRESHOLD``, so that a pair cannot wait without end when
 ``SLOT_THRESHOLD`` is written near 512 and other pairs keep the free count
@@ -375,23 +416,25 @@ register, whether it owns first copies or not.
 The count rests on these assumptions. Each pair has one leading copy when the
 threshold is crossed, and the trailing copy's packets arrive after their twins,
 as in staggered lockstep. The mesh keeps its K promise at our port. A packet has
-at most three flits. A turn ends with its pair owning no more first copies than
-at the start of the turn.
+at most three flits. A turn that brought first copies is held until their twins
+have come, so the turns never hold more than one turn's count each. Two
+remainders are not counted: the hold compares first copies, not slots, so a turn
+can end with writes in place of reads that its pair owned at the grant, two
+flits more for each, and a held turn that ends with both stalls high leaves the
+first copies of the stall latency and K packets on each copy.
 
-These cases are not counted, and in them a first copy can find no slot:
-
-- A turn that ends at its bound leaves the first copies that the pair brought
-  in it. Where the mesh holds the pair's other copy back, that is one stall
-  latency and the K packets of the copy that went on, 6 packets or 18 flits, more
-  while its headers wait in the ingress queue. Where both copies of the pair
-  lead in the turn, it can be every ID that the pair did not own at the start
-  of the turn, up to 3 x ``IDS`` flits. These first copies keep their slots
-  until the pair's next turn, and later turns of other pairs can add theirs.
-- Pairs whose copies both lead outside a turn can bring K packets on each copy,
-  6 flits a pair more than the count. At 48 pairs the K packets on both copies
-  of every pair come to 576 flits, more than the 512 slots, so there no stall
-  rule can keep a slot for every first copy when every pair's copies lead at
-  once.
+Beyond these assumptions no stall rule can keep a slot for every first copy,
+because the mesh may deliver more first copies than the buffer holds without
+breaking its promise. Pairs whose copies both lead outside a turn can bring K
+packets on each copy, 6 flits a pair more than the count, and at 48 pairs the K
+packets on both copies of every pair come to 576 flits, more than the 512
+slots. A mesh may also hold back the twins of every pair until just short of
+the twin timeout while it delivers the other copy's packets. A pair then goes on
+only by taking first copies up to all of its IDs, and all pairs together can
+own 3 x ``IDS`` x ``NPAIRS`` flits of first copies (1,536 at 16 pairs), three
+times the buffer. The reserve keeps room for ``TURNS`` such pairs at a time, in
+their turns, and the other pairs wait for a turn, with their twins held back
+in the mesh.
 
 If the buffer runs out, the first copy that finds no slot fences its pair and
 is consumed with an error, so the ingress never blocks on the buffer. That pair
@@ -404,20 +447,24 @@ twin's tail compares, which is about the lag plus 3 cycles. The buffer holds
 that without stalls while 512 minus the lag minus 3 is at least the threshold.
 The pair limit also bounds the lag. At full rate a link brings half a packet per
 cycle, so with A active pairs sharing it each pair owns lag / (2 A) entries, and
-the lag may reach 2 x ``IDS`` x A before ``PAIR_LIMIT`` stalls a pair.
+the lag in the buffer reaches 2 x ``PAIR_LIMIT`` x A before the pair limit stalls
+the leading copy.
 
-========== ===== ====== ================ ================= ================= ===========================
-``NPAIRS`` IDS   TURNS  SLOT_THRESHOLD   Lag by slots      Lag by slots (ns) Lag by pair limit, all pairs
-                                         (root cycles)                       active (root cycles)
-========== ===== ====== ================ ================= ================= ===========================
-16         32    1      222              287               269               1024
-32         16    2      318              191               179               1024
-48         8     3      390              119               112               768
-========== ===== ====== ================ ================= ================= ===========================
+========== ===== ====== ================ ============ ============== ===========================
+``NPAIRS`` IDS   TURNS  SLOT_THRESHOLD   PAIR_LIMIT   Lag by slots   Lag by pair limit, all
+                                                      (root cycles)  pairs active (root cycles)
+========== ===== ====== ================ ============ ============== ===========================
+16         32    1      222              6            287            192
+32         16    2      318              2            191            128
+48         8     3      390              1            119            96
+========== ===== ====== ================ ============ ============== ===========================
 
-With every pair active the slots limit the lag. With few pairs active the pair
-limit comes first, for example below 6 active pairs at 32 pairs. The reset value
-of ``SLOT_THRESHOLD`` is the table's value for the synthesized ``NPAIRS``.
+At the reset values the pair limit comes first with every pair active, so the
+free count stays above the threshold. A larger lag does not lower the rate,
+because the leading copy waits at its limit in its mesh and its tile waits for
+room there, so the tiles' lag shrinks to what the limit allows. The reset values of
+``SLOT_THRESHOLD`` and ``PAIR_LIMIT`` are the table's values for the
+synthesized ``NPAIRS``.
 
 Divergence and fences
 ---------------------
@@ -876,6 +923,39 @@ and ``make repairs-on-1.2`` runs the same bench on release 1.2's RTL, where
 ``hold_both``, ``reserve_overtake``, ``reserve_wait`` and the listed seeds of
 ``lockstep_reorder`` must fail.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with three repairs. The reset value of
+``PAIR_LIMIT`` shares the slots above the threshold among the pairs (6 at 16
+pairs, 2 at 32 and 1 at 48, from ``IDS``), so that staggered lockstep stays
+above the threshold at every lag. A turn in which its pair brought first copies
+of its own is held past 256 cycles until their twins have come, so that turns
+cannot stack first copies that the reserve does not count (Pacing). A first
+copy whose twin header had already reached it and that turns out malformed, or
+finds no slot for a later flit, is logged for its own copy with ``MALFORMED``
+or ``NO_SLOT``. Release 1.3 handed the fault to the twin's compare lane, which
+logged it under the twin's copy, as ``HEADER_MISMATCH`` where the twin's header
+came in the same or the next cycle.
+
+The repairs add registers (a saturating turn age and a copy field in the
+compare lanes), so release 1.4 is a new layout. It is built from a copy of
+release 1.3's sources with ``release_1_4/repairs.patch`` on top, in
+``build/adrift_rec_1_4``, with release 1.2's block settings, outline and pin
+table, and its sign-off configuration, ``signoff/adrift_rec_1_4.toml``, has
+release 1.0.1's limits and holds the ports, pins, pin order and outline of
+release 1.0.1's layout frozen.
+
+The patch also carries the bench's runs of the three defects:
+``test=lockstep_rate`` (staggered lockstep at a fixed lag, ``+lag=N``, measured
+over 16,000 root cycles after 1,500 of warm-up), ``test=turn_bound`` (pairs
+whose turns bring first copies while the mesh holds their twins back for 6,000
+cycles) and ``test=malformed_twin`` (a malformed write whose twin header comes
+in the same cycle or up to three cycles later, and the cases around it).
+``make repairs-1.4`` runs these, the reserve runs and the earlier releases'
+directed runs on release 1.4's RTL at 16, 32 and 48 pairs, and ``make
+repairs-on-1.3`` runs the new runs on release 1.3's RTL, where each must fail.
+
 Releases 2.0 and 2.1 carry release 1.1's RTL and so still have the five
 defects that release 1.2 repairs.
 
@@ -983,7 +1063,9 @@ less time (0.833 / 0.938 = 0.888). The tiles' stagger and the memory latency
 are set in time, so the chip must check its stagger and its ``TIMEOUT``
 setting against the figures in ns below (review row G2). The lag by slots is
 512 - 3 - ``SLOT_THRESHOLD`` root cycles, and the lag by pair limit
-2 x ``IDS`` x ``NPAIRS`` with all pairs active (Pacing).
+2 x ``PAIR_LIMIT`` x ``NPAIRS`` with all pairs active (Pacing), with release
+1.1's reset values of ``SLOT_THRESHOLD`` (30 + 6 x ``NPAIRS``) and
+``PAIR_LIMIT`` (``IDS``).
 
 ============================================ ============ ============ ============
 Figure                                       Root cycles  At 0.938 ns  At 0.833 ns
@@ -1133,18 +1215,20 @@ built at -O2 -mcx16). Both models are sized to finish within five minutes.
 Model                       Checks                                  Result
 =========================== ======================================= ================
 protocol (message level)    deadlock, loss, duplication, answer     no error,
-                            order, slot and credit overflow,        16,883,777 states
-                            exactly-once answers, pending counts    in 260 s
-                            and their sum per pair, both copies of
+                            order, slot and credit overflow,        19,500,481 states
+                            exactly-once answers, pending counts    in 159 s (eight
+                            and their sum per pair, both copies of  threads)
                             a pair never stalled together above
                             the threshold, at most one turn, a
-                            pair in its turn with a copy going on
+                            turn under a fence only while its pair
+                            owes, a pair in its turn with a copy
+                            going on until the turn is held
 protocol with the release   the same, expected to deadlock          deadlock after
 1.2 rule below the                                                  1,921,020 states
-threshold (run by ``make``                                          in 96 s (one
+threshold (run by ``make``                                          in 95 s (one
 ``model-release-1.2``)                                              thread)
 protocol with the release   the same except the stall check,        deadlock (C6) after
-1.0 rule (run by ``make``   expected to deadlock                    126,395 states in
+1.0 rule (run by ``make``   expected to deadlock                    109,441 states in
 ``model-release-1.0``)                                              1 s
 pipeline (cycle by cycle)   one access per bank and way per cycle,  no error,
                             twin order, open entries, length        1,740,552 states
@@ -1162,18 +1246,21 @@ pair run the same program in order and reuse an ID only after its answer. Pair
 and copy, and a stalled copy's packets stay in it once K have arrived. The
 constant ``FEWER_GOES_ON_RULE`` selects the stall rule above the threshold of
 release 1.1 (true, used by ``make model``) or release 1.0 (false), and
-``LOW_RULE_RELEASE`` the rule below it: 13, the rule of the Pacing section
-(used by ``make model``), 12, release 1.2's, or 11, the plain rule of releases
-1.0 and 1.1. Below the threshold the model's stall follows the counts in the
+``LOW_RULE_RELEASE`` the rule below it: 14, the rule of the Pacing section
+(used by ``make model``), 13, release 1.3's, 12, release 1.2's, or 11, the
+plain rule of releases 1.0 and 1.1. Below the threshold the model's stall follows the counts in the
 same step, so its margin is K plus the headers in the copy's ingress queue. It
 has one turn, which any waiting pair may take while it is free, since the scan
-is not modelled. The turn ends at the threshold or at a fence, and otherwise
-may end at any time once a packet of its pair has been delivered in it, which
-stands for the bounds of 63 and 256 cycles. Without a delivery it may end only
-when no copy that goes on has a packet of the pair in the mesh, and such a pair
-is not granted again until another rule fires, so that grants and ends cannot
-cycle and hide a deadlock. Six covers require every branch of the rule to be
-reached. A run has either no fault or one
+is not modelled. The turn ends at the threshold, at a fence once its pair owes
+nothing, or when both copies of its pair are stalled. Otherwise it may end at
+any time once a packet of its pair has been delivered in it, which stands for
+the bounds of 63 and 256 cycles, but only while the pair owns no more first
+copies than at the grant. A turn whose pair owes at that point is held, and a
+copy of the pair then goes on only at its lowest count since. Without a delivery
+a turn may end only when no copy that goes on has a packet of the pair in the
+mesh, and such a pair is not granted again until another rule fires, so that
+grants and ends cannot cycle and hide a deadlock. Seven covers require every
+branch of the rule to be reached, the held turn among them. A run has either no fault or one
 injected fault: a corrupted copy, an ID reused while waiting, or a twin timeout.
 Without a fault there is no timeout, so a pair that is stuck shows as a
 deadlock. Software may ask for a clear at any time, and may force one once the
@@ -1200,9 +1287,11 @@ copy on one ID without faults, K is 1, a request link holds two flits, and the
 threshold is two of four slots rather than the derived value, so that
 ``NO_SLOT`` is reached. The model also leaves out the turn of a pair that owns
 nothing, which needs the free count at the reset threshold, the scan order and
-the cycle bounds. With two background reads the run of the new rule passed
-40.8 million states without an error but did not finish within five minutes,
-and the run takes 260 of its 300 seconds. In a run without
+the cycle bounds, and the pair limit's reset value, since its pair limit is 1.
+With two background reads the run of release 1.3's rule passed 40.8 million
+states without an error but did not finish within five minutes. The run of
+release 1.4's rule takes 159 of its 300 seconds on eight threads, and did not
+finish within them on four threads beside other work. In a run without
 faults the ``TIMEOUT`` fence of release 1.0 is not modelled, and its deadlock
 is reported instead.
 
@@ -1224,6 +1313,11 @@ The models settled these decisions, which the sections above state:
   since release 1.0's stall on the own count alone deadlocks (C6).
 - Below the threshold a pair stalled on both copies gets a turn (release 1.3),
   since release 1.2's rule deadlocks there (C7).
+- A turn whose pair owes first copies at its time limit is held, without new
+  first copies, until they are repaid or both copies stall (release 1.4). The
+  model counts no slots against the reserve, so it cannot show what release
+  1.3's turns left in the buffer. It shows that the held turn deadlocks
+  nothing and lets no turn outlive a fence drain.
 - The sweep selects and acts only on stored entries and rechecks the flags.
 - A compare read waits one cycle when the write's other bank is full.
 - With rule 5, a trailing flit reaches the payload stage at least one cycle

@@ -63,6 +63,9 @@ Run   Commit     Change                                  Stage      WNS    TNS  
 25    8510d28    release run of release 1.2              sign-off   +29.3  0      +7.2  14       0     n/a
 26-C  7800046    release 1.3: margin and turns           GDS        +25.2  0      +9.5  19       0     n/a
 26    7800046    record run of release 1.3               sign-off   +19.9  0      +9.0  19       0     n/a
+27    6adbcf2    release run of release 1.3, stopped     sign-off   n/a    n/a    n/a   19       n/a   n/a
+28-E  8051515    release 1.4: limit, held turn, records  GDS        +28.6  0      +10.4 n/a      0     n/a
+28    8051515    record run of release 1.4               sign-off   +35.5  0      +3.4  n/a      0     n/a
 ===== ========== ======================================= ========== ====== ====== ===== ======== ===== ========
 
 Layouts C, D and E were built from the working tree on the way to commit
@@ -109,6 +112,9 @@ Record                                   Runs
 ``23-release-1.2.rst``                   23-A to 23-C, 23
 ``24-release-1.2-reserve.rst``           24
 ``25-release-1.2-release.rst``           25
+``26-release-1.3.rst``                   26-C, 26
+``27-release-1.3-release-run.rst``       27
+``28-release-1.4.rst``                   28-E, 28
 ======================================== ==============================
 
 ``signoff.csv`` holds the main figures of each sign-off configuration,
@@ -116,6 +122,7 @@ written by the sign-off command under ``SIGNOFF_FLAGS=--record``: run 09's for
 release 1.0 (``adrift_rec``), which run 10 matched, and run 11's for
 release 1.1 (``adrift_rec-eco``), and run 15-E's for speed grade 9600
 (``adrift_rec_9600``), and run 23's for release 1.2 (``adrift_rec_1_2``),
-which run 25 matched, and run 26's for release 1.3 (``adrift_rec_1_3``). Later whole runs are
+which run 25 matched, run 26's for release 1.3 (``adrift_rec_1_3``) and run
+28's for release 1.4 (``adrift_rec_1_4``). Later whole runs are
 compared with it, and a change that moves the figures renews it the same way,
 before the release run.

@@ -63,6 +63,22 @@ adrift_rec_1_3,setup_slack_ns,0.019851
 adrift_rec_1_3,synth_cells,103434
 adrift_rec_1_3,timed_endpoints,130248
 adrift_rec_1_3,wire_length_um,1.15321e+06
+adrift_rec_1_4,bench_cycles,4268
+adrift_rec_1_4,bench_latency_cycles,11
+adrift_rec_1_4,bench_merged_flits_per_kcycle,1000
+adrift_rec_1_4,bench_mixed_lead_flits_per_kcycle,865
+adrift_rec_1_4,cell_area_um2,21050.8
+adrift_rec_1_4,core_area_um2,50439
+adrift_rec_1_4,die_area_um2,51427.6
+adrift_rec_1_4,excepted_endpoints,0
+adrift_rec_1_4,exceptions,4
+adrift_rec_1_4,hold_slack_ns,0.003352
+adrift_rec_1_4,period_ns,0.938
+adrift_rec_1_4,power_mw,127.762
+adrift_rec_1_4,setup_slack_ns,0.035536
+adrift_rec_1_4,synth_cells,103847
+adrift_rec_1_4,timed_endpoints,130304
+adrift_rec_1_4,wire_length_um,1.16989e+06
 adrift_rec_9600,bench_cycles,4268
 adrift_rec_9600,bench_latency_cycles,11
 adrift_rec_9600,bench_merged_flits_per_kcycle,1000
